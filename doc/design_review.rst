@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was read against it
+later. Each row gives the failing case, its severity, the fix, and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Seven hit clusters, then idle. Entries 0 to 5 are written as pairs and
+       entry 6 waits in the gather register for a partner that never comes.
+     - serious
+     - A gather register that holds one entry with none arriving writes it
+       alone.
+     - Case ``misses`` (idle after 1, 3 and 7 clusters); in-flight unit test;
+       pipeline model.
+   * - R2
+     - Frame 1 fills a way with tile T of handle P. Frame 3 uses the same
+       handle and parity and hits that way, testing against depth two
+       frames old.
+     - serious
+     - A frame start clears the lookup-valid bit of every way at the tag
+       stage. Ways still referenced keep their data and stay protected.
+     - Case ``frames`` (three frames, empty middle frame, new texels under
+       the same handle); pipeline model.
+   * - R3
+     - The first cluster of frame 2 is occluded or out of range. No marker
+       reaches the append unit, so counts are not cleared and the next
+       survivor gets the wrong position.
+     - serious
+     - No stage drops a frame start. It travels on as a marker entry that
+       is never appended.
+     - Case ``frames`` (occluded, cone-culled and out-of-range frame starts);
+       pipeline model.
+   * - R4
+     - A rounding of d.z makes a sphere's nearest depth look farther than it
+       is, so a visible sphere is culled. One ulp at the end does not cover
+       the error along the chain.
+     - serious
+     - Each culling decision keeps a margin derived from its error bound and
+       computed with the same rounding (Quetta-CCU arithmetic).
+     - Rounding check of random and edge inputs against exact rational
+       arithmetic.
+   * - R5
+     - A credit queue at intake needs 24 credits against 22, so hits run at
+       0.92 per cycle.
+     - serious
+     - The datapath stalls as a whole through its stage clock gates from one
+       registered stall, with a two-entry skid buffer before the tag stage.
+     - Run ``test=all_hits``: ``desc_ready`` stays high and
+       ``hit_clusters_per_cycle`` is reported.
+   * - R6
+     - A core reset alone in the middle of a fill leaves the L1 sending
+       beats that land in later requests' ways.
+     - serious
+     - The L1's queue and return path for this unit are reset by ``rst_n``
+       (integration notes). A beat with no request outstanding is dropped
+       and counted.
+     - Reset runs with the L1 model following the rule; ``CNT_STRAY`` read
+       back; message model with a core reset rule.
+   * - R8
+     - With synchronous resets, ``desc_ready`` is still high at the edge
+       that clears the logic behind it.
+     - serious
+     - Superseded by S1: the handshake outputs are gated by the synchronized
+       reset, which enters reset at the same edge as the logic.
+     - Reset runs: the four handshake outputs are low at every edge from the
+       second after ``rst_n`` falls.
+   * - R7
+     - A capacity write to the bank that frame 0's survivors still use
+       completes after a swap, and they append past the old capacity.
+     - serious
+     - A commit locks the shadow bank until the swap; after it the bank is
+       busy until its clusters leave. Writes to a locked or busy bank fail.
+     - Run ``test=apb_race``: writes at every cycle offset around single and
+       close frame starts with ``disp_ready`` low.
+   * - R9
+     - One 20-bit multiply with normalize and round needs about 1,200 ps at
+       SS against about 840 ps available.
+     - serious
+     - Two stages per multiply and per add; square root and reciprocal in
+       stages of their own.
+     - Trial synthesis and placement of one multiply and one add stage pair;
+       placed timing of the full design.
+   * - R10
+     - Estimates left out queues, reference tracking and hold buffers, and
+       the northwest quadrant reaches 69% density.
+     - minor
+     - Estimates raised, projection and rectangle moved southwest, sizes
+       counted at 16, 32 and 48 slots.
+     - Size counts by module; layout check of density per region.
+   * - R11
+     - The SRAM read budget was not net: about 610 ps remain for a select
+       and a two-level minimum that need 715 ps.
+     - minor
+     - The read data is registered before the texel select and minimum.
+     - Sign-off setup at SS through the tile banks' read data.
+   * - R12
+     - About 60 ``pclk`` flops could not balance against 900 per ``clk``
+       chain.
+     - minor
+     - Chains 0 to 14 hold the ``clk`` flops, balanced within one flop, and
+       chain 15 the ``pclk`` flops.
+     - Scan shift simulation and the layout check's chain rule.
+   * - S1
+     - ``rst_n`` falls just before a ``clk`` edge. An asynchronously asserted
+       gate pulls ``disp_valid`` low inside mesh launch's setup window, so
+       some of its flops see a transfer and some do not.
+     - serious
+     - Reset assertion is synchronized as well as release. Port gating, the
+       synchronous resets and the copies in the other domain all come from
+       the synchronized reset, so every port changes only at a clock edge.
+     - Reset runs at random phases: the ports change only at ``clk`` edges
+       and close from the second edge after ``rst_n`` falls.

@@ -1,0 +1,233 @@
+Quetta-CCU specification
+========================
+
+Quetta-CCU culls meshlet clusters for one graphics processing cluster of a
+desktop GPU. Each cluster arrives as a 256-bit descriptor from task fetch. The
+unit drops clusters whose normal cone faces away from the camera and clusters
+whose bounding sphere lies behind last frame's depth pyramid, and appends
+every other cluster, in arrival order, to the dispatch list of its draw slot.
+It is hardened as one flat macro on ASAP7 with six SRAMs and runs at 943 ps
+(1.06 GHz) at SS, 0.63 V, 100 C.
+
+The ports, fields and registers are specified in Quetta-CCU interface, and
+every rounding of the cull decisions in Quetta-CCU arithmetic.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - intake
+     - ``ccu_intake``
+     - two-entry skid buffer at the pins, field decode, slot range check,
+       bank choice at a frame start
+   * - camera subtraction
+     - ``ccu_camera_sub``
+     - three FP32 subtractions, each rounded once to the 20-bit format
+   * - cone test
+     - ``ccu_cone``
+     - dot products and the squared comparison with its sign cases
+   * - view transform
+     - ``ccu_view``
+     - 3x3 rotation of the camera-relative center
+   * - sphere projection
+     - ``ccu_project``
+     - near-plane test, tangent bounds per axis, scale to texels
+   * - rectangle to tiles
+     - ``ccu_rect``
+     - pyramid level, footprint texels, nearest depth as UNORM16
+   * - tile tags
+     - ``ccu_tile_tags``
+     - skid buffer and stall, four set lookups, allocation, reference
+       counts, miss queue, fill tracking
+   * - in-flight buffer
+     - ``ccu_inflight``
+     - 512-entry FIFO in two SRAMs
+   * - depth test
+     - ``ccu_depth_test``
+     - head readiness, bank reads, 2x2 minimum, comparison
+   * - append
+     - ``ccu_append``
+     - slot table, capacity check, snapshot, output skid buffer
+   * - registers
+     - ``ccu_regs``, ``ccu_apb``, ``ccu_cdc_bridge``
+     - two constant banks, status and counters, APB and the crossing
+
+The cull datapath (camera subtraction to rectangle, wrapped by
+``ccu_datapath``) is a single pipeline that stalls as a whole. One registered
+stall signal from the tag stage drives the enables of the stage clock gates
+and nothing else, so it reaches every stage in one cycle without a fanout
+tree in the data path. The entry that is already on its way when the stall
+rises lands in the second entry of the skid buffer in front of the tag stage.
+
+Every 20-bit multiply and add takes two stages, product or align-and-add and
+then normalize and round. Square root and reciprocal are table-seeded and
+have stages of their own. The cone test runs beside the view transform.
+
+The tag stage looks up the up to four tiles of a cluster's 2x2 footprint in
+one cycle. The tiles fall in four different sets because the set index is the
+tile row and column parity. Each miss holds the stage for one cycle and
+sends one request to the L1. Clusters that pass the cone test, and markers,
+enter the in-flight buffer in order. The depth test takes the head once all
+its ways are filled, reads one texel from each tile bank, and passes the
+result to the append unit, which assigns list positions in a one-cycle loop.
+
+Tile cache
+----------
+
+The cache holds 64 tiles of 8x8 16-bit texels in four single-port 256x64
+SRAMs. Bank b holds, for every way, the 16 texels whose x and y parity give
+b, as four 64-bit words at address way * 4 + word. A 2x2 footprint at any
+offset therefore reads one texel from each bank, and a fill beat, which
+carries two texel rows, writes one word to each bank. Fills take priority
+over depth-test reads, so each miss costs four bank cycles and the sustained
+rate is about 1 / (1 + 4m) clusters a cycle for m misses a cluster. The
+sustained workload must keep m below 0.0625 to reach 0.8.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - domain
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - everything but the APB protocol machine
+   * - ``pclk``
+     - 5 ns
+     - 10 ns
+     - APB protocol machine and the APB side of the crossing
+
+The clocks are asynchronous. One access at a time crosses by a four-phase
+request and acknowledge through two-flop synchronizers (``ccu_sync``). The
+APB side holds address and write data until the acknowledge returns, and the
+core side holds read data until the acknowledge is seen, so no multi-bit
+value is sampled while it changes. Each crossing path is bounded by a
+maximum delay of one ``clk`` period with clock latency ignored, and has no
+hold check.
+
+Clock gates (``ccu_clock_gate`` around the kit's integrated clock gate) gate
+each datapath stage group by its valid bit and the stall, and each register
+bank by its write enable. Their test enable is ``scan_en``.
+
+Timing budget
+-------------
+
+At SS the 943 ps period loses 28 ps of setup uncertainty, about 10 ps of
+clock derate and about 20 ps of capture setup, and the rest carries a 5%
+derate: (943 - 28 - 10 - 20) / 1.05 leaves about 840 ps for clock-to-Q and
+logic. A 20-bit multiply with normalize and round needs about 1,200 ps, which
+is why every operation takes two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside the block
+     - inside, before uncertainty and derate
+   * - descriptor in, ``desc_ready`` out
+     - 377 ps
+     - 566 ps
+   * - tile request and fill
+     - 330 ps
+     - 613 ps
+   * - dispatch out, ``disp_ready`` in
+     - 472 ps
+     - 471 ps
+   * - APB
+     - 2.5 ns
+     - 2.5 ns
+   * - scan and test pins, func
+     - 471.5 ps
+     - 471.5 ps
+   * - SRAM read to register
+     - 240 ps access, derated 10%
+     - about 610 ps net
+
+Every port is registered on the inside, with only the reset gate after the
+four handshake output registers. The SRAM read data is registered before the
+texel select and the 2x2 minimum.
+
+SLVT cells are limited to 35% of the cells and go first to the arithmetic
+stages, then to the fill, depth-test and append paths.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W wide and H = 4/3 W high, and the
+L1 fills the notch at the northeast, W/2 by H/2, outside the die. The L's
+area is three quarters of the box, W^2. At 53% utilization over the L,
+W = sqrt((cell area + macro area) / 0.53). The six macros have
+4 x 16.72 x 42 + 2 x 16.72 x 84 = 5,618 um2. With the plan's estimate of
+9,500 um2 of cells after scan, the L is 28,500 um2 and the box about 169 by
+225 um. The outline is fixed from the first full synthesis at RTL freeze
+and does not grow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - northwest quadrant
+     - intake at the descriptor pins, camera subtraction, cone test and view
+       transform, constants beside the APB pins
+   * - southwest quadrant
+     - projection and rectangle, both in-flight SRAMs side by side at its east
+       end flush with the south core edge, pins facing east, and the append
+       unit at the dispatch pins in the middle of the south edge
+   * - inner corner
+     - tag stage and miss queue, beside the ``tile_req_*`` pins on the
+       notch's west edge
+   * - southeast quadrant
+     - fill register along the notch's south edge, the four tile banks in
+       two facing columns of two with pins toward a central channel for the
+       fill and read buses, and the depth test below them
+
+Descriptor input, APB, clocks, resets and scan are on the west edge, tile
+request and fill on the two notch edges facing the L1, and dispatch on the
+south edge. Macros keep N or FN orientation so their M4 pins stay on a
+vertical edge facing the logic that drives them. They sit flush with the
+core edge or leave at least 14 um of rows beside them, and each SRAM input
+has room for about five hold buffers at the fast corner.
+
+Power grid
+----------
+
+Standard-cell rails run on M1 and M2, straps on M5 to M7, and the grid on M8
+and M9, whose M9 straps are the block's power pins. Each SRAM gets a macro
+grid to its M4 supply pins. Signals use M1 to M7. The static IR drop limit is
+2% per rail, with 3 mW for each 256x128 macro and 2 mW for each 256x64
+macro. These macro figures, and every figure that rests on the SRAMs'
+typical-only models, are estimates.
+
+Test
+----
+
+Full scan. The kit's scan flop has no asynchronous reset, so the core uses
+synchronous resets behind the reset synchronizers, and in ``test_mode`` each
+synchronized reset is driven from its pin. Chains 0 to 14 hold the ``clk``
+flops, balanced within one flop, and chain 15 holds the ``pclk`` flops.
+Chains are stitched by placement after the first global placement, and no
+chain ends on a synchronizer's first stage. In ``shift`` both clocks run at
+10 ns.
+
+Verification
+------------
+
+The reference model (``model/ccu_model.py``) gives the expected dispatch
+stream and register reads for each case in ``tests/cases``. The self-checking
+testbench drives descriptors, models the L1 with random latency and in-order
+fills, drives ``disp_ready`` and APB, and compares every dispatch entry and
+register read. Its all-hit run reports ``hit_clusters_per_cycle`` and the
+sustained workload reports ``clusters_per_cycle``. Two Murphi models check the
+tile request and fill protocol and the tag, in-flight and depth-test
+pipeline (Quetta-CCU protocol models).
