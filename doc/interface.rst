@@ -194,7 +194,8 @@ A descriptor with the frame-start bit set begins a frame.
   marker that is never appended.
 - When it reaches the append stage, every slot's count is copied to the
   snapshot and cleared, and then the frame start, if it survived, is appended
-  as the first entry of the new frame (``CNT_FRAMES`` counts frame starts).
+  as the first entry of the new frame, subject to the capacity check like any
+  survivor (``CNT_FRAMES`` counts frame starts).
 - No later cluster uses a tile fetched before the frame start. Tiles are
   fetched again even when the handle is unchanged.
 

@@ -1,0 +1,5 @@
+rtl/ccu_pkg.sv
+tb/models/ICGx1_ASAP7_75t_L.v
+rtl/ccu_clock_gate.sv
+rtl/ccu_append.sv
+tests/unit/control/tb_ccu_append.sv
