@@ -1,0 +1,55 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $thread_count
+read_db $layout_dir/ccu_pdn.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+set block [ord::get_db_block]
+
+# first placement, then the scan chains by location
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+write_db $layout_dir/ccu_global.odb
+
+# buffering, legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+set report $layout_dir/ccu_placed_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} \
+  -digits 1 >> $report
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1
+report_design_area
+
+# threshold voltage mix
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+puts [format "place: %d cells, %.1f %% of them SLVT" $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
+
+write_db $layout_dir/ccu_placed.odb
+write_def $layout_dir/ccu_placed.def
+write_verilog -remove_cells [list $tap_master] $layout_dir/ccu_placed.v

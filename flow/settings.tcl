@@ -1,0 +1,76 @@
+set design_top ccu
+set thread_count 4
+
+# design inputs and outputs
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/ccu.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/ccu_func.sdc"}]
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L SL R}
+set macro_masters {fakeram_256x64 fakeram_256x128}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set row_height 0.270
+set site_width 0.054
+
+# outline
+# A sizing area of 0 takes the cell area of the netlist, with each flop counted
+# as its scan twin. The figure is written here once the outline is frozen.
+set target_utilization 0.53
+set sizing_cell_area 0
+set die_margin 2.16
+set notch_fraction 0.5
+set aspect_ratio 1.3333
+
+# macros
+set macro_halo 2.0
+set macro_min_rows 14.0
+set inflight_instances {u_inflight0 u_inflight1}
+set inflight_east_rows 16.2
+set inflight_channel 16.2
+set tile_bank_instances {u_tile_bank0 u_tile_bank1 u_tile_bank2 u_tile_bank3}
+set tile_channel 20.52
+set tile_fill_rows 8.1
+set tile_bank_gap 4.32
+set hold_reserve_width 2.16
+
+# pins
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+set pin_pitch 0.192
+set west_pins {{desc_*} {apb_*} {clk rst_n pclk presetn test_mode scan_en} {scan_in* scan_out*}}
+set notch_west_pins {tile_req_*}
+set notch_south_pins {tile_fill_*}
+set south_pins {disp_*}
+
+# placement
+set place_density 0.62
+set region_density_limit 0.70
+
+# quadrant of each unit by instance pattern, reported after placement
+set unit_regions {
+  northwest {u_intake.* u_datapath.u_camera_sub* u_datapath.u_cone* u_datapath.u_view* u_regs.* u_apb.* u_cdc_bridge.*}
+  southwest {u_datapath.u_project* u_datapath.u_rect* u_append.*}
+  southeast {u_depth_test.*}
+}
+
+# scan
+# The first stage of every synchronizer matches this pattern, and no chain may end on it.
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_core_clock clk
+set scan_core_chains 15
+set scan_apb_clock pclk
+set scan_band_height 10.8
+set sync_first_stage {*_sync.stage1*}
+
+# routing layers
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set clock_layer_max M7
