@@ -330,7 +330,9 @@ Resets
 by two flops of their own clock. Every port therefore changes only at an edge
 of its own clock, including on entry to reset. From the second rising edge of
 ``clk`` after ``rst_n`` falls until the second after it rises, ``desc_ready``,
-``tile_req_valid``, ``tile_fill_ready`` and ``disp_valid`` are low. A beat
+``tile_req_valid``, ``tile_fill_ready`` and ``disp_valid`` are low, and from the second rising
+edge of ``pclk`` after ``presetn`` falls until the second after it rises,
+``apb_pready`` and ``apb_pslverr`` are low. A beat
 that moves at the first of these edges is taken into logic that the reset
 then clears, as happens to all work in flight.
 
@@ -359,7 +361,9 @@ domain and the four-phase handshake:
      - 4 ``pclk`` cycles and 8 ``clk`` cycles, whichever is longer
 
 The first transfer after a reset may be offered at the first edge after
-release, and is taken when its ready is high.
+release, and is taken when its ready is high. An APB access whose setup
+phase falls before the APB side has left reset starts at its access phase
+and completes normally.
 
 Where requests meet
 -------------------

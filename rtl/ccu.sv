@@ -146,6 +146,8 @@ module ccu
   logic [31:0] reg_rdata;
   logic reg_slverr;
 
+  logic apb_pready_q;
+  logic apb_pslverr_q;
   logic apb_req;
   logic apb_req_write;
   logic [11:0] apb_req_addr;
@@ -154,11 +156,15 @@ module ccu
   logic [31:0] apb_done_rdata;
   logic apb_done_slverr;
 
-  // handshake outputs close with the synchronized reset
-  assign desc_ready = desc_ready_q && !rst;
-  assign tile_req_valid = tile_req_valid_q && !rst;
-  assign tile_fill_ready = tile_fill_ready_q && !rst;
-  assign disp_valid = disp_valid_q && !rst;
+  // handshake outputs close with the synchronized reset. They take it from
+  // the synchronizers themselves, not the test-mode select, so a reset pin
+  // never reaches an output combinationally.
+  assign desc_ready = desc_ready_q && rst_sync_n;
+  assign tile_req_valid = tile_req_valid_q && rst_sync_n;
+  assign tile_fill_ready = tile_fill_ready_q && rst_sync_n;
+  assign disp_valid = disp_valid_q && rst_sync_n;
+  assign apb_pready = apb_pready_q && prst_sync_n;
+  assign apb_pslverr = apb_pslverr_q && prst_sync_n;
 
   ccu_intake #(
     .DRAW_SLOTS (DRAW_SLOTS)
@@ -350,8 +356,8 @@ module ccu
     .apb_paddr       (apb_paddr),
     .apb_pwdata      (apb_pwdata),
     .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
+    .apb_pready      (apb_pready_q),
+    .apb_pslverr     (apb_pslverr_q),
     .req             (apb_req),
     .req_write       (apb_req_write),
     .req_addr        (apb_req_addr),

@@ -22,13 +22,11 @@ module ccu_apb (
 
   logic setup;
   logic finish;
-  logic orphan;
 
-  assign setup = apb_psel && !apb_penable && !req;
+  // an access phase with no request behind it began while the reset was
+  // still being released, so it starts its request there
+  assign setup = apb_psel && !req && !apb_pready;
   assign finish = req && done;
-
-  // an access phase with no request behind it was caught by a reset, and ends with an error
-  assign orphan = apb_psel && apb_penable && !req && !apb_pready;
 
   // request held for the crossing
   always_ff @(posedge pclk) begin
@@ -56,8 +54,8 @@ module ccu_apb (
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pready <= finish || orphan;
-      apb_pslverr <= finish ? done_slverr : orphan;
+      apb_pready <= finish;
+      apb_pslverr <= finish && done_slverr;
       apb_prdata <= finish && !done_slverr ? done_rdata : '0;
     end
   end
