@@ -15,9 +15,11 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 write_db $layout_dir/ccu_global.odb
 
-# buffering, legal placement
+# buffering, setup repair, legal placement
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
 improve_placement
 check_placement
