@@ -52,6 +52,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "place: %d cells, %.1f %% of them SLVT" $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
 
+source flow/place_checks.tcl
+
 write_db $layout_dir/ccu_placed.odb
 write_def $layout_dir/ccu_placed.def
 write_verilog -remove_cells [list $tap_master] $layout_dir/ccu_placed.v
