@@ -77,7 +77,8 @@
       "+test=misses",
       "+test=frames",
       "+test=capacity",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=apb_race",
       "+test=reset_core",
       "+test=reset_apb",

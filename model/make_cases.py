@@ -609,7 +609,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--draw-slots", type=int, default=32)
+    parser.add_argument("--draw-slots", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--suffix", default="")
     parser.add_argument("cases", nargs="*", default=list(CASES))

@@ -1,7 +1,7 @@
 module ccu
   import ccu_pkg::*;
 #(
-  parameter int DRAW_SLOTS = 32
+  parameter int DRAW_SLOTS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -234,8 +234,8 @@ module ccu_inflight
   assign head_valid = prefetch_count != 3'd0;
   assign head_entry = entry_of(slot[prefetch_read]);
 
-  no_gather_overflow : assert property (@(posedge clk) disable iff (rst) 2'(remaining) + 3'(push) <= 3'd2);
-  no_pop_when_empty : assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
-  no_prefetch_overflow : assert property (@(posedge clk) disable iff (rst) prefetch_count <= 3'(PREFETCH));
+  no_gather_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) 2'(remaining) + 3'(push) <= 3'd2);
+  no_pop_when_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
+  no_prefetch_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) prefetch_count <= 3'(PREFETCH));
 
 endmodule

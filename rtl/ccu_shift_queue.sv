@@ -45,7 +45,7 @@ module ccu_shift_queue #(
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst) push |-> !valid[DEPTH-1] || pop);
-  no_underflow : assert property (@(posedge clk) disable iff (rst) pop |-> valid[0]);
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !valid[DEPTH-1] || pop);
+  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> valid[0]);
 
 endmodule

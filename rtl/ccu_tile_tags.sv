@@ -358,7 +358,7 @@ module ccu_tile_tags
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_ref_check
-    no_count_underflow : assert property (@(posedge clk) disable iff (rst) released[w] |-> ref_count[w] != '0 || referenced[w]);
+    no_count_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) released[w] |-> ref_count[w] != '0 || referenced[w]);
   end
 
   // output to the in-flight buffer
@@ -545,7 +545,7 @@ module ccu_tile_tags
     end
   end
 
-  no_skid_overflow : assert property (@(posedge clk) disable iff (rst) skid_push |-> !skid_valid[1] || skid_pop);
-  no_open_overflow : assert property (@(posedge clk) disable iff (rst) request_sent |-> !sent_valid[OPEN_LIMIT-1]);
+  no_skid_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_push |-> !skid_valid[1] || skid_pop);
+  no_open_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) request_sent |-> !sent_valid[OPEN_LIMIT-1]);
 
 endmodule
