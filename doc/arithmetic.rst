@@ -401,39 +401,34 @@ conservative.
 Pipeline and size
 -----------------
 
-The longest chain runs through the square root: camera subtraction
-(3 stages), the extent sum, its scaling and the widened radius (8), zn and
-zs (2), c (2), the root's operand (2), ``sqrt`` (4), q (2), the numerators
-(2), the bound products (2), the margin (3), the widened bounds (2), and the
-clamp, floor and level choice (3). This is about 35 stages with four stages
-for each of ``recip`` and ``sqrt``. The view sums run beside the widened
-radius, ci and cs beside the square root, and the cone test and the depth
-finish early and wait in delay registers.
+Each add and multiply takes two stages, and ``recip`` and ``sqrt`` three. The
+camera subtraction takes two stages, the cone test stages 1 to 16 (the
+widened radius is ready at stage 9), the view transform stages 3 to 8 beside
+it, the projection and depth stages 9 to 27 and the rectangle stages 28 to 32,
+so the datapath is 32 stages deep. The cone result and the depth finish early
+and wait in delay registers.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - primitives
-     - cells (estimate)
+     - cells at synthesis (16 slots)
    * - camera subtraction
      - 3 FP32 subtractions rounded to 20 bits, ``round20`` of the radius
-     - 2,500
+     - 3,579
    * - cone test and widened radius
      - 5 full multiplies, 5 by small integers or constants, 9 adds
-     - 7,500
+     - 9,854
    * - view transform
      - 9 multiplies, 6 adds
-     - 6,500
+     - 8,235
    * - projection and depth
      - 14 full multiplies, 5 by constants, 12 adds, 2 ``sqrt``, 2 ``recip``
-     - 15,500
+     - 18,704
    * - rectangle
      - clamps, floors, level choice and footprint
-     - 2,500
-   * - total
-     -
-     - about 34,500
+     - 1,978
 
 Checking
 --------
