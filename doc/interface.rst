@@ -344,8 +344,9 @@ core is in reset, every APB access completes with ``apb_pslverr``.
 
 An APB reset alone clears the APB protocol machine and the APB side of the
 crossing, and through a synchronized copy the core side of the crossing. It
-leaves the core and its registers running. A core access in progress is
-finished but its answer is discarded.
+leaves the core and its registers running. The APB requester is reset by the
+same ``presetn`` and abandons an access in progress. A core access that has
+already started is finished but its answer is discarded.
 
 Minimum reset lengths, which cover both synchronizers, the copy in the other
 domain and the four-phase handshake:

@@ -194,44 +194,51 @@ module ccu_append
     end
   end
 
-  // output skid buffer at the pins
-  dispatch_t [1:0] out_entry;
-  logic out_write_ptr;
-  logic out_read_ptr;
-  logic [1:0] out_fill;
-  logic [1:0] out_fill_next;
+  // output register at the pins with one skid entry behind it
+  dispatch_t out_main;
+  dispatch_t out_spare;
+  logic spare_valid;
   logic out_push;
   logic out_pop;
-  dispatch_t out_head;
+  logic write_main;
+  logic write_spare;
+  logic main_valid_next;
+  logic spare_valid_next;
 
   assign out_push = stage_fire && increment;
   assign out_pop = disp_valid_q && disp_ready;
-  assign out_fill_next = out_fill + {1'b0, out_push} - {1'b0, out_pop};
+  assign write_main = !disp_valid_q || (out_pop && !spare_valid);
+  assign write_spare = disp_valid_q && !out_pop && !spare_valid;
+  assign main_valid_next = (disp_valid_q && !out_pop) || spare_valid || out_push;
+  assign spare_valid_next = (spare_valid && !out_pop) || (out_push && disp_valid_q && !out_pop);
 
-  // the free entry is written for every survivor, and becomes valid only when the slot had room
+  // the free register is written for every survivor, and becomes valid only when the slot had room
   always_ff @(posedge clk) begin
-    if (stage_fire && stage_append) begin
-      out_entry[out_write_ptr] <= '{position: count_read, slot: stage_slot, id: stage_id};
+    if (out_pop && spare_valid) begin
+      out_main <= out_spare;
+    end else if (stage_fire && stage_append && write_main) begin
+      out_main <= '{position: count_read, slot: stage_slot, id: stage_id};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_fire && stage_append && write_spare) begin
+      out_spare <= '{position: count_read, slot: stage_slot, id: stage_id};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_write_ptr <= 1'b0;
-      out_read_ptr <= 1'b0;
-      out_fill <= 2'd0;
       disp_valid_q <= 1'b0;
+      spare_valid <= 1'b0;
       out_room <= 1'b1;
     end else begin
-      out_write_ptr <= out_write_ptr ^ out_push;
-      out_read_ptr <= out_read_ptr ^ out_pop;
-      out_fill <= out_fill_next;
-      disp_valid_q <= out_fill_next != 2'd0;
-      out_room <= out_fill_next != 2'd2;
+      disp_valid_q <= main_valid_next;
+      spare_valid <= spare_valid_next;
+      out_room <= !spare_valid_next;
     end
   end
 
-  assign out_head = out_entry[out_read_ptr];
-  assign disp_data = {8'd0, out_head.position, {(8 - SLOT_W){1'b0}}, out_head.slot, out_head.id};
+  assign disp_data = {8'd0, out_main.position, {(8 - SLOT_W){1'b0}}, out_main.slot, out_main.id};
 
 endmodule

@@ -175,6 +175,7 @@ module tb_ccu_apb;
     int wait_cycles;
     logic overlap;
     logic held_in_reset;
+    logic abandoned;
     access_t a;
 
     pwrite = $urandom_range(0, 1);
@@ -189,13 +190,30 @@ module tb_ccu_apb;
     #1;
     penable = 1'b1;
     wait_cycles = 0;
+    abandoned = 1'b0;
     do begin
       @(posedge pclk);
       wait_cycles++;
       if (pready && pslverr && prdata !== '0) begin
         fail("read data with an error");
       end
-    end while (!pready && wait_cycles < 200);
+      abandoned = prst;
+    end while (!pready && !abandoned && wait_cycles < 200);
+
+    // the requester is reset with the apb side and drops its transfer
+    if (abandoned) begin
+      if (accesses.size() - log_start > 1) begin
+        fail("an abandoned transfer reached the core more than once");
+      end
+      caught++;
+      #1;
+      psel = 1'b0;
+      penable = 1'b0;
+      wait (!prst);
+      @(posedge pclk);
+      #1;
+      return;
+    end
     if (!pready) begin
       fail($sformatf("transfer at %0t did not complete", start));
     end
