@@ -159,6 +159,7 @@ module ccu_tb;
   bit reset_run = 1'b0;
   bit reset_core_on = 1'b0;
   bit reset_apb_on = 1'b0;
+  bit test_mode_run = 1'b0;
   int reset_total = 0;
   longint cycle_limit = 3000000;
 
@@ -280,11 +281,16 @@ module ccu_tb;
   int transfer_cycles = 0;
   logic edge_psel;
   logic edge_penable;
+  logic edge_presetn;
   logic held_pready;
   logic [31:0] held_prdata;
   logic held_pslverr;
   logic apb_sync_first = 1'b1;
   logic apb_reset = 1'b0;
+
+  // test-mode sequence, which drives the APB inputs itself
+  bit apb_directed = 1'b0;
+  int directed_total = 0;
 
   // end of run
   bit resets_done = 1'b0;
@@ -677,6 +683,7 @@ module ccu_tb;
         gap_percent = 20;
         reset_run = 1'b1;
         reset_core_on = 1'b1;
+        test_mode_run = 1'b1;
         reset_total = 50;
       end
       "reset_apb": begin
@@ -684,6 +691,7 @@ module ccu_tb;
         gap_percent = 20;
         reset_run = 1'b1;
         reset_apb_on = 1'b1;
+        test_mode_run = 1'b1;
         reset_total = 36;
       end
       "reset_both": begin
@@ -929,7 +937,7 @@ module ccu_tb;
   // descriptor sequencer
 
   function automatic void desc_drive();
-    if (!rst_n || sequence_state == SEQ_HOLD) begin
+    if (!rst_n || (sequence_state == SEQ_HOLD && !inject_offer)) begin
       desc_valid = 1'b0;
       offer_inject = 1'b0;
       desc_data = random_wide();
@@ -1171,56 +1179,65 @@ module ccu_tb;
       @(posedge pclk);
       edge_psel = apb_psel;
       edge_penable = apb_penable;
+      edge_presetn = presetn;
       #(pclk_skew);
       apb_step();
     end
   endtask
 
   function automatic void apb_step();
+    logic window;
+
     pcycle++;
 
+    // window is the synchronized APB reset that gates the outputs seen at this edge
+    window = apb_reset;
     apb_reset = !apb_sync_first;
-    apb_sync_first = presetn;
+    apb_sync_first = edge_presetn;
     if (apb_reset && clk_checks)
       apb_checks = 1'b1;
+    if (apb_checks && window && (held_pready !== 1'b0 || held_pslverr !== 1'b0))
+      fail($sformatf("APB output not low inside the APB reset (apb_pready %b, apb_pslverr %b)", held_pready, held_pslverr));
 
-    if (!presetn) begin
-      if (active_channel == 0 || active_channel == 1) begin
-        if (transfer_generation == sequence_generation)
-          request_pending[active_channel] = 1'b1;
-      end
-      active_channel = -1;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-      apb_gap = 0;
-    end else if (edge_psel && !edge_penable) begin
-      apb_penable = 1'b1;
-    end else if (edge_psel && edge_penable && held_pready === 1'b1) begin
-      apb_complete(held_prdata, held_pslverr);
-      apb_penable = 1'b0;
-      apb_gap = random_below(4, 1);
-      if (apb_gap == 0)
-        apb_start();
-      if (active_channel < 0)
-        apb_psel = 1'b0;
-    end else if (edge_psel && edge_penable) begin
-      if (pcycle - transfer_start_pcycle > 400) begin
-        fail($sformatf("APB access to %03h never completed", transfer_addr));
+    if (!apb_directed) begin
+      if (!presetn) begin
+        if (active_channel == 0 || active_channel == 1) begin
+          if (transfer_generation == sequence_generation)
+            request_pending[active_channel] = 1'b1;
+        end
         active_channel = -1;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
+        apb_gap = 0;
+      end else if (edge_psel && !edge_penable) begin
+        apb_penable = 1'b1;
+      end else if (edge_psel && edge_penable && held_pready === 1'b1) begin
+        apb_complete(held_prdata, held_pslverr);
+        apb_penable = 1'b0;
+        apb_gap = random_below(4, 1);
+        if (apb_gap == 0)
+          apb_start();
+        if (active_channel < 0)
+          apb_psel = 1'b0;
+      end else if (edge_psel && edge_penable) begin
+        if (pcycle - transfer_start_pcycle > 400) begin
+          fail($sformatf("APB access to %03h never completed", transfer_addr));
+          active_channel = -1;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end
+      end else if (active_channel < 0) begin
+        if (apb_gap > 0)
+          apb_gap--;
+        else
+          apb_start();
       end
-    end else if (active_channel < 0) begin
-      if (apb_gap > 0)
-        apb_gap--;
-      else
-        apb_start();
-    end
 
-    if (!apb_psel) begin
-      apb_paddr = 12'(random_word(1));
-      apb_pwdata = random_word(1);
-      apb_pwrite = random_percent(50, 1);
+      if (!apb_psel) begin
+        apb_paddr = 12'(random_word(1));
+        apb_pwdata = random_word(1);
+        apb_pwrite = random_percent(50, 1);
+      end
     end
 
     held_pready = apb_pready;
@@ -1231,7 +1248,7 @@ module ccu_tb;
   function automatic void apb_start(bit background_now = 1'b0);
     int channel;
     channel = -1;
-    if (active_channel >= 0 || !presetn)
+    if (active_channel >= 0 || !presetn || apb_directed)
       return;
     if (request_pending[0])
       channel = 0;
@@ -1359,9 +1376,11 @@ module ccu_tb;
     reset_rise[1] = 1.0e18;
   endfunction
 
-  function automatic void release_core(bit inject);
+  function automatic void release_core(bit inject, bit start = 1'b1);
     rst_n = 1'b1;
     reset_rise[1] = $realtime;
+    if (!start)
+      return;
     sequence_restart(inject);
     sequence_advance();
     desc_drive();
@@ -1391,6 +1410,200 @@ module ccu_tb;
     end
   endtask
 
+  // test-mode resets
+
+  task automatic wait_pclk_steps(int count);
+    repeat (count) begin
+      @(posedge pclk);
+      #(pclk_skew + 0.002);
+    end
+  endtask
+
+  // clocks run and valid inputs stay low across a change of test_mode, whose reset paths differ
+  task automatic settle_clocks();
+    wait_clk_steps(8);
+    wait_pclk_steps(3);
+  endtask
+
+  task automatic directed_access(bit write, logic [11:0] address, logic [31:0] data,
+                                 output logic [31:0] read_data, output logic error);
+    int waited;
+
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = {address[11:2], 2'(random_word(1))};
+    apb_pwdata = write ? data : random_word(1);
+    wait_pclk_steps(1);
+
+    apb_penable = 1'b1;
+    waited = 0;
+    while (held_pready !== 1'b1 && waited < 400) begin
+      wait_pclk_steps(1);
+      waited++;
+    end
+    read_data = held_prdata;
+    error = held_pslverr;
+    if (held_pready !== 1'b1) begin
+      fail($sformatf("test-mode APB access to %03h never completed", address));
+      error = 1'bx;
+    end
+
+    wait_pclk_steps(1);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    directed_total++;
+    last_progress = cycle;
+  endtask
+
+  task automatic directed_write(logic [11:0] address, logic [31:0] data, bit error_expected);
+    logic [31:0] read_data;
+    logic error;
+    directed_access(1'b1, address, data, read_data, error);
+    if (error !== error_expected)
+      fail($sformatf("test-mode APB write of %03h completed with pslverr %b, expected %b", address, error, error_expected));
+  endtask
+
+  task automatic directed_read(logic [11:0] address, logic [31:0] data, logic [31:0] mask, bit error_expected);
+    logic [31:0] read_data;
+    logic error;
+    directed_access(1'b0, address, 32'h0, read_data, error);
+    if (error !== error_expected)
+      fail($sformatf("test-mode APB read of %03h completed with pslverr %b, expected %b", address, error, error_expected));
+    else if (error && read_data !== 32'h0)
+      fail($sformatf("test-mode APB read of %03h with pslverr returned %08h, not 0", address, read_data));
+    else if (!error && ((read_data ^ data) & mask) !== 32'h0)
+      fail($sformatf("test-mode APB read of %03h returned %08h, expected %08h under mask %08h", address, read_data, data, mask));
+  endtask
+
+  task automatic offer_out_of_range();
+    int waited;
+
+    for (int i = 0; i < 8; i++)
+      inject_data[32*i +: 32] = random_word(2);
+    inject_data[199:192] = 8'hFF;
+    inject_data[200] = 1'b0;
+    inject_offer = 1'b1;
+
+    waited = 0;
+    while (inject_offer && waited < 2000) begin
+      wait_clk_steps(1);
+      waited++;
+    end
+    if (inject_offer) begin
+      fail("out-of-range descriptor not taken in test mode");
+      inject_offer = 1'b0;
+    end
+  endtask
+
+  // in test_mode the core reset acts straight from rst_n and clears every register
+  task automatic test_mode_core(real core_hold);
+    logic [11:0] capacity_address;
+    logic [15:0] capacity;
+    logic [31:0] camera;
+    real fall;
+
+    capacity_address = REG_CAPACITY + 12'(4 * random_below(DRAW_SLOTS, 2));
+    capacity = 16'(random_word(2)) | 16'h0001;
+    camera = random_word(2) | 32'h4000_0000;
+
+    repeat (3)
+      offer_out_of_range();
+    directed_write(capacity_address, 32'(capacity), 1'b0);
+    directed_write(REG_CAM_X, camera, 1'b0);
+    directed_read(capacity_address, 32'(capacity), 32'hFFFF, 1'b0);
+    directed_read(REG_CAM_X, camera, 32'hFFFF_FFFF, 1'b0);
+    directed_read(REG_CNT_RANGE, 32'd3, 32'hFFFF_FFFF, 1'b0);
+    directed_write(REG_COMMIT, 32'h1, 1'b0);
+    directed_read(REG_STATUS, 32'h2, 32'hF, 1'b0);
+
+    rst_n = 1'b0;
+    note_core_fall();
+    fall = $realtime;
+    wait_pclk_steps(3);
+    directed_read(capacity_address, 32'h0, 32'h0, 1'b1);
+    if ($realtime - fall < core_hold)
+      #(core_hold - ($realtime - fall));
+    rst_n = 1'b1;
+    reset_rise[1] = $realtime;
+
+    wait_clk_steps(8);
+    wait_pclk_steps(4);
+    directed_read(REG_ID, ID_VALUE, ID_MASK, 1'b0);
+    directed_read(REG_STATUS, 32'h8, 32'hF, 1'b0);
+    directed_read(capacity_address, 32'h0, 32'hFFFF, 1'b0);
+    directed_read(REG_CAM_X, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    for (logic [11:0] address = REG_CNT_RANGE; address <= REG_CNT_FRAMES; address += 12'h4)
+      directed_read(address, 32'h0, 32'hFFFF_FFFF, 1'b0);
+  endtask
+
+  // in test_mode the APB reset acts straight from presetn, so an access offered as it falls is never taken
+  task automatic test_mode_apb();
+    logic [11:0] capacity_address;
+    logic [15:0] kept;
+    logic [15:0] offered;
+
+    capacity_address = REG_CAPACITY + 12'(4 * random_below(DRAW_SLOTS, 2));
+    kept = 16'(random_word(2)) | 16'h0001;
+    offered = ~kept;
+
+    directed_write(capacity_address, 32'(kept), 1'b0);
+    directed_read(capacity_address, 32'(kept), 32'hFFFF, 1'b0);
+
+    presetn = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = {capacity_address[11:2], 2'(random_word(1))};
+    apb_pwdata = 32'(offered);
+    wait_pclk_steps(1);
+    apb_penable = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      if (held_pready !== 1'b0 || held_pslverr !== 1'b0)
+        fail($sformatf("APB access offered in test mode with presetn low was answered (apb_pready %b, apb_pslverr %b)",
+          held_pready, held_pslverr));
+      wait_pclk_steps(1);
+    end
+
+    // the requester is in reset too and abandons the access
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    wait_pclk_steps(2);
+    presetn = 1'b1;
+    apb_rise = $realtime;
+
+    wait_pclk_steps(4);
+    directed_read(REG_ID, ID_VALUE, ID_MASK, 1'b0);
+    directed_read(capacity_address, 32'(kept), 32'hFFFF, 1'b0);
+    directed_write(capacity_address, 32'(offered), 1'b0);
+    directed_read(capacity_address, 32'(offered), 32'hFFFF, 1'b0);
+  endtask
+
+  task automatic run_test_mode(real core_hold);
+    longint give_up;
+
+    give_up = pcycle + 400;
+    do
+      wait_pclk_steps(1);
+    while (active_channel >= 0 && pcycle < give_up);
+    if (active_channel >= 0)
+      fail("APB requester never idle before the test-mode resets");
+    apb_directed = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    settle_clocks();
+    test_mode = 1'b1;
+    settle_clocks();
+    if (reset_core_on)
+      test_mode_core(core_hold);
+    if (reset_apb_on)
+      test_mode_apb();
+    settle_clocks();
+    test_mode = 1'b0;
+    settle_clocks();
+  endtask
+
   task automatic run_resets();
     real core_hold;
     real apb_hold;
@@ -1418,14 +1631,34 @@ module ccu_tb;
     apb_release = 6.0 * pclk_period + 0.001 * real'(random_below(3000, 2));
     if (core_release < apb_release) begin
       #(core_release);
-      release_core(1'b0);
+      release_core(1'b0, !test_mode_run);
       #(apb_release - core_release);
       release_apb();
     end else begin
       #(apb_release);
       release_apb();
       #(core_release - apb_release);
-      release_core(1'b0);
+      release_core(1'b0, !test_mode_run);
+    end
+
+    // the case starts after the test-mode resets and an ordinary reset of both sides
+    if (test_mode_run) begin
+      run_test_mode(core_hold);
+      rst_n = 1'b0;
+      note_core_fall();
+      presetn = 1'b0;
+      apb_directed = 1'b0;
+      if (core_hold < apb_hold) begin
+        #(core_hold);
+        release_core(1'b0);
+        #(apb_hold - core_hold);
+        release_apb();
+      end else begin
+        #(apb_hold);
+        release_apb();
+        #(core_hold - apb_hold);
+        release_core(1'b0);
+      end
     end
 
     for (int index = 0; index < reset_total; index++) begin
@@ -1531,8 +1764,8 @@ module ccu_tb;
     $display("BENCH INFO %0d clk cycles, %0d descriptors taken, %0d entries, %0d tile requests, %0d fill beats, %0d APB accesses",
       cycle, desc_accepted_total, entries_total, requests_total, beats_total, transfers_done);
     if (reset_run)
-      $display("BENCH INFO %0d core resets, %0d APB resets, %0d first-cycle descriptors, %0d first-cycle APB accesses, transfer %0d clk cycles",
-        core_resets, apb_resets, reset_first_desc, reset_first_apb, transfer_cycles);
+      $display("BENCH INFO %0d core resets, %0d APB resets, %0d first-cycle descriptors, %0d first-cycle APB accesses, transfer %0d clk cycles, %0d test-mode accesses",
+        core_resets, apb_resets, reset_first_desc, reset_first_apb, transfer_cycles, directed_total);
     if (error_count == 0) begin
       if (test_name == "all_hits") begin
         if (!mark_done || mark_accepted == 0) begin
