@@ -18,6 +18,16 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS), \
 	$(LIB_DIR)/fakeram_256x64.lib \
 	$(LIB_DIR)/fakeram_256x128.lib
 
+# the layout also resizes into rvt cells, so equivalence reads every flavor
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT, \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(LIB_DIR)/fakeram_256x64.lib \
+	$(LIB_DIR)/fakeram_256x128.lib
+
 # DFFHQx4 and the flops with asynchronous controls have no scan twin
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFASRHQN* SDF*
 
@@ -62,7 +72,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'ccu'
 verilog_design2_top: 'ccu'
-liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
 mode: replace
 golden_x: free
 coarse_cells: true
