@@ -19,3 +19,49 @@ include tools/tools.mk
 synth: $(SYNTH_DIR)/ccu.v
 
 sizes: $(SIZES_DIR)/sizes.txt
+
+-include flow/backend.mk
+include tests/tests.mk
+
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/ccu.toml
+
+.PHONY: cases unit model ci ci-function ci-model ci-layout ci-equiv ci-early ci-dft
+
+# test cases from the reference model
+cases:
+	python3 model/make_cases.py
+	python3 model/make_cases.py --draw-slots 32 --suffix _32 frames capacity
+	python3 model/make_cases.py --draw-slots 48 --suffix _48 frames capacity
+
+unit:
+	$(MAKE) -C tests/unit/control
+	$(MAKE) -C tests/unit/cache
+	python3 tests/unit/datapath/run.py
+
+# protocol models, outside continuous integration
+model:
+	bash model/murphi/run.sh
+
+# continuous integration: function, rounding, layout through placement, equivalence, early sign-off
+ci: ci-function ci-model ci-layout ci-equiv ci-early ci-dft
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
+
+ci-model:
+	python3 model/check_rounding.py
+	$(MAKE) -C tests/unit/control
+	$(MAKE) -C tests/unit/cache
+
+ci-layout: layout-check
+
+ci-equiv: layout-place
+	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/ccu_placed.v
+
+ci-early: layout-place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/ccu_placed.def --out $(BUILD_DIR)/signoff/ci-early
+
+ci-dft: layout-place
+	$(MAKE) x-reset
+	$(MAKE) scan-shift NETLIST=$(LAYOUT_DIR)/ccu_placed.v
