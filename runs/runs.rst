@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at SS with the
+functional constraints; at placement it uses placement parasitics and ideal
+clocks. Area is standard-cell area without the six SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - R9 trial, multiply and add pair
+     - R9 trial
+     - placement
+     - +41.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - trial only
+   * - first full placement, 32 slots
+     - first placements
+     - placement
+     - -239.6
+     - -27,637.6
+     - not run
+     - not run
+     - not run
+     - 12,583
+   * - setup repair at placement, 32 slots
+     - first placements
+     - placement
+     - +14.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,364
+   * - 16 slots, outputs from the synchronizers
+     - first placements
+     - placement
+     - +20.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,640
