@@ -82,7 +82,8 @@
       "+test=apb_race",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=random +seed=3 +case=edges"
     ]
   },
   "spec": "doc/interface.rst",
