@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/ccu.v"
-def = "build/layout/ccu_final.def"
-gds = "build/layout/ccu_final.gds"
+def = "build/backend/ccu_final.def"
+gds = "build/backend/ccu_final.gds"
 
 [[mode]]
 name = "func"

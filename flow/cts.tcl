@@ -1,0 +1,299 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+set backend_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : "build/backend"}]
+set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$layout_dir/ccu_placed.def"}]
+
+# tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set max_skew 25
+set max_sink_slew 60
+set max_tree_slew 50
+set setup_margin 10
+set hold_margin 10
+set sram_clock_pin clk
+set port_buffer BUFx2_ASAP7_75t_L
+
+# libraries at both corners
+define_corners ss ff
+read_lef $tech_lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach {corner tag} {ss SS ff FF} {
+  foreach flavor $vt_flavors {
+    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${family}_${flavor}VT_${tag}_nldm_$release.lib*]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_def $placed_def
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+# The scan enable is left free here, so that the shift paths get hold repair
+# and its buffer tree is timed. Sign-off holds it at 0 or 1 in each mode.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# port buffers
+# Each port that switches gets a buffer of its own, so that no logic meets a
+# port directly. They are legalized with the SRAM clock buffers below.
+buffer_ports -buffer_cell $port_buffer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers and costs hold buffers. Their clock pins are hung on
+# register leaves once the tree stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm $sram_clock_pin]
+    lappend sram_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+set cells_before_tree {}
+foreach inst [$block getInsts] {
+  dict set cells_before_tree [$inst getName] 1
+}
+
+# clock tree
+# Besides the limit at the registers, every pin of the tree is held to a
+# slew that keeps it under sign-off's clock slew limit at the typical corner.
+set_max_transition -clock_path $max_tree_slew [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
+  -max_skew $max_skew -max_sink_slew $max_sink_slew
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a buffer of its own, a twin of the nearest ungated leaf
+# buffer of its clock placed beside it and fed from the same net, so that
+# the SRAM is clocked like the registers of that leaf.
+proc ungated_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $cell]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc drives_registers {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match SDF* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before_tree [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[drives_registers $net]} {
+    set root [ungated_root $net]
+    if {$root ne ""} {
+      lappend leaves [list $inst $root]
+    }
+  }
+}
+
+foreach entry $sram_clocks {
+  lassign $entry inst old_net
+  set root [[lindex [$old_net getBTerms] 0] getName]
+  set pin [$inst findITerm $sram_clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_root
+    if {$leaf_root ne $root} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated leaf of $root for [$inst getName]"
+  }
+
+  set master [$best getMaster]
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s beside leaf %s, %.1f um away" [$inst getName] $sram_clock_pin \
+    [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+
+# constraints again, with the tree built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports $scan_enable_port]
+set_propagated_clock [all_clocks]
+set_max_transition -clock_path $max_tree_slew [all_clocks]
+estimate_parasitics -placement
+
+set report $backend_dir/ccu_cts_timing.rpt
+puts "cts: before repair"
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# hold, SRAM inputs first
+# The SRAM inputs get their hold buffers first, while the rows kept free
+# beside their pins are still empty. The other ends are repaired after, with
+# those rows blocked, so that their buffers stay clear of the SRAMs.
+proc repair_hold {margin} {
+  global macro_masters macro_halo hold_reserve_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set register_ends {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+      lappend register_ends $pin
+    }
+  }
+  set_false_path -hold -to $register_ends
+  set_false_path -hold -to [all_outputs]
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $register_ends
+  unset_path_exceptions -hold -to [all_outputs]
+
+  set reserves {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    } else {
+      set x0 [expr {[$box xMin] / double($dbu) - $macro_halo - $hold_reserve_width}]
+    }
+    lappend reserves [create_blockage -region [list $x0 $y0 [expr {$x0 + $hold_reserve_width}] $y1]]
+  }
+  repair_timing -hold -hold_margin $margin
+  detailed_placement
+  foreach reserve $reserves {
+    odb::dbBlockage_destroy $reserve
+  }
+}
+
+# setup, then hold
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+global_connect
+check_placement
+
+# results
+estimate_parasitics -placement
+set slvt_cells 0
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL $name]} {
+    incr slvt_cells
+  }
+}
+
+# scan enable tree
+set scan_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set scan_buffers 0
+set scan_loads 0
+set scan_fanout 0
+while {[llength $scan_nets]} {
+  set net [lindex $scan_nets 0]
+  set scan_nets [lrange $scan_nets 1 end]
+  set loads 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$term getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      incr scan_buffers
+      lappend scan_nets [[$inst findITerm Y] getNet]
+    } else {
+      incr scan_loads
+    }
+  }
+  set scan_fanout [expr {max($scan_fanout, $loads)}]
+}
+
+report_clock_skew -digits 1 > $report
+report_clock_latency -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format end -digits 1 >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 1 >> $report
+}
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 >> $report
+report_design_area >> $report
+
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+puts [format "cts: %d cells, %.1f %% of them SLVT" $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
+puts "cts: $scan_enable_port reaches $scan_loads pins through $scan_buffers buffers and inverters, at most $scan_fanout loads a net"
+
+write_db $backend_dir/ccu_cts.odb
+write_def $backend_dir/ccu_cts.def

@@ -1,0 +1,77 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+set backend_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : "build/backend"}]
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set corner_tags {ss SS ff FF}
+if {![dict exists $corner_tags $corner]} {
+  error "views: no corner $corner"
+}
+set view_dir $backend_dir/views
+file mkdir $view_dir
+
+# One corner is loaded in each session. With both loaded, the fast view
+# takes the slow clock-to-output and hides hold misses at the level above.
+define_corners $corner
+foreach flavor $vt_flavors {
+  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${family}_${flavor}VT_[dict get $corner_tags $corner]_nldm_$release.lib*]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty -corner $corner $lib_dir/$macro.lib
+}
+
+read_db $backend_dir/ccu_final.odb
+
+# constraints without driving cells
+# A driving cell on the clock port would be counted into every arc of the
+# model, so the views are written from a copy of the constraints without them.
+set sdc_dir $view_dir/sdc_$corner
+file mkdir $sdc_dir
+foreach source [glob [file dirname $sdc_file]/*.sdc] {
+  set input [open $source]
+  set text [read $input]
+  close $input
+  set output [open $sdc_dir/[file tail $source] w]
+  puts -nonewline $output [regsub -all -line {^\s*set_driving_cell\M.*$} $text "# driving cell left out"]
+  close $output
+}
+set ::clock_tree_built 1
+read_sdc $sdc_dir/[file tail $sdc_file]
+set_propagated_clock [all_clocks]
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top \
+  $view_dir/${design_top}_$corner.lib
+# abstract
+# Each layer is blocked over the die's bounding box, the notch included,
+# where the neighbouring block sits. The blockages are cut back to the L.
+if {$corner eq "ss"} {
+  set lef_file $view_dir/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set outline {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    lappend outline [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  }
+  set input [open $lef_file]
+  set text [read $input]
+  close $input
+  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+    error "views: $lef_file has no size"
+  }
+  set box "RECT\\s+0\\s+0\\s+[string map {. \\.} $width]\\s+[string map {. \\.} $height]\\s*;"
+  set cut [regsub -all $box $text "POLYGON $outline ;" text]
+  if {$cut == 0} {
+    error "views: no blockage over the whole box in $lef_file"
+  }
+  set output [open $lef_file w]
+  puts -nonewline $output $text
+  close $output
+  puts "views: $cut blockages cut back to the L outline $outline"
+}
