@@ -18,10 +18,11 @@ set row_height 0.270
 set site_width 0.054
 
 # outline
-# A sizing area of 0 takes the cell area of the netlist, with each flop counted
-# as its scan twin. The figure is written here once the outline is frozen.
+# The outline is frozen from the cell area of the netlist at RTL freeze, with
+# each flop counted as its scan twin. A sizing area of 0 would take the area
+# of the netlist being placed instead.
 set target_utilization 0.53
-set sizing_cell_area 0
+set sizing_cell_area 11353.8
 set die_margin 2.16
 set notch_fraction 0.5
 set aspect_ratio 1.3333
