@@ -65,3 +65,26 @@ ci-early: layout-place
 ci-dft: layout-place
 	$(MAKE) x-reset
 	$(MAKE) scan-shift NETLIST=$(LAYOUT_DIR)/ccu_placed.v
+
+# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+.PHONY: handoff signoff
+
+handoff: views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/sdc
+	cp $(BACKEND_DIR)/ccu_final.gds $(BACKEND_DIR)/ccu_final.v $(HANDOFF_DIR)/
+	cp $(BACKEND_DIR)/views/ccu.lef $(BACKEND_DIR)/views/ccu_ss.lib $(BACKEND_DIR)/views/ccu_ff.lib $(HANDOFF_DIR)/
+	cp $(BACKEND_DIR)/views/ccu_ss.spef $(BACKEND_DIR)/views/ccu_ff.spef $(HANDOFF_DIR)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(HANDOFF_DIR)/sdc/
+	ls -l $(HANDOFF_DIR)
+
+# the whole sign-off on the routed layout, with the project's own checks
+signoff: handoff
+	$(MAKE) clock-report
+	$(MAKE) measure
+	$(MAKE) x-reset
+	$(MAKE) x-reset NETLIST=$(BACKEND_DIR)/ccu_final.v
+	$(MAKE) scan-shift NETLIST=$(BACKEND_DIR)/ccu_final.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/ccu

@@ -43,6 +43,7 @@ set_propagated_clock [all_clocks]
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/${design_top}_$corner.spef
 
 write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top \
   $view_dir/${design_top}_$corner.lib

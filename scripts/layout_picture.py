@@ -1,8 +1,4 @@
-"""Draws a placed DEF as a small PNG.
-
-Run inside OpenROAD's Python with an offscreen display:
-QT_QPA_PLATFORM=offscreen openroad -python -exit scripts/layout_picture.py DEF PNG
-"""
+"""QT_QPA_PLATFORM=offscreen openroad -python -exit scripts/layout_picture.py DEF PNG [WIDTH]"""
 
 import os
 import sys
@@ -20,7 +16,7 @@ LEF_FILES = [
 ]
 
 
-def main(def_file, png_file):
+def main(def_file, png_file, width):
     tech = Tech()
     for name in LEF_FILES:
         tech.readLef(os.path.join(KIT_LEF, name))
@@ -37,10 +33,10 @@ def main(def_file, png_file):
         "Heat Maps/Placement Density": "true",
     }
     options = " ".join(f"-display_option {{{{{name}}} {value}}}" for name, value in settings.items())
-    design.evalTclString(f"save_image -width 600 {options} {png_file}")
+    design.evalTclString(f"save_image -width {width} {options} {png_file}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_picture.py DEF PNG")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: layout_picture.py DEF PNG [WIDTH]")
+    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) == 4 else 600)
