@@ -30,6 +30,15 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # synchronizers would count as a path from the reset pins in the functional mode
 set_false_path -from [get_ports {rst_n presetn}]
 
+# Each reset pin reaches the logic only through its own gate with test_mode,
+# so that case analysis cuts the pin off in the functional mode. A merged
+# select kept a redundant term that joined the pin to the logic behind it.
+set pin_resets [get_nets -quiet -hierarchical {u_rst_select.pin_reset u_prst_select.pin_reset}]
+if {[llength $pin_resets] != 2} {
+    error "synth: the two reset-pin gates were not found"
+}
+set_dont_touch $pin_resets
+
 # a gate whose enable is tied open would otherwise go
 set gates [get_cells -quiet -hierarchical *u_cell]
 if {[llength $gates]} {
