@@ -28,6 +28,7 @@
     "rtl/ccu_project.sv",
     "rtl/ccu_rect.sv",
     "rtl/ccu_regs.sv",
+    "rtl/ccu_reset_select.sv",
     "rtl/ccu_shift_queue.sv",
     "rtl/ccu_sram_256x128.sv",
     "rtl/ccu_sram_256x64.sv",

@@ -60,8 +60,20 @@ module ccu
     .q   (prst_sync_n)
   );
 
-  assign rst = test_mode ? !rst_n : !rst_sync_n;
-  assign prst = test_mode ? !presetn : !prst_sync_n;
+  // test mode takes each reset straight from its pin
+  ccu_reset_select u_rst_select (
+    .test_mode (test_mode),
+    .pin_n     (rst_n),
+    .sync_n    (rst_sync_n),
+    .rst       (rst)
+  );
+
+  ccu_reset_select u_prst_select (
+    .test_mode (test_mode),
+    .pin_n     (presetn),
+    .sync_n    (prst_sync_n),
+    .rst       (prst)
+  );
 
   // unit interconnect
   consts_t [1:0] consts;
