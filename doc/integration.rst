@@ -72,6 +72,10 @@ Power and physical
 ------------------
 
 The supplies are ``VDD`` and ``VSS``, brought out as M9 straps. Signal pins
-are on M4 to M7 and the block uses no routing above M7 for signals. The SRAM
+are on M4 on the west and notch-west edges and on M5 on the south and
+notch-south edges, at a 0.192 um pitch, and the block uses no routing above
+M7 for signals. The LEF abstract blocks every layer over the L only, so the
+notch stays free for the L1. The die polygon is given in Quetta-CCU
+specification, Floorplan. The SRAM
 figures (3 mW per 256x128 and 2 mW per 256x64 macro) rest on typical-only
 models and are estimates.

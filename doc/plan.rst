@@ -167,10 +167,13 @@ The outline is an L. Its bounding box is W wide and H = 4/3 W high, and the
 L1 fills the notch at the northeast, W/2 by H/2, outside the die. The L's
 area is three quarters of the box, W^2. At 53% utilization over the L,
 W = sqrt((cell area + macro area) / 0.53). The six macros have
-4 x 16.72 x 42 + 2 x 16.72 x 84 = 5,618 um2. With the plan's estimate of
-9,500 um2 of cells after scan, the L is 28,500 um2 and the box about 169 by
-225 um. The outline is fixed from the first full synthesis at RTL freeze
-and does not grow.
+4 x 16.72 x 42 + 2 x 16.72 x 84 = 5,618 um2. The netlist at RTL freeze, at
+16 draw slots, has 11,354 um2 of cells with every flop counted as its scan
+twin, so the core inside a 2.16 um margin is 32,002.5 um2 and the die box
+184.032 by 245.160 um (45,117 um2), with the notch 92.016 by 122.580 um. The
+die polygon is (0, 0), (184.032, 0), (184.032, 122.580), (92.016, 122.580),
+(92.016, 245.160), (0, 245.160). Both edges fall on whole site and row
+pairs. This outline is frozen and does not grow.
 
 .. list-table::
    :header-rows: 1

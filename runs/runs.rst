@@ -53,3 +53,30 @@ clocks. Area is standard-cell area without the six SRAMs.
      - not run
      - not run
      - 11,640
+   * - first route, 16 slots
+     - first route
+     - detailed route
+     - +21.8
+     - 0
+     - +7.2
+     - 0
+     - 0 (sign-off), 600 router markers at the notch pins
+     - 12,537
+   * - first whole sign-off
+     - whole sign-off runs
+     - sign-off, 3 checks failed
+     - +29.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 12,511
+   * - reset selects apart, second whole sign-off
+     - whole sign-off runs
+     - SIGNOFF PASS
+     - +34.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 12,707
