@@ -569,7 +569,7 @@ module tb_cache;
     end
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic run(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
