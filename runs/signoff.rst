@@ -111,3 +111,18 @@ die's windows, ASAP7's LVS traces metal to the cells' pins without device
 extraction, and the IR drop feeds each rail at all its M9 pins rather than
 at real bumps. Power and IR drop rest on the SRAMs' typical-only models and
 the plan's macro figures, so they are estimates.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit ``5b49b41`` rebuilt synthesis,
+layout, clock tree, routing, ECO, fill, GDS and the hand-off views, passed
+the clock report, the layout measurements, the four-state reset simulations
+and the scan shift through all 16 chains, and gave SIGNOFF PASS with 29
+checks passed, the record check among them, in 53 minutes. The routed DEF
+had the same SHA-256 as the one signed off before (a9aac63972ea0578), so the
+flow repeats exactly at its fixed thread count.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -11,7 +11,9 @@ at SS.
 ![routed layout](runs/ccu_routed.png)
 
 The routed design gives **SIGNOFF PASS** in the whole sign-off run of commit
-`175a3c6` (runs/signoff.rst). The RTL is frozen at that commit.
+`175a3c6`, and again in `make signoff` from a clean checkout of commit
+`5b49b41`, which rebuilt everything to GDS (runs/signoff.rst). The RTL is
+frozen at `175a3c6`.
 
 ## Targets and results
 
@@ -56,8 +58,7 @@ hand-off views and the whole sign-off run.
 Open: the sustained workload touches few tiles (0.012 misses a cluster), so
 its figure says little about the miss path; the router's own checker leaves
 600 markers where the notch pins meet the notch edge, which sign-off's
-routing check and DRC do not count; `make signoff` has been run stage by
-stage, not in one call from a clean checkout.
+routing check and DRC do not count.
 
 ## Running
 
