@@ -89,3 +89,8 @@ min = 0.8
 [[goal]]
 figure = "bench_hit_clusters_per_cycle"
 min = 1.0
+
+# outline frozen at RTL freeze: the L's bounding box, 184.032 x 245.160 um
+[[goal]]
+figure = "die_area_um2"
+max = 45118
