@@ -70,9 +70,10 @@ have stages of their own. The cone test runs beside the view transform.
 
 The tag stage looks up the up to four tiles of a cluster's 2x2 footprint in
 one cycle. The tiles fall in four different sets because the set index is the
-tile row and column parity. Each miss holds the stage for one cycle and
-sends one request to the L1. Clusters that pass the cone test, and markers,
-enter the in-flight buffer in order. The depth test takes the head once all
+tile row and column parity. The stage allocates one miss a cycle and sends
+one request to the L1 for each, so a cluster with several misses holds it
+one cycle for every miss after the first. Clusters that pass the cone test,
+and markers, enter the in-flight buffer in order. The depth test takes the head once all
 its ways are filled, reads one texel from each tile bank, and passes the
 result to the append unit, which assigns list positions in a one-cycle loop.
 
@@ -83,10 +84,67 @@ The cache holds 64 tiles of 8x8 16-bit texels in four single-port 256x64
 SRAMs. Bank b holds, for every way, the 16 texels whose x and y parity give
 b, as four 64-bit words at address way * 4 + word. A 2x2 footprint at any
 offset therefore reads one texel from each bank, and a fill beat, which
-carries two texel rows, writes one word to each bank. Fills take priority
-over depth-test reads, so each miss costs four bank cycles and the sustained
-rate is about 1 / (1 + 4m) clusters a cycle for m misses a cluster. The
-sustained workload must keep m below 0.0625 to reach 0.8.
+carries two texel rows, writes one word to each bank.
+
+Every bank access occupies all four banks for one cycle. A depth-test read
+reads one word from each bank, and a fill beat writes one word to each.
+Fill beats cannot wait, because ``tile_fill_ready`` is high at all times, so
+in a cycle with a fill write the depth test issues only an entry that reads
+nothing (a kept cluster or a marker). A tile takes four beats. For m tile
+requests per accepted descriptor, and a share f of descriptors that read the
+banks (those neither culled by the cone test, nor kept at the near plane,
+nor markers), the banks are busy f + 4m cycles per descriptor, and the
+sustained rate is at most min(1, 1 / (f + 4m)) descriptors a cycle.
+
+The L1 latency L is counted from the cycle in which a request is accepted to
+the cycle of its first fill beat. It does not enter the bank bound, but two
+other limits depend on it:
+
+- A way stays open from its allocation to its fourth beat: a cycle in the
+  miss queue, L, the fill register and four beats, which is L + 5 cycles
+  when the L1 accepts at once and sends the beats back to back. At most 16
+  requests are open, so the misses are limited to 16 / (L + 5) a cycle.
+- A cluster that misses reaches the depth test no earlier than about L + 6
+  cycles after its tag stage, and every cluster accepted in that time must
+  wait in the 512-entry in-flight buffer or in the few registers around
+  it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - rate bound, descriptors a cycle
+     - 0.8 is lost when
+   * - bank cycles
+     - 1 / (f + 4m)
+     - m > (1.25 - f) / 4
+   * - open requests, 16
+     - 16 / (m (L + 5))
+     - m > 20 / (L + 5)
+   * - in-flight buffer, 512 entries
+     - about 512 / (L + 6)
+     - L > about 630 cycles
+
+The tag stage and the request port never set the rate before the banks do.
+A cluster holds the tag stage one cycle for each miss after its first, and
+each such cycle comes with a miss that costs the banks four. At the bank
+bound the misses are at most one every four cycles, so an L1 that accepts a
+request at least every fourth cycle does not hold the miss queue.
+
+When every descriptor reads the banks (f = 1), 0.8 descriptors a cycle is
+lost above m = 0.0625, one miss in 16 descriptors, where the banks are busy
+in every cycle. In the sustained workload about 28% of the clusters fail the
+cone test (Quetta-CCU sustained workload), so f is at most 0.72 and 0.8 holds
+up to at least m = 0.13. The bank bound sets the rate as long as L + 5 stays
+below 20 / m, which at m = 0.0625 is an L1 latency of up to 315 cycles.
+Beyond that the 16 open requests set it, and near the crossing the two
+limits act together and the rate falls a little below both.
+
+A victim must be a way of the same set that no buffered entry references
+and no fill is pending on. At the bank bound the buffer is full, and its 512
+entries have allocated about 512m ways, 32 at m = 0.0625, or eight a set
+when the misses spread evenly. The tiles that the same entries hit must fit
+in the other half of each set, or the tag stage waits for a victim.
 
 Clocks
 ------
@@ -159,6 +217,88 @@ texel select and the 2x2 minimum.
 
 SLVT cells are limited to 35% of the cells and go first to the arithmetic
 stages, then to the fill, depth-test and append paths.
+
+Size
+----
+
+The block was first estimated at about 50,000 cells, and sign-off holds it
+to twice that. Synthesis at 16 draw slots gives 73,293 cells and the routed layout
+86,574, taps, fillers and the SRAMs aside (whole sign-off run of commit
+175a3c6). The trial syntheses at 16, 32 and 48 draw slots gave 72,317,
+75,744 and 78,042 cells (run record Size at 16, 32 and 48 draw slots), so the
+slot count moves the block by 3 to 5% a step and does not explain the gap.
+The outline was frozen from the cell area, not from the count, so the larger
+count leaves the floorplan as it is.
+
+The synthesized netlist of that run holds these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - flops
+     - 14,843
+   * - inverters
+     - 14,567
+   * - clock gates
+     - 197
+   * - buffers and ties
+     - 227
+   * - other logic
+     - 43,459
+   * - total
+     - 73,293
+
+The kit's flop has an inverted output only, and 7,350 of the inverters sit
+directly on a flop's output, about one for every two flops. The SRAM
+wrappers hold 560 cells that synthesis moved into them, inverters on the
+tile banks' write data and the even and odd write selects of the in-flight
+SRAMs. The flops came out above the 14,000 first estimated for these
+reasons:
+
+- The datapath has 6,755 flops. Of them, 1,312 carry the 41-bit cluster
+  identity and marker bits beside the 32 stages, and 32 are the stage valid
+  bits.
+- The tile tags have 4,117 flops: 2,432 tag bits for the 64 ways, 640
+  reference-count bits, the 256-bit fill register, 246 in the skid buffer
+  and 300 in the miss and request shift queues. The lookup compares a 38-bit
+  tag in every way each cycle, and the unit has 15,633 cells against 7,500
+  planned.
+- The registers hold 1,546 flops, 1,232 of them in the two constant banks,
+  and the append unit 804, of which 512 are slot counts and snapshots.
+
+The layout adds 13,281 cells to the synthesized netlist. The scan swap adds
+none, since each flop is replaced by its scan twin, 0.0729 um2 larger.
+Counted in the routed netlist, the additions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - added in the layout
+     - cells
+   * - hold buffers on scan shift paths
+     - 4,323
+   * - hold buffers on functional flop inputs
+     - 1,366
+   * - hold buffers on SRAM inputs
+     - 865
+   * - other hold buffers
+     - 198
+   * - setup and slew repair buffers
+     - 4,623
+   * - clock tree buffers, 6 of them for the SRAM clocks
+     - 1,104
+   * - port buffers
+     - 664
+   * - gates rebuilt by timing repair, net of those they replaced
+     - 138
+   * - total
+     - 13,281
+
+Most hold buffers sit on shift paths, because ``scan_en`` is left free in
+the flow so that the shift paths are repaired at FF, where a chain's short
+hop from one flop to the next meets the clock skew.
 
 Floorplan
 ---------
