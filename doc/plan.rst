@@ -70,12 +70,13 @@ have stages of their own. The cone test runs beside the view transform.
 
 The tag stage looks up the up to four tiles of a cluster's 2x2 footprint in
 one cycle. The tiles fall in four different sets because the set index is the
-tile row and column parity. The stage allocates one miss a cycle and sends
-one request to the L1 for each, so a cluster with several misses holds it
-one cycle for every miss after the first. Clusters that pass the cone test,
-and markers, enter the in-flight buffer in order. The depth test takes the head once all
-its ways are filled, reads one texel from each tile bank, and passes the
-result to the append unit, which assigns list positions in a one-cycle loop.
+tile row and column parity. The stage allocates one miss a cycle and sends one
+request to the L1 for each, so a cluster with several misses holds it one
+cycle for every miss after the first. Clusters that pass the cone test, and
+markers, enter the in-flight buffer in order. The depth test takes the head
+once all its ways are filled, reads one texel from each tile bank, and passes
+the result to the append unit, which assigns list positions in a one-cycle
+loop.
 
 Tile cache
 ----------
@@ -221,14 +222,14 @@ stages, then to the fill, depth-test and append paths.
 Size
 ----
 
-The block was first estimated at about 50,000 cells, and sign-off holds it
-to twice that. Synthesis at 16 draw slots gives 73,293 cells and the routed layout
-86,574, taps, fillers and the SRAMs aside (whole sign-off run of commit
-175a3c6). The trial syntheses at 16, 32 and 48 draw slots gave 72,317,
-75,744 and 78,042 cells (run record Size at 16, 32 and 48 draw slots), so the
-slot count moves the block by 3 to 5% a step and does not explain the gap.
-The outline was frozen from the cell area, not from the count, so the larger
-count leaves the floorplan as it is.
+The block was first estimated at about 50,000 cells, and sign-off holds it to
+twice that. Synthesis at 16 draw slots gives 73,293 cells and the routed
+layout 86,574, taps, fillers and the SRAMs aside (whole sign-off run of commit
+175a3c6). The trial syntheses at 16, 32 and 48 draw slots gave 72,317, 75,744
+and 78,042 cells (run record Size at 16, 32 and 48 draw slots), so the slot
+count moves the block by 3 to 5% a step and does not explain the gap. The
+outline was frozen from the cell area, not from the count, so the larger count
+leaves the floorplan as it is.
 
 The synthesized netlist of that run holds these cells:
 
