@@ -80,6 +80,18 @@ handoff: views
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(HANDOFF_DIR)/sdc/
 	ls -l $(HANDOFF_DIR)
 
+# the hand-off views read back as a black box, against the last whole sign-off run
+VIEWS_CHECK_DIR = $(BUILD_DIR)/views-check
+
+.PHONY: views-check
+
+views-check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --signoff $(BUILD_DIR)/signoff/ccu \
+	  --layout $(BACKEND_DIR)/ccu_final.def --out $(VIEWS_CHECK_DIR) --run "$(PNR_RUN)" \
+	  >$(VIEWS_CHECK_DIR)/views_check.txt 2>&1; \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
+
 # the whole sign-off on the routed layout, with the project's own checks
 signoff: handoff
 	$(MAKE) clock-report
