@@ -438,12 +438,12 @@ def main():
             fail(f"obstructions on {layer} as read do not cover exactly the die outline")
     if set(layers) != set(written["obs"]):
         fail(f"obstructions read on {sorted(layers)}, written on {sorted(written['obs'])}")
-    misplaced = [row[0] for row in facts["lef_shape"] if row[0] in lef_pins
-                 and not on_outline(tuple(float(value) for value in row[2:6]), outline)]
+    signal_shapes = [row for row in facts["lef_shape"] if row[0] in lef_pins]
+    misplaced = [row[0] for row in signal_shapes if not on_outline(tuple(float(value) for value in row[2:6]), outline)]
     if misplaced:
         fail(f"{len(misplaced)} pin shapes are not on the die's edge, first {misplaced[0]}")
     print(f"outline: obstructions read on {len(layers)} layers, "
-          f"{len(facts['lef_shape'])} pin shapes checked against the edge")
+          f"{len(signal_shapes)} pin shapes checked against the edge")
 
     # port slack
     tolerance = args.tolerance_ps
