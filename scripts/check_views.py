@@ -396,21 +396,20 @@ def main():
     # pins in the three views
     facts = results["ss"][0]
     lef_pins = {row[0]: row[1].lower() for row in facts["lef_pin"] if row[2] == "SIGNAL"}
-    for corner, (corner_facts, _, _, _) in results.items():
-        lib_pins = {row[0]: row[1] for row in corner_facts["lib_pin"]}
-        if not lib_pins:
-            fail(f"{corner}: the Liberty gave no pins")
+    views = [("LEF", lef_pins)] + [(f"{corner} Liberty", {row[0]: row[1] for row in corner_facts["lib_pin"]})
+                                   for corner, (corner_facts, _, _, _) in results.items()]
+    for view, pins in views:
+        if not pins:
+            fail(f"{view}: no pins read")
             continue
-        for view, pins in ((f"{corner} Liberty", lib_pins), ("LEF", lef_pins)):
-            if view == "LEF" and corner != "ss":
-                continue
-            for bit in sorted(set(bits) - set(pins)):
-                fail(f"{view} lacks port {bit}")
-            for bit in sorted(set(pins) - set(bits)):
-                fail(f"{view} has pin {bit}, which the netlist lacks")
-            for bit in sorted(set(bits) & set(pins)):
-                if pins[bit] != bits[bit]:
-                    fail(f"{view} pin {bit} is {pins[bit]}, the netlist's port is {bits[bit]}")
+        for bit in sorted(set(bits) - set(pins)):
+            fail(f"{view} lacks port {bit}")
+        for bit in sorted(set(pins) - set(bits)):
+            fail(f"{view} has pin {bit}, which the netlist lacks")
+        for bit in sorted(set(bits) & set(pins)):
+            if pins[bit] != bits[bit]:
+                fail(f"{view} pin {bit} is {pins[bit]}, the netlist's port is {bits[bit]}")
+    for corner, (corner_facts, _, _, _) in results.items():
         for row in corner_facts["lib_bus"]:
             name = row[0]
             msb, lsb = ports[name][1]
