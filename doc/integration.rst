@@ -1,10 +1,115 @@
-Integration notes
-=================
+Quetta-CCU integration
+======================
 
-Quetta-CCU is delivered as one flat hard macro with GDS, LEF, Liberty at SS
-and FF, the netlist, SPEF and SDC. The graphics processing cluster carries
-one instance, placed so that the L1 texture cache fills the notch at the
-macro's northeast corner.
+Quetta-CCU is delivered as one flat hard macro on ASAP7, with six SRAMs
+inside, on an L-shaped outline. The graphics processing cluster carries one
+instance, placed so that the L1 texture cache fills the notch at the macro's
+northeast corner. The figures on this page come from the sign-off build of
+commit 175a3c6, that is the routed layout, its hand-off views, the clock
+report, the scan shift simulation and the whole sign-off run, and each table
+names the report it was read from.
+
+Outline
+-------
+
+The die is the polygon below, in um. The notch, 92.016 by 122.580 um from
+(92.016, 122.580) to (184.032, 245.160), is outside the die and is left free
+for the L1. The core is inset 2.16 um from every edge. The LEF abstract
+obstructs every layer, from the base layers to Pad, over the L only, so the
+notch stays open to the level above on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - x
+     - y
+   * - southwest
+     - 0
+     - 0
+   * - southeast
+     - 184.032
+     - 0
+   * - notch, south edge east end
+     - 184.032
+     - 122.580
+   * - notch, inner corner
+     - 92.016
+     - 122.580
+   * - notch, west edge north end
+     - 92.016
+     - 245.160
+   * - northwest
+     - 0
+     - 245.160
+
+The bounding box is 184.032 by 245.160 um (45,117.3 um2, sign-off placement
+figures).
+
+Pins
+----
+
+Every signal pin is a 0.192 by 0.024 um shape on a routing track, reaching
+inward from its edge. The table gives the groups with the span of their pin
+centres along the edge, as the LEF abstract (``ccu.lef``) of that build has
+them, and the abstract lists every pin. Within a group the pins follow their
+names, bus bits in ascending index, southward on the west edge, outward from
+the inner corner on the notch edges and eastward on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - span along the edge (um)
+     - pitch (um)
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - 258
+     - west
+     - M4
+     - y 142.476 to 241.164
+     - 0.384
+   * - ``apb_*``
+     - 81
+     - west
+     - M4
+     - y 124.716 to 140.076
+     - 0.192
+   * - ``clk``, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 6
+     - west
+     - M4
+     - y 120.636 to 122.556, ``clk`` northmost
+     - 0.384
+   * - ``scan_in``, ``scan_out``
+     - 32
+     - west
+     - M4
+     - y 112.284 to 118.236, ``scan_in`` north of ``scan_out``
+     - 0.192
+   * - ``tile_req_*``
+     - 42
+     - notch west, x = 92.016
+     - M4
+     - y 124.572 to 132.444
+     - 0.192
+   * - ``tile_fill_*``
+     - 258
+     - notch south, y = 122.580
+     - M5
+     - x 96.012 to 170.028
+     - 0.288
+   * - ``disp_*``
+     - 66
+     - south
+     - M5
+     - x 85.692 to 98.172
+     - 0.192
+
+The block routes signals on M2 to M7 and uses M8 and M9 for its supply grid
+only.
 
 Neighbours
 ----------
@@ -37,7 +142,173 @@ Neighbours
      - west
      - scan pins 471.5 ps in func, 4 ns in shift
 
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers. The
+constraints set them through the sign-off tool's ``at_mean_arrival`` helper,
+so a level above that reads the block's SDC without that helper must set
+the same delays against its own figure for the mean arrival.
+
+Supplies
+--------
+
+The supplies are ``VDD`` and ``VSS``, brought out as vertical M9 straps
+that the block's own M8 and M9 mesh feeds. The straps come in pairs, ``VSS``
+to the west, and each net has nine (LEF abstract).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - strap width
+     - 1.6 um
+   * - pitch of each net
+     - 21.6 um
+   * - gap between the straps of a pair
+     - 1.0 um
+   * - west edges of the ``VSS`` straps
+     - x = 3.36 + 21.6 k um, k = 0 to 8
+   * - west edges of the ``VDD`` straps
+     - x = 5.96 + 21.6 k um, k = 0 to 8
+   * - extent of pairs 0 to 3
+     - y = 2.151 to 243.009 um
+   * - extent of pairs 4 to 8
+     - y = 2.151 to 121.580 um, below the notch
+
+The level above crosses the straps with its own horizontal straps on Pad and
+connects them by V9 vias where they cross. Every strap must be connected,
+because the IR drop below was computed with each rail held at all nine of
+its straps. Note that the abstract also obstructs Pad over the L, although
+the block draws nothing on Pad. A router that honours that obstruction will
+not place the V9 vias, so the Pad obstruction must be removed from the
+abstract before the grid above is built.
+
+The static IR drop of the block at TT (0.70 V) on the sustained workload,
+with each rail held ideal at its M9 straps, is given below with the share of
+the 2% limit per rail that remains for the grid above (sign-off ir check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+     - average drop
+     - left for the level above
+   * - ``VDD``
+     - 4.83 mV, 0.69%
+     - ``u_tile_bank1`` at (173.512, 90.288)
+     - 1.59 mV
+     - 9.17 mV, 1.31%
+   * - ``VSS``
+     - 4.30 mV, 0.61%
+     - ``clkbuf_leaf_17_clk`` at (125.172, 79.380)
+     - 1.22 mV
+     - 9.70 mV, 1.39%
+
+The drop and the block's power of 59.7 mW (32.0 mW of it in the SRAMs,
+sign-off power check) are estimates, because they rest on the SRAMs'
+typical-only models and the specification's macro figures of 3 mW per
+256x128 and 2 mW per 256x64 macro.
+
+Clocks
+------
+
+``clk`` (943 ps) and ``pclk`` (5 ns) each drive a tree of their own from
+their pin. The level above balances its clocks against the clock tree path
+tables of the Liberty views, read at the slew it delivers to the pin. The
+table gives those tables at an ideal input edge, and beside them the spread
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - Liberty view, clock tree path, rise at 0 ps slew
+     - all registers, min / mean / max (clock report)
+     - port registers, mean and skew (sign-off clocks check)
+   * - ``clk``
+     - SS
+     - 215.8 to 263.9 ps
+     - 269.8 / 282.2 / 293.9 ps
+     - 258.0 ps, 12.5 ps over 1,103 registers
+   * - ``clk``
+     - FF
+     - 136.3 to 169.5 ps
+     - 166.2 / 175.4 / 186.0 ps
+     - 159.0 ps, 7.5 ps
+   * - ``pclk``
+     - SS
+     - 52.1 to 57.1 ps
+     - 76.2 / 77.6 / 78.5 ps
+     - 69.4 ps, 1.0 ps over 79 registers
+   * - ``pclk``
+     - FF
+     - 34.0 to 37.7 ps
+     - 46.4 / 47.8 / 48.6 ps
+     - 42.6 ps, 1.1 ps
+
+The three columns are taken under different conditions. The Liberty views
+were written with an ideal edge at the pin, and their latest path at SS
+grows to 274.8 ps at 40 ps of input slew. The clock report drives the pin
+through the driving cell of the constraints and extracts the layout itself.
+Sign-off's clocks check uses its own extraction and counts only the
+registers that launch or capture at ports, whose skew it holds to 47.15 ps
+for ``clk`` and 250 ps for ``pclk``. The SRAM clock pins are clocked up to
+25.0 ps after the registers' mean at SS (clock report), inside the block's
+own timing.
+
+Views and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - use
+   * - layout
+     - ``ccu_final.gds``
+     - merged into the level above
+   * - abstract
+     - ``ccu.lef``
+     - placement and routing
+   * - timing model, SS, 0.63 V, 100 C
+     - ``ccu_ss.lib``
+     - setup at the level above
+   * - timing model, FF, 0.77 V, 0 C
+     - ``ccu_ff.lib``
+     - hold at the level above
+   * - netlist
+     - ``ccu_final.v``
+     - flat timing and gate-level simulation, scan chains included
+   * - parasitics
+     - ``ccu_ss.spef``, ``ccu_ff.spef``
+     - flat timing with the netlist
+   * - constraints
+     - ``ccu_func.sdc``, ``ccu_shift.sdc``, ``ccu_common.sdc``
+     - the block's own modes
+
+Both timing models were written from the functional constraints, with
+``scan_en`` and ``test_mode`` at 0, and with the ``set_driving_cell`` lines
+left out, so that no driving cell is counted into the arcs. The level above
+applies its own drivers. Each model was written in a session that held only
+its own corner, because with both corners loaded the fast model takes the
+slow clock-to-output and hides hold misses. The level above reads the SS
+model for setup and the FF model for hold, each in a corner or scene of its
+own. No timing
+model exists for the shift mode, so shift paths at the level above are timed
+flat, with the netlist, the parasitics and ``ccu_shift.sdc``.
+
+Resets
+------
+
+Both resets are asserted and released through two-flop synchronizers of
+their own clock, so the block's ports change only at clock edges, also when
+a reset begins. Neighbours that share ``clk`` but are not reset with the
+block see its handshake outputs fall at a clock edge, two edges after
+``rst_n`` falls. The minimum low times are in Quetta-CCU interface, Resets.
+In ``test_mode`` the synchronized resets follow their pins directly.
 
 L1 reset rule
 -------------
@@ -50,16 +321,6 @@ later fill would stay out of step. A beat that arrives with no request
 outstanding is dropped and counted in ``CNT_STRAY``, which software can use
 to detect a neighbour that breaks this rule.
 
-Resets
-------
-
-Both resets are asserted and released through two-flop synchronizers of
-their own clock, so the block's ports change only at clock edges, also when
-a reset begins. Neighbours that share ``clk`` but are not reset with the
-block see its handshake outputs fall at a clock edge, two edges after
-``rst_n`` falls. The minimum low times are in Quetta-CCU interface, Resets.
-In ``test_mode`` the synchronized resets follow their pins directly.
-
 Software sequence
 -----------------
 
@@ -68,14 +329,88 @@ Software writes the shadow bank, writes ``COMMIT``, and then task fetch sends
 the first frame start, which swaps the banks. A frame start without a commit
 keeps the active bank.
 
-Power and physical
-------------------
+Scan
+----
 
-The supplies are ``VDD`` and ``VSS``, brought out as M9 straps. Signal pins
-are on M4 on the west and notch-west edges and on M5 on the south and
-notch-south edges, at a 0.192 um pitch, and the block uses no routing above
-M7 for signals. The LEF abstract blocks every layer over the L only, so the
-notch stays free for the L1. The die polygon is given in Quetta-CCU
-specification, Floorplan. The SRAM
-figures (3 mW per 256x128 and 2 mW per 256x64 macro) rest on typical-only
-models and are estimates.
+Every flop is a scan flop, in 16 chains. Chain k runs from ``scan_in[k]``
+to ``scan_out[k]``, and each chain is clocked by one clock only. The chains
+are stitched in the layout, so the RTL ties ``scan_out`` to 0 and only the
+netlist holds them. The lengths and polarities below come from the scan
+shift simulation of the routed netlist, which shifted each chain's length
+plus 8 bits through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+     - ``scan_out`` gives
+   * - 0 to 11
+     - ``clk``
+     - 984
+     - the bits shifted in
+   * - 12 to 14
+     - ``clk``
+     - 983
+     - the bits shifted in, inverted
+   * - 15
+     - ``pclk``
+     - 86
+     - the bits shifted in
+
+Each flop passes its inverted output to the next, and chains 12 to 14 have an
+odd length, so they deliver their data inverted. Chain 15 holds every ``pclk``
+flop, the APB side of the crossing and its synchronizers among them. No chain
+ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - in use
+     - in test
+   * - ``scan_en``
+     - held low
+     - high to shift, so that every flop takes its scan input and every
+       clock gate is held open through its test enable
+   * - ``test_mode``
+     - held low
+     - high, so that the synchronized resets follow ``rst_n`` and
+       ``presetn`` directly and the tester controls them in capture
+   * - ``scan_in``, ``scan_out``
+     - ``scan_in`` held low
+     - chain data
+
+Both clocks shift at 10 ns (100 MHz). In the shift mode every port has 4 ns
+of input and output delay against the mean clock arrival. Capture cycles,
+with ``scan_en`` low, run the functional paths, which are timed at 943 ps in
+the functional mode.
+
+Spare cells
+-----------
+
+The kinds, count and places of the spare cells follow with the layout that
+contains them.
+
+Not checked
+-----------
+
+- Sign-off's DRC ran on 95 of the die's 475 windows, a random fifth, and does
+  not judge 55,292 markers in 13 rules that stock blocks also break.
+- ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
+  the cells' pins and extracted no device, and the SRAMs were traced to their
+  pins and not checked inside.
+- Power and IR drop rest on the SRAMs' typical-only models and the
+  specification's macro figures, and are estimates. The activity comes from
+  a simulation without cell delays, so glitch power is left out.
+- The IR drop holds each rail ideal at all its M9 straps, not at real bumps.
+- One set of RC rules serves the SS and FF corners, so the parasitics do not
+  change between the two views.
+- Capture is not constrained as a mode of its own. Whether the paths from
+  ``rst_n`` and ``presetn`` through the reset selects, with ``test_mode``
+  high and ``scan_en`` low, are timed was not checked.
+- The abstract obstructs Pad over the L (see Supplies).
+- The router's own checker left 600 markers where the notch pins meet the
+  notch edge, which sign-off's routing check and DRC do not count (run record
+  First route of the full design).
