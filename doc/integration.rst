@@ -109,7 +109,9 @@ the inner corner on the notch edges and eastward on the south edge.
      - 0.192
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its supply grid
-only.
+only. The LEF declares ``clk`` and ``pclk`` with USE SIGNAL, not USE CLOCK,
+so a clock tree tool at the level above must be told that they are clock
+pins.
 
 Neighbours
 ----------
@@ -300,6 +302,16 @@ own. No timing
 model exists for the shift mode, so shift paths at the level above are timed
 flat, with the netlist, the parasitics and ``ccu_shift.sdc``.
 
+Read back against the sign-off run (run record Hand-off views read back),
+the models give sign-off's port setup slack within 4.3 ps at the median,
+with single ports up to 32 ps apart at SS. Their hold arcs count from the
+model's shortest clock insertion, 215.8 ps at SS and 136.3 ps at FF for
+``clk``, and not from the mean arrival. A level above that counts the hold
+budgets from the mean arrival, as the block's SDC does, sees up to 55 ps (SS)
+and 28 ps (FF) more input hold slack than sign-off found. Until the views
+are written on the mean reference, the hold budgets at the level above must
+be counted from the shortest insertion.
+
 Resets
 ------
 
@@ -393,8 +405,8 @@ Spare cells
 The kinds, count and places of the spare cells follow with the layout that
 contains them.
 
-Not checked
------------
+Known limitations
+-----------------
 
 - Sign-off's DRC ran on 95 of the die's 475 windows, a random fifth, and does
   not judge 55,292 markers in 13 rules that stock blocks also break.
@@ -411,6 +423,8 @@ Not checked
   ``rst_n`` and ``presetn`` through the reset selects, with ``test_mode``
   high and ``scan_en`` low, are timed was not checked.
 - The abstract obstructs Pad over the L (see Supplies).
+- The timing models' hold arcs count from the shortest clock insertion, not
+  from the mean arrival (see Views and corners).
 - The router's own checker left 600 markers where the notch pins meet the
   notch edge, which sign-off's routing check and DRC do not count (run record
   First route of the full design).
