@@ -126,11 +126,13 @@ other limits depend on it:
      - about 512 / (L + 6)
      - L > about 630 cycles
 
-The tag stage and the request port never set the rate before the banks do.
-A cluster holds the tag stage one cycle for each miss after its first, and
-each such cycle comes with a miss that costs the banks four. At the bank
-bound the misses are at most one every four cycles, so an L1 that accepts a
-request at least every fourth cycle does not hold the miss queue.
+A cluster holds the tag stage one cycle for each miss after its first, so
+the stage takes 1 + e cycles per descriptor, where e is at most 3m/4
+because a footprint has at most four tiles. The stage can set the rate only
+when few descriptors read the banks, and it costs 0.8 only above m = 1/3,
+where the banks have lost it already. At the bank bound the misses are at
+most one every four cycles, so an L1 that accepts at least one request in
+four cycles keeps up, and the four-entry miss queue takes up bursts.
 
 When every descriptor reads the banks (f = 1), 0.8 descriptors a cycle is
 lost above m = 0.0625, one miss in 16 descriptors, where the banks are busy
