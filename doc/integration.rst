@@ -152,9 +152,9 @@ the same delays against its own figure for the mean arrival.
 Supplies
 --------
 
-The supplies are ``VDD`` and ``VSS``, brought out as vertical M9 straps
-that the block's own M8 and M9 mesh feeds. The straps come in pairs, ``VSS``
-to the west, and each net has nine (LEF abstract).
+The supplies are ``VDD`` and ``VSS``, brought out as the vertical M9 straps
+of the block's M8 and M9 mesh. The straps come in pairs, ``VSS`` to the
+west, and each net has nine (LEF abstract).
 
 .. list-table::
    :header-rows: 1
