@@ -127,6 +127,11 @@ if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin} {
   global_route -end_incremental
   detailed_route -output_drc $backend_dir/eco_drc.rpt -bottom_routing_layer $signal_layer_min \
     -top_routing_layer $signal_layer_max -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "eco: $markers markers left by the router's check"
+  if {$markers != 0} {
+    error "eco: $markers markers left, see $backend_dir/eco_drc.rpt"
+  }
 }
 
 write_db $backend_dir/ccu_eco.odb

@@ -25,7 +25,7 @@ proc on_track {value} {
 # inward from the edge by half its length, so its shape stays inside the die.
 proc place_row {names edge start step} {
   global pin_length pin_width pin_layer_vertical_edge pin_layer_horizontal_edge
-  global width notch_x notch_y
+  global width notch_x notch_y notch_pin_gap
   set position $start
   foreach name $names {
     switch $edge {
@@ -35,11 +35,11 @@ proc place_row {names edge start step} {
       }
       notch_west {
         place_pin -pin_name $name -layer $pin_layer_vertical_edge \
-          -location [list [expr {$notch_x - $pin_length / 2}] [on_track $position]] -pin_size [list $pin_length $pin_width]
+          -location [list [expr {$notch_x - $notch_pin_gap - $pin_length / 2}] [on_track $position]] -pin_size [list $pin_length $pin_width]
       }
       notch_south {
         place_pin -pin_name $name -layer $pin_layer_horizontal_edge \
-          -location [list [on_track $position] [expr {$notch_y - $pin_length / 2}]] -pin_size [list $pin_width $pin_length]
+          -location [list [on_track $position] [expr {$notch_y - $notch_pin_gap - $pin_length / 2}]] -pin_size [list $pin_width $pin_length]
       }
       south {
         place_pin -pin_name $name -layer $pin_layer_horizontal_edge \

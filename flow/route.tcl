@@ -120,6 +120,14 @@ check_antennas
 write_db $backend_dir/ccu_routed.odb
 write_def $backend_dir/ccu_routed.def
 
+# The router's own check must end with no marker. The database is written
+# first, so that a failed run can be opened.
+set markers [detailed_route_num_drvs]
+puts "route: $markers markers left by the router's check"
+if {$markers != 0} {
+  error "route: $markers markers left, see $backend_dir/route_drc.rpt"
+}
+
 # extracted timing
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

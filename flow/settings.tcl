@@ -48,6 +48,12 @@ set notch_west_pins {tile_req_*}
 set notch_south_pins {tile_fill_*}
 set south_pins {disp_*}
 
+# The router treats the notch as one wide obstruction, so a pin that ends on
+# the notch edge breaks its short and end-of-line rules, and one that ends a
+# track short of it the wide-metal spacing of 0.072 um. Pins on the notch
+# edges end two track pitches short of it.
+set notch_pin_gap 0.096
+
 # placement
 set place_density 0.62
 set region_density_limit 0.70

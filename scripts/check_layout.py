@@ -377,12 +377,13 @@ def keepouts(layout, die):
 def pin_sides(layout, width, height, notch):
     settings = layout.settings
     max_layer = LAYER_ORDER.index(settings["signal_layer_max"])
+    gap = float(settings["notch_pin_gap"])
     groups = {
         "west": (patterns_of(settings["west_pins"]), lambda b: close(b[0], 0)),
         "notch west": (patterns_of(settings["notch_west_pins"]),
-                       lambda b: close(b[2], notch[0]) and b[1] >= notch[1] and b[3] <= height),
+                       lambda b: close(b[2], notch[0] - gap) and b[1] >= notch[1] and b[3] <= height),
         "notch south": (patterns_of(settings["notch_south_pins"]),
-                        lambda b: close(b[3], notch[1]) and b[0] >= notch[0] and b[2] <= width),
+                        lambda b: close(b[3], notch[1] - gap) and b[0] >= notch[0] and b[2] <= width),
         "south middle": (patterns_of(settings["south_pins"]),
                          lambda b: close(b[1], 0) and width / 3 <= b[0] and b[2] <= 2 * width / 3),
     }
