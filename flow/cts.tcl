@@ -47,6 +47,15 @@ unset_dont_use {HB*xp67_ASAP7*}
 # and its buffer tree is timed. Sign-off holds it at 0 or 1 in each mode.
 unset_case_analysis [get_ports $scan_enable_port]
 
+# Spares stay out of repair and tie buffering. Their flops are left free
+# until the tree stands, since the tree builder stops on a flop it may not touch.
+set spare_cells [get_cells -quiet $spare_pattern -filter "ref_name !~ SDF*"]
+if {[llength $spare_cells] == 0} {
+  error "cts: no spare cell matches $spare_pattern"
+}
+set_dont_touch $spare_cells
+set_dont_touch [get_nets ${spare_pattern}_low]
+
 # port buffers
 # Each port that switches gets a buffer of its own, so that no logic meets a
 # port directly. They are legalized with the SRAM clock buffers below.
@@ -225,6 +234,9 @@ proc repair_hold {margin} {
     odb::dbBlockage_destroy $reserve
   }
 }
+
+# spare flops too stay out of repair, now that the tree stands
+set_dont_touch [get_cells $spare_pattern]
 
 # setup, then hold
 repair_timing -setup -setup_margin $setup_margin

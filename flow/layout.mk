@@ -40,7 +40,7 @@ layout-pdn: layout-scan
 	$(call layout_stage,pdn,$(LAYOUT_DIR)/ccu_scan.odb $(layout_common) flow/pdn.tcl,$(LAYOUT_DIR)/ccu_pdn.odb)
 
 layout-place: layout-pdn
-	$(call layout_stage,place,$(LAYOUT_DIR)/ccu_pdn.odb $(layout_common) $(LAYOUT_SDC) $(SDC_COMMON) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl,$(LAYOUT_DIR)/ccu_placed.def)
+	$(call layout_stage,place,$(LAYOUT_DIR)/ccu_pdn.odb $(layout_common) $(LAYOUT_SDC) $(SDC_COMMON) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/spares.tcl,$(LAYOUT_DIR)/ccu_placed.def)
 
 layout-check: layout-place
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan-def $(LAYOUT_DIR)/ccu_floorplan.def \

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+source flow/spares.tcl
 write_db $layout_dir/ccu_global.odb
 
 # buffering, setup repair, legal placement

@@ -54,6 +54,21 @@ set south_pins {disp_*}
 # edges end two track pitches short of it.
 set notch_pin_gap 0.096
 
+# spare cells, about 1% of the cell area
+set spare_share 0.01
+set spare_pattern {spare_*}
+set spare_pitch 6.0
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_group {
+  scan_flop SDFHx1_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 4
+  nor2 NOR2x1_ASAP7_75t_L 4
+  inverter INVx1_ASAP7_75t_L 4
+  buffer BUFx2_ASAP7_75t_L 2
+  ao22 AO22x1_ASAP7_75t_L 2
+  ao21 AO21x1_ASAP7_75t_L 2
+}
+
 # placement
 set place_density 0.62
 set region_density_limit 0.70

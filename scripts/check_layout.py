@@ -6,7 +6,7 @@ import fnmatch
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -562,7 +562,9 @@ def scan_chains(layout):
     out_port = settings["scan_out_port"]
     core_chains = int(settings["scan_core_chains"])
     sync_pattern = settings["sync_first_stage"]
-    flops = [n for n, c in layout.design["components"].items() if c["master"].startswith("SDF")]
+    spare_pattern = settings["spare_pattern"]
+    flops = [n for n, c in layout.design["components"].items()
+             if c["master"].startswith("SDF") and not fnmatch.fnmatchcase(n, spare_pattern)]
     clock_of = {}
     problems = []
     for flop in flops:
@@ -620,6 +622,61 @@ def scan_chains(layout):
         problems.append(f"{len(left)} scan flops are in no chain, such as {left[0]}")
     layout.record("scan chains", problems, f"{len(flops)} scan flops; lengths "
                   + " ".join(f"{i}:{n}" for i, n in lengths.items()))
+
+
+def spare_cells(layout):
+    """Spare groups: kinds, regions, data inputs on a tie-low net, flops on the core clock, outputs open."""
+    settings = layout.settings
+    pattern = settings["spare_pattern"]
+    spares = {n: c for n, c in layout.design["components"].items() if fnmatch.fnmatchcase(n, pattern)}
+    pins_of = defaultdict(dict)
+    for net, record in layout.design["nets"].items():
+        for component, pin in record["terms"]:
+            if component in spares:
+                pins_of[component][pin] = net
+    problems = []
+    netlist = Netlist(layout)
+    kinds = Counter()
+    regions = Counter()
+    centres = defaultdict(list)
+    for name, component in spares.items():
+        master = component["master"]
+        kinds[master] += 1
+        match = re.match(re.escape(pattern.rstrip("*")) + r"(.+?)_\d+_", name)
+        if match:
+            regions[match.group(1)] += 1
+            centres[match.group(1)].append((component["x"], component["y"]))
+        else:
+            problems.append(f"{name} names no region")
+        for pin, direction in layout.masters[master]["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = pins_of[name].get(pin)
+            if direction == "OUTPUT" and master.startswith("TIELO"):
+                if net is None:
+                    problems.append(f"{name} drives no net")
+                continue
+            if pin == "CLK":
+                if net is None or netlist.source_port(net) != settings["scan_core_clock"]:
+                    problems.append(f"{name}/CLK is not on {settings['scan_core_clock']}")
+                continue
+            if direction == "OUTPUT":
+                if net is not None and len(layout.design["nets"][net]["terms"]) > 1:
+                    problems.append(f"{name}/{pin} drives {net}")
+                continue
+            drivers = [] if net is None else [
+                (c, p) for c, p in layout.design["nets"][net]["terms"]
+                if c != "PIN" and c in layout.design["components"]
+                and layout.design["components"][c]["master"].startswith("TIELO")]
+            if len(drivers) != 1:
+                problems.append(f"{name}/{pin} is not tied low")
+    if not spares:
+        problems.append(f"no cell matches {pattern}")
+    layout.record("spare cells", problems, f"{len(spares)} cells; "
+                  + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())) + "; "
+                  + ", ".join(f"{region} {count} around ({sum(x for x, _ in centres[region]) / count:.0f}, "
+                              f"{sum(y for _, y in centres[region]) / count:.0f})"
+                              for region, count in sorted(regions.items())))
 
 
 def routing_layers(layout):
@@ -689,6 +746,7 @@ def main():
         pin_sides(layout, width, height, notch)
         macros_placed(layout, width, height, notch)
         scan_chains(layout)
+        spare_cells(layout)
         routing_layers(layout)
     except (CheckError, KeyError, AttributeError, OSError, ValueError, IndexError) as error:
         print(f"FAIL check_layout could not run: {type(error).__name__}: {error}")

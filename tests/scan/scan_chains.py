@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -266,6 +267,10 @@ class Connectivity:
             return None
         return self.netlist.find(bits[0])
 
+    def tied_low(self, net):
+        drivers = self.drivers.get(net, [])
+        return len(drivers) == 1 and drivers[0][1] == "L" and self.cell(drivers[0][0]).startswith("TIELO")
+
     def is_scan_flop(self, name):
         pins = self.netlist.instances[name][1]
         return "SI" in pins and "SE" in pins and ("QN" in pins or "Q" in pins)
@@ -389,6 +394,7 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--core-clock", default="clk")
     parser.add_argument("--apb-clock", default="pclk")
+    parser.add_argument("--spare", default="spare_*", help="names of spare flops, which stay off the chains")
     parser.add_argument("--header", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -419,9 +425,25 @@ def main():
         lines.append(f"scan-shift: chain {index:2d} on {clock:4s} {len(flops):5d} flops, "
                      f"{inverters} inverter{'' if inverters == 1 else 's'} on the path, {polarity}, {status}")
 
-    # flops that no chain reaches, and scan enables fed from elsewhere
     problems = [result[2] for result in results if result[2] is not None]
     scan_flops = [name for name in netlist.instances if connectivity.is_scan_flop(name)]
+
+    # spare flops stay off the chains with every input tied low
+    spares = [name for name in netlist.instances
+              if fnmatch.fnmatchcase(name, args.spare) and connectivity.cell(name).startswith("SDF")]
+    scan_flops = [name for name in scan_flops if name not in spares]
+    loose = [name for name in spares
+             if not all(connectivity.tied_low(connectivity.pin_net(name, pin)) for pin in ("D", "SE", "SI"))
+             or connectivity.source_port(connectivity.pin_net(name, "CLK"), {})[0] != args.core_clock
+             or name in taken]
+    if loose:
+        problems.append(f"{len(loose)} spare flops are not tied off, such as {', '.join(loose[:3])}")
+        lines.append(f"scan-shift: {len(loose)} spare flops off {args.core_clock}, with a data input not tied low "
+                     f"or on a chain, such as {', '.join(loose[:3])}")
+    if spares:
+        lines.append(f"scan-shift: {len(spares)} spare flops on {args.core_clock} off the chains, data inputs tied low")
+
+    # flops that no chain reaches, and scan enables fed from elsewhere
     unchained = [name for name in scan_flops if name not in taken]
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, such as {', '.join(unchained[:3])}")
