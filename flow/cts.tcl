@@ -9,8 +9,6 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set max_skew 25
-set max_sink_slew 60
-set max_tree_slew 50
 set setup_margin 10
 set hold_margin 10
 set sram_clock_pin clk
@@ -83,18 +81,17 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-# Besides the limit at the registers, every pin of the tree is held to a
-# slew that keeps it under sign-off's clock slew limit at the typical corner.
-set_max_transition -clock_path $max_tree_slew [all_clocks]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-  -max_skew $max_skew -max_sink_slew $max_sink_slew
+  -max_skew $max_skew -max_sink_slew $clock_slew_limit
 
 # SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own, a twin of the nearest ungated leaf
-# buffer of its clock placed beside it and fed from the same net, so that
-# the SRAM is clocked like the registers of that leaf.
+# Each SRAM gets a buffer of its own, a twin of an ungated leaf buffer of its
+# clock, fed from the leaf's input net where a pin of that net lies nearest.
+# The buffer stands halfway between that pin and the SRAM's clock pin, so
+# that neither wire is long enough to slow the edge past the slew limit.
 proc ungated_root {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -119,7 +116,7 @@ proc drives_registers {net} {
   return 0
 }
 
-set leaves {}
+set leaf_inputs {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before_tree [$inst getName]]} {
     continue
@@ -128,11 +125,11 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
-  set net [$output getNet]
-  if {[drives_registers $net]} {
-    set root [ungated_root $net]
-    if {$root ne ""} {
-      lappend leaves [list $inst $root]
+  if {[drives_registers [$output getNet]]} {
+    set input [[$inst findITerm A] getNet]
+    set root [ungated_root $input]
+    if {$root ne "" && ![dict exists $leaf_inputs [$input getName]]} {
+      dict set leaf_inputs [$input getName] [list $input $inst $root]
     }
   }
 }
@@ -144,35 +141,38 @@ foreach entry $sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf driver leaf_root
+  dict for {name leaf} $leaf_inputs {
+    lassign $leaf net leaf_inst leaf_root
     if {$leaf_root ne $root} {
       continue
     }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$found && $distance < $best_distance} {
+        set best [list $net $leaf_inst $x $y]
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
     error "cts: no ungated leaf of $root for [$inst getName]"
   }
 
-  set master [$best getMaster]
+  lassign $best tree_net twin tap_x tap_y
   set name [string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+  set buffer [odb::dbInst_create $block [$twin getMaster] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $tree_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation {*}[$best getLocation]
+  $buffer setLocation [expr {round(($tap_x + $pin_x) / 2)}] [expr {round(($tap_y + $pin_y) / 2)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on %s beside leaf %s, %.1f um away" [$inst getName] $sram_clock_pin \
-    [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "cts: %s/%s on %s, fed from %s (%s's input) %.1f um away" [$inst getName] $sram_clock_pin \
+    [$buffer getName] [$tree_net getName] [$twin getName] [expr {$best_distance / double($dbu)}]]
 }
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -183,7 +183,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
-set_max_transition -clock_path $max_tree_slew [all_clocks]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 estimate_parasitics -placement
 
 set report $backend_dir/ccu_cts_timing.rpt

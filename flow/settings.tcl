@@ -69,6 +69,11 @@ set spare_group {
   ao21 AO21x1_ASAP7_75t_L 2
 }
 
+# clock tree
+# Every pin of the clock network, sinks included, is held to this slew at
+# every corner. The tree stage builds to it and the clock report judges it.
+set clock_slew_limit 50
+
 # placement
 set place_density 0.62
 set region_density_limit 0.70

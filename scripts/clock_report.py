@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Clock skew, insertion delay and clock-network slew of a routed layout, for each mode and corner."""
+"""Clock skew, insertion delay and clock-network slew of a routed layout, for each mode and corner.
+
+Every pin of the clock network is held to the lower of the constraints' clock-path
+slew limit and the flow's clock_slew_limit.
+"""
 
 import argparse
 import hashlib
@@ -65,6 +69,9 @@ set block [ord::get_db_block]
 set output [open @OUTPUT@ w]
 foreach {clock limit} $clock_slew_limits {
   puts $output "limit\t$clock\t$limit"
+}
+foreach clock [all_clocks] {
+  puts $output "limit\t[get_name $clock]\t$clock_slew_limit"
 }
 
 proc pin_line {kind clock pin} {
@@ -240,7 +247,7 @@ def main():
             failures.extend(found)
 
     if not limited:
-        print("no mode's constraints set set_max_transition -clock_path: slews are reported, not judged")
+        failures.append("no clock-path slew limit was read, so no slew was judged")
     for failure in failures:
         print(f"FAIL {failure}")
     print("clock report: " + (f"{len(failures)} failures" if failures else "pass"))
