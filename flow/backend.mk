@@ -26,7 +26,7 @@ endef
 .PHONY: cts route eco finish views clock-report measure
 
 cts: layout-place
-	$(call backend_stage,cts,cts,$(LAYOUT_DIR)/ccu_placed.def $(backend_common) flow/cts.tcl,$(BACKEND_DIR)/ccu_cts.odb)
+	$(call backend_stage,cts,cts,$(LAYOUT_DIR)/ccu_placed.def $(backend_common) flow/cts.tcl flow/scan_reorder.tcl,$(BACKEND_DIR)/ccu_cts.odb)
 
 route: cts
 	$(call backend_stage,route,route,$(BACKEND_DIR)/ccu_cts.odb $(backend_common) flow/route.tcl,$(BACKEND_DIR)/ccu_routed.odb)

@@ -10,7 +10,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set max_skew 25
 set setup_margin 10
-set hold_margin 10
+# hold margin for the clock slew that the level above brings and for the
+# extraction difference to sign-off, derived in the specification
+set hold_margin 5
 set sram_clock_pin clk
 set port_buffer BUFx2_ASAP7_75t_L
 
@@ -172,6 +174,9 @@ foreach entry $sram_clocks {
   puts [format "cts: %s/%s on %s, fed from %s (%s's input) %.1f um away" [$inst getName] $sram_clock_pin \
     [$buffer getName] [$tree_net getName] [$twin getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# scan chains by leaf
+source flow/scan_reorder.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

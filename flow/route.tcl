@@ -4,7 +4,9 @@ set_thread_count $thread_count
 set backend_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : "build/backend"}]
 set layer_adjustment 0.25
 set setup_margin 5
-set hold_margin 10
+# hold margin for the clock slew that the level above brings and for the
+# extraction difference to sign-off, derived in the specification
+set hold_margin 5
 set antenna_margin 10
 
 # libraries at both corners
