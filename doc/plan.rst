@@ -221,6 +221,23 @@ texel select and the 2x2 minimum.
 SLVT cells are limited to 35% of the cells and go first to the arithmetic
 stages, then to the fill, depth-test and append paths.
 
+Hold is repaired at FF to the 8 ps hold uncertainty plus a margin of 5 ps
+in the clock tree and route stages. The margin covers what the level above
+and sign-off can change and the flow does not see:
+
+- The level above drives ``clk`` with its own tree. Inside the block that
+  slew is common to launch and capture and cancels, but it moves the
+  block's insertion delay against the port budgets. On the routed layout of
+  commit 175a3c6, FF hold slack at the ports fell by 2.7 ps when the clock
+  port's edge went from 23 ps (the constraints' driving cell) to 55 ps,
+  about the clock slew limit of the level above.
+- The flow times hold on its own extraction and sign-off on its own. The
+  two differed by 0.6 ps on that layout.
+- OCV is already in both, as the 5% early derate of the constraints, so it
+  takes no share of the margin.
+
+The sum, 3.3 ps, is rounded up to 5 ps.
+
 Size
 ----
 
