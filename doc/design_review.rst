@@ -121,3 +121,17 @@ or run that covers it.
        the synchronized reset, so every port changes only at a clock edge.
      - Reset runs at random phases: the ports change only at ``clk`` edges
        and close from the second edge after ``rst_n`` falls.
+   * - S2
+     - Software writes capacities and constants and traffic runs, then all
+       goes idle and ``rst_n`` is asserted. A synchronous reset cannot reach
+       a register whose clock gate is closed, so the capacities, constants,
+       counters, counts and snapshots that are not being written keep their
+       old values through the reset.
+     - serious
+     - The reset is ORed into the enable of every register, capacity,
+       counter, count and snapshot clock gate.
+     - Runs ``test=reset_core``, ``test=reset_apb`` and
+       ``test=reset_both``: every register is first moved away from its
+       reset value, traffic stops and one reset acts. The reads that follow,
+       before any write, find every register at its reset value after
+       ``rst_n`` and unchanged after ``presetn`` alone.

@@ -182,6 +182,7 @@ module ccu_tb;
   bit edge_desc_inject;
   logic edge_tile_req_ready;
   logic edge_fill_valid;
+  bit edge_fill_stray;
   logic edge_disp_ready;
   logic edge_rst_n;
 
@@ -251,6 +252,9 @@ module ccu_tb;
   longint beats_total = 0;
   int last_beat_index = -1;
   longint last_beat_cycle = -1;
+  int stray_left = 0;
+  bit stray_driven = 1'b0;
+  logic [255:0] stray_data;
 
   // APB requests by channel (sequencer, racing writes, background reads)
   bit request_pending [3];
@@ -760,6 +764,7 @@ module ccu_tb;
       edge_desc_inject = offer_inject;
       edge_tile_req_ready = tile_req_ready;
       edge_fill_valid = tile_fill_valid;
+      edge_fill_stray = stray_driven;
       edge_disp_ready = disp_ready;
       edge_rst_n = rst_n;
       #(clk_skew);
@@ -813,7 +818,9 @@ module ccu_tb;
 
     if (req_fire)
       l1_accept(held_req_data);
-    if (fill_fire)
+    if (fill_fire && edge_fill_stray)
+      stray_left--;
+    else if (fill_fire)
       l1_beat_taken();
     if (disp_fire)
       check_entry(held_disp_data);
@@ -910,6 +917,7 @@ module ccu_tb;
 
   // the L1's queue and return path are reset with rst_n
   function automatic void l1_drive();
+    stray_driven = 1'b0;
     if (!rst_n) begin
       queue_head = 0;
       queue_tail = 0;
@@ -921,6 +929,15 @@ module ccu_tb;
       return;
     end
     tile_req_ready = random_percent(l1_ready_percent);
+
+    // a beat with no request outstanding, which the unit drops and counts
+    if (stray_left > 0 && queue_count == 0) begin
+      stray_driven = 1'b1;
+      tile_fill_valid = 1'b1;
+      tile_fill_data = stray_data;
+      return;
+    end
+
     if (edge_fill_valid && held_fill_ready !== 1'b1 && queue_count > 0)
       return;
     if (queue_count > 0 && cycle >= queue_ready[queue_head] && !random_percent(l1_gap_percent)) begin
@@ -1476,24 +1493,30 @@ module ccu_tb;
       fail($sformatf("test-mode APB read of %03h returned %08h, expected %08h under mask %08h", address, read_data, data, mask));
   endtask
 
-  task automatic offer_out_of_range();
+  task automatic offer_descriptor(logic [255:0] word);
     int waited;
 
-    for (int i = 0; i < 8; i++)
-      inject_data[32*i +: 32] = random_word(2);
-    inject_data[199:192] = 8'hFF;
-    inject_data[200] = 1'b0;
+    inject_data = word;
     inject_offer = 1'b1;
-
     waited = 0;
     while (inject_offer && waited < 2000) begin
       wait_clk_steps(1);
       waited++;
     end
     if (inject_offer) begin
-      fail("out-of-range descriptor not taken in test mode");
+      fail($sformatf("directed descriptor for slot %0d not taken", word[199:192]));
       inject_offer = 1'b0;
     end
+  endtask
+
+  task automatic offer_out_of_range();
+    logic [255:0] word;
+
+    for (int i = 0; i < 8; i++)
+      word[32*i +: 32] = random_word(2);
+    word[199:192] = 8'hFF;
+    word[200] = 1'b0;
+    offer_descriptor(word);
   endtask
 
   // in test_mode the core reset acts straight from rst_n and clears every register
@@ -1602,6 +1625,254 @@ module ccu_tb;
     settle_clocks();
     test_mode = 1'b0;
     settle_clocks();
+  endtask
+
+  // reset through closed clock gates
+
+  localparam int GATE_REGISTERS = 26 + 3 * DRAW_SLOTS;
+
+  logic [31:0] gate_before [GATE_REGISTERS];
+  logic [31:0] gate_camera [3];
+  int gate_capacity [DRAW_SLOTS];
+  int gate_count [DRAW_SLOTS];
+  logic [31:0] gate_id = 32'hE000_0000;
+
+  // ID, STATUS, the counters, the shadow constants, then capacity, count and snapshot of every slot
+  function automatic logic [11:0] gate_address(int n);
+    if (n < 2)
+      return 12'(4 * n);
+    if (n < 10)
+      return REG_CNT_RANGE + 12'(4 * (n - 2));
+    if (n < 26)
+      return REG_CAM_X + 12'(4 * (n - 10));
+    return REG_CAPACITY + 12'(12'h200 * ((n - 26) / DRAW_SLOTS)) + 12'(4 * ((n - 26) % DRAW_SLOTS));
+  endfunction
+
+  function automatic logic [31:0] gate_reset_value(int n);
+    if (n == 0)
+      return ID_VALUE;
+    if (n == 1)
+      return 32'h8;
+    return 32'h0;
+  endfunction
+
+  function automatic logic [31:0] gate_float(int low, int high);
+    logic [31:0] bits;
+    bits = random_word(2);
+    bits[30:23] = 8'(low + random_below(high - low + 1, 2));
+    return bits;
+  endfunction
+
+  task automatic gate_read(int n, output logic [31:0] data);
+    logic error;
+    directed_access(1'b0, gate_address(n), 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("APB read of %03h in the reset check completed with pslverr %b", gate_address(n), error));
+  endtask
+
+  // a cluster at the camera is kept whatever the rotation; one at the origin with cutoff -1 faces away,
+  // since the camera is at least 8 units from the origin
+  task automatic gate_cluster(int slot, bit frame_start = 1'b0, bit face_away = 1'b0);
+    logic [255:0] word;
+
+    word = '0;
+    if (!face_away) begin
+      word[31:0] = gate_camera[0];
+      word[63:32] = gate_camera[1];
+      word[95:64] = gate_camera[2];
+    end
+    word[127:96] = FP32_ONE;
+    word[159:152] = face_away ? 8'h81 : 8'h7F;
+    word[191:160] = gate_id;
+    word[199:192] = 8'(slot);
+    word[200] = frame_start;
+
+    if (frame_start) begin
+      for (int s = 0; s < DRAW_SLOTS; s++)
+        gate_count[s] = 0;
+    end else if (!face_away && slot < DRAW_SLOTS && gate_count[slot] < gate_capacity[slot]) begin
+      expected_count++;
+      expected[expected_count] = {8'h00, 16'(gate_count[slot]), 8'(slot), gate_id};
+      gate_count[slot]++;
+    end
+    gate_id++;
+    offer_descriptor(word);
+  endtask
+
+  task automatic gate_fill_shadow(bit clusters);
+    logic [31:0] data;
+
+    for (int k = 0; k < 16; k++) begin
+      if (k < 3)
+        data = gate_float(130, 140);
+      else if (k == 12)
+        data = gate_float(100, 150) & 32'h7FFF_FFFF;
+      else if (k == 15)
+        data = random_word(2) | 32'h1;
+      else
+        data = gate_float(100, 150);
+      if (clusters && k < 3)
+        gate_camera[k] = data;
+      directed_write(REG_CAM_X + 12'(4 * k), data, 1'b0);
+    end
+
+    // slot 0 gets room for two, so its third cluster is dropped as full
+    for (int s = 0; s < DRAW_SLOTS; s++) begin
+      data = (s == 0) ? 32'd2 : 32'(8 + random_below(1000, 2));
+      if (clusters)
+        gate_capacity[s] = int'(data);
+      directed_write(REG_CAPACITY + 12'(4 * s), data, 1'b0);
+    end
+    directed_write(REG_COMMIT, 32'h1, 1'b0);
+  endtask
+
+  task automatic gate_wait_free();
+    logic [31:0] status;
+    logic error;
+
+    for (int i = 0; i < 200; i++) begin
+      directed_access(1'b0, REG_STATUS, 32'h0, status, error);
+      if (error === 1'b0 && status[3])
+        return;
+      if (error === 1'b0 && status[1])
+        gate_cluster(255, 1'b1);
+    end
+    fail("shadow bank never became free in the reset check");
+  endtask
+
+  task automatic gate_drain();
+    longint give_up;
+
+    give_up = cycle + 20000;
+    while ((received != expected_count || queue_count != 0 || stray_left != 0) && cycle < give_up)
+      wait_clk_steps(1);
+    if (received != expected_count || stray_left != 0)
+      fail($sformatf("reset check traffic did not drain: %0d of %0d entries, %0d stray beats left",
+        received, expected_count, stray_left));
+    wait_clk_steps(40);
+  endtask
+
+  // every register first holds a value other than its reset value, then traffic stops and one reset acts
+  task automatic check_gated_reset(real core_hold, real apb_hold);
+    longint give_up;
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [31:0] mask;
+    int saved_injected;
+    int case_entries;
+    bit core;
+    bit apb;
+
+    core = reset_core_on;
+    apb = reset_apb_on;
+
+    give_up = cycle + 400000;
+    while (!(sequence_state == SEQ_END && received == expected_count && queue_count == 0
+             && !request_pending[0] && !request_pending[1] && !inject_offer) && cycle < give_up)
+      wait_clk_steps(1);
+    if (cycle >= give_up)
+      fail("case did not finish before the reset check");
+
+    give_up = pcycle + 400;
+    do
+      wait_pclk_steps(1);
+    while (active_channel >= 0 && pcycle < give_up);
+    if (active_channel >= 0)
+      fail("APB requester never idle before the reset check");
+    apb_directed = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    wait_pclk_steps(2);
+    saved_injected = injected_count;
+    case_entries = expected_count;
+
+    // both banks, counts, snapshots and all eight counters away from reset
+    gate_wait_free();
+    gate_fill_shadow(1'b1);
+    gate_cluster(255, 1'b1);
+    offer_out_of_range();
+    gate_cluster(0, 1'b0, 1'b1);
+    for (int s = 0; s < DRAW_SLOTS; s++)
+      repeat (s == 0 ? 3 : 1 + random_below(3, 2))
+        gate_cluster(s);
+    gate_cluster(255, 1'b1);
+    for (int s = 0; s < DRAW_SLOTS; s++)
+      repeat (1 + random_below(2, 2))
+        gate_cluster(s);
+    gate_drain();
+    for (int i = 0; i < 8; i++)
+      stray_data[32*i +: 32] = random_word(2);
+    stray_left = 2;
+    gate_drain();
+    gate_wait_free();
+    gate_fill_shadow(1'b0);
+
+    for (int n = 0; n < GATE_REGISTERS; n++) begin
+      gate_read(n, gate_before[n]);
+      if (n > 0 && gate_before[n] === gate_reset_value(n))
+        fail($sformatf("register %03h holds its reset value before the reset check, so the check shows nothing", gate_address(n)));
+    end
+
+    // idle, then the reset alone at a random phase
+    wait_clk_steps(20 + random_below(40, 2));
+    #(0.001 * real'(random_below($rtoi(clk_period * 600.0), 2)));
+    if (core) begin
+      rst_n = 1'b0;
+      note_core_fall();
+      core_resets++;
+    end
+    if (apb) begin
+      presetn = 1'b0;
+      apb_resets++;
+    end
+    #(larger(core ? core_hold : 0.0, apb ? apb_hold : 0.0));
+    if (core)
+      release_core(1'b0, 1'b0);
+    if (apb)
+      release_apb();
+    wait_clk_steps(8);
+    wait_pclk_steps(6);
+
+    // a core reset clears every register, an APB reset alone none of them
+    for (int n = 0; n < GATE_REGISTERS; n++) begin
+      gate_read(n, data);
+      want = core ? gate_reset_value(n) : gate_before[n];
+      mask = (n == 0) ? ID_MASK : 32'hFFFF_FFFF;
+      if (((data ^ want) & mask) !== 32'h0)
+        fail($sformatf("after %s reset, %03h reads %08h, expected %08h", core ? "a core" : "an APB",
+          gate_address(n), data, want));
+    end
+
+    // bank 0 is read after one swap
+    if (core) begin
+      directed_write(REG_COMMIT, 32'h1, 1'b0);
+      gate_cluster(255, 1'b1);
+      gate_wait_free();
+      for (int n = 10; n < 26 + DRAW_SLOTS; n++) begin
+        gate_read(n, data);
+        if (data !== 32'h0)
+          fail($sformatf("after a core reset and one swap, %03h of bank 0 reads %08h, expected 0", gate_address(n), data));
+      end
+    end
+
+    apb_directed = 1'b0;
+    if (core) begin
+      // the run ends with the case replayed after an ordinary reset, as after every other one
+      expected_count = case_entries;
+      rst_n = 1'b0;
+      note_core_fall();
+      core_resets++;
+      if (apb) begin
+        presetn = 1'b0;
+        apb_resets++;
+      end
+      #(larger(core_hold, apb ? apb_hold : 0.0));
+      release_core(1'b1);
+      if (apb)
+        release_apb();
+    end else begin
+      injected_count = saved_injected;
+    end
   endtask
 
   task automatic run_resets();
@@ -1736,6 +2007,8 @@ module ccu_tb;
         release_apb();
       end
     end
+    if (reset_run)
+      check_gated_reset(core_hold, apb_hold);
     resets_done = 1'b1;
   endtask
 
@@ -1764,7 +2037,7 @@ module ccu_tb;
     $display("BENCH INFO %0d clk cycles, %0d descriptors taken, %0d entries, %0d tile requests, %0d fill beats, %0d APB accesses",
       cycle, desc_accepted_total, entries_total, requests_total, beats_total, transfers_done);
     if (reset_run)
-      $display("BENCH INFO %0d core resets, %0d APB resets, %0d first-cycle descriptors, %0d first-cycle APB accesses, transfer %0d clk cycles, %0d test-mode accesses",
+      $display("BENCH INFO %0d core resets, %0d APB resets, %0d first-cycle descriptors, %0d first-cycle APB accesses, transfer %0d clk cycles, %0d directed accesses",
         core_resets, apb_resets, reset_first_desc, reset_first_apb, transfer_cycles, directed_total);
     if (error_count == 0) begin
       if (test_name == "all_hits") begin
