@@ -402,8 +402,83 @@ the functional mode.
 Spare cells
 -----------
 
-The kinds, count and places of the spare cells follow with the layout that
-contains them.
+The block carries 56 groups of spare cells for fixes in metal only, 1,176
+cells and 124.9 um2, about 1.1% of the cell area. They are placed after
+global placement, 14 groups on a 6 um grid in each region, and are named
+``spare_<region>_<group>_<kind>_<n>``, so a script finds them by name.
+Every data input is tied low by the group's own ``TIELOx1`` and every output
+is open. The two flops of a group hang on ``clk`` through the clock tree,
+so they are balanced like the other registers and a fix needs no clock
+wiring, and they are on no scan chain. The spares are kept out of timing
+repair and tie buffering, and fill goes around them. The kit has no
+two-input mux, so an AO22 with a spare inverter on its select makes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - in all
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 112
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 4
+     - 224
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - 224
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 4
+     - 224
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 112
+   * - AND-OR, two pairs (mux)
+     - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - 112
+   * - AND-OR, one pair
+     - ``AO21x1_ASAP7_75t_L``
+     - 2
+     - 112
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 56
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - name
+     - centre of the groups (um)
+     - where
+   * - northwest
+     - ``northwest``
+     - (45, 183)
+     - middle of the northwest arm
+   * - southwest
+     - ``southwest``
+     - (13, 43)
+     - between the west edge and the in-flight SRAMs
+   * - inner corner
+     - ``inner_corner``
+     - (73, 103)
+     - southwest of the notch corner
+   * - southeast
+     - ``southeast``
+     - (109, 66)
+     - west of the tile banks
+
+The layout check and the scan trace list the spares and fail where an input
+is not tied off or a spare flop is on a chain.
 
 Known limitations
 -----------------
