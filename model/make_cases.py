@@ -421,6 +421,24 @@ def misses_case(draw_slots, seed):
         axis, cutoff = cone_bytes([rng.gauss(0, 1) for _ in range(3)], rng.uniform(-1, 1))
         case.descriptor(center, radius, axis, cutoff, rng.randrange(draw_slots))
     case.drain()
+
+    # sustained misses: objects of small clusters, each object over its own patch of a few tiles
+    def scatter_object():
+        z = 2 ** rng.uniform(2, 5)
+        left = rng.uniform(0, (1 << camera.wlog) - 32)
+        top = rng.uniform(0, (1 << camera.hlog) - 32)
+        span = rng.uniform(16, 64)
+        for _ in range(rng.randint(8, 24)):
+            center = camera.at_texel(left + rng.uniform(0, span), top + rng.uniform(0, span), z)
+            case.descriptor(center, rng.uniform(0.3, 1.5) * z / camera.scale, slot=rng.randrange(draw_slots))
+
+    for _ in range(40):
+        scatter_object()
+    case.record(MARK_START)
+    for _ in range(250):
+        scatter_object()
+    case.record(MARK_END)
+    case.drain()
     case.read_counters()
     return case
 

@@ -135,6 +135,7 @@ module ccu_tb;
   logic [63:0] expected [0:MAX_ENTRIES];
   logic [1087:0] tiles [0:MAX_TILES];
   int drain_target [0:MAX_RECORDS];
+  int entry_ordinal [0:MAX_ENTRIES];
   int tile_index [logic [47:0]];
   int record_count;
   int expected_count;
@@ -235,6 +236,13 @@ module ccu_tb;
   longint mark_first;
   longint mark_last;
   longint mark_accepted = 0;
+  longint mark_requests = 0;
+  int window_first = -1;
+  int window_last = -1;
+  int out_first_ordinal = -1;
+  int out_last_ordinal;
+  longint out_first_cycle;
+  longint out_last_cycle;
   longint stream_first = -1;
   longint stream_last = -1;
   longint stream_accepted = 0;
@@ -439,6 +447,37 @@ module ccu_tb;
         desc_since_drain = 1'b0;
       end
     end
+    prepare_window();
+  endfunction
+
+  // descriptor ordinal of every dispatch entry, and the ordinals inside the last measured window
+  function automatic void prepare_window();
+    logic [7:0] kind;
+    logic [255:0] word;
+    int ordinal;
+    int entry;
+
+    ordinal = 0;
+    entry = 0;
+    window_first = -1;
+    window_last = -1;
+    for (int i = 1; i <= record_count; i++) begin
+      kind = stimulus[i][303:296];
+      word = stimulus[i][255:0];
+      if (kind == KIND_MARK_START) begin
+        window_first = ordinal + 1;
+      end else if (kind == KIND_MARK_END) begin
+        window_last = ordinal;
+      end else if (kind == KIND_DESC) begin
+        ordinal++;
+        if (entry < expected_count && expected[entry+1][31:0] == word[191:160] && expected[entry+1][39:32] == word[199:192]) begin
+          entry++;
+          entry_ordinal[entry] = ordinal;
+        end
+      end
+    end
+    if (entry != expected_count)
+      fail($sformatf("only %0d of %0d dispatch entries match a descriptor of the case", entry, expected_count));
   endfunction
 
   // shadow-bank race program
@@ -816,8 +855,11 @@ module ccu_tb;
     if (check_burst && mark_open && mark_started && held_desc_ready !== 1'b1)
       fail("desc_ready fell inside the measured all-hit burst");
 
-    if (req_fire)
+    if (req_fire) begin
       l1_accept(held_req_data);
+      if (mark_open && mark_started && !reset_run)
+        mark_requests++;
+    end
     if (fill_fire && edge_fill_stray)
       stray_left--;
     else if (fill_fire)
@@ -864,6 +906,15 @@ module ccu_tb;
   function automatic void check_entry(logic [63:0] entry);
     last_progress = cycle;
     entries_total++;
+    if (!reset_run && received < expected_count && entry_ordinal[received + 1] >= window_first
+        && entry_ordinal[received + 1] <= window_last) begin
+      if (out_first_ordinal < 0) begin
+        out_first_ordinal = entry_ordinal[received + 1];
+        out_first_cycle = cycle;
+      end
+      out_last_ordinal = entry_ordinal[received + 1];
+      out_last_cycle = cycle;
+    end
     if (received >= expected_count) begin
       fail($sformatf("dispatch entry %016h beyond the %0d expected", entry, expected_count));
     end else if (entry !== expected[received + 1]) begin
@@ -1129,7 +1180,7 @@ module ccu_tb;
       payload = record[255:0];
       case (kind)
         KIND_DESC: begin
-          desc_gap = (gap_percent > 0 && random_percent(gap_percent)) ? 1 + random_below(4) : 0;
+          desc_gap = (gap_percent > 0 && !mark_open && random_percent(gap_percent)) ? 1 + random_below(4) : 0;
           sequence_state = SEQ_DESC;
         end
         KIND_IDLE: begin
@@ -1161,6 +1212,7 @@ module ccu_tb;
           mark_open = 1'b1;
           mark_started = 1'b0;
           mark_accepted = 0;
+          mark_requests = 0;
           record_index++;
         end
         KIND_MARK_END: begin
@@ -2031,6 +2083,8 @@ module ccu_tb;
 
   function automatic void finish_run();
     real figure;
+    real misses;
+    real bound;
     if (run_finished)
       return;
     run_finished = 1'b1;
@@ -2046,6 +2100,24 @@ module ccu_tb;
         end else begin
           figure = real'(mark_accepted) / real'(mark_last - mark_first + 1);
           $display("FIGURE hit_clusters_per_cycle %0.4f", figure);
+        end
+      end
+      if (test_name == "misses") begin
+        if (!mark_done || mark_accepted == 0 || out_first_ordinal < 0 || out_last_cycle == out_first_cycle) begin
+          fail("no measured miss window between MARK_START and MARK_END");
+        end else begin
+          figure = real'(out_last_ordinal - out_first_ordinal) / real'(out_last_cycle - out_first_cycle);
+          misses = real'(mark_requests) / real'(mark_accepted);
+          bound = 1.0 / (1.0 + 4.0 * misses);
+          $display("FIGURE miss_clusters_per_cycle %0.4f", figure);
+          $display("FIGURE misses_per_cluster %0.4f", misses);
+          $display("BENCH INFO miss window: %0d clusters taken in %0d cycles with %0d tile requests, %0d clusters dispatched in %0d cycles, bound 1/(1+4m) = %0.4f",
+            mark_accepted, mark_last - mark_first + 1, mark_requests, out_last_ordinal - out_first_ordinal,
+            out_last_cycle - out_first_cycle, bound);
+          if (misses < 0.05)
+            fail($sformatf("miss window has %0.4f misses a cluster, below 0.05", misses));
+          if (figure < 0.9 * bound)
+            fail($sformatf("miss-path throughput %0.4f clusters a cycle is below 0.9 of the bound %0.4f", figure, bound));
         end
       end
       if (test_name == "workload") begin
