@@ -239,8 +239,7 @@ class Case:
             for y in range(8):
                 for x in range(8):
                     data |= self.texel(epoch, handle, level, 8 * column + x, 8 * row + y) << (16 * (8 * y + x))
-            if data:
-                tiles.append(epoch << 1064 | address << 1024 | data)
+            tiles.append(epoch << 1064 | address << 1024 | data)
         with open(os.path.join(folder, self.name + ".tiles.hex"), "w") as out:
             out.write(HEADER)
             out.write(f"{len(tiles):0272x}\n")
@@ -282,6 +281,44 @@ def all_hits_case(draw_slots, seed):
     pyramid = Pyramid(camera.wlog, camera.hlog, depth0)
     case = Case("all_hits", draw_slots, lambda e, h, level, x, y: pyramid.texel(level, x, y))
     case.program(camera, [4096] * draw_slots)
+
+    # every way holds a tile and is used, then released, also while it is looked up again, and by
+    # clusters that need another set; a second frame fetches the same 64 tiles and measures them all hitting
+    beside = random.Random(seed + 7)
+
+    def in_tile(column, row, level=3):
+        for _ in range(400):
+            z = 2 ** beside.uniform(1, 5)
+            x = (8 * column + beside.uniform(2, 6)) * (1 << level)
+            y = (8 * row + beside.uniform(2, 6)) * (1 << level)
+            fields = {"center": tuple(fp32_bits(c) for c in camera.at_texel(x, y, z)),
+                      "radius": fp32_bits(beside.uniform(0.05, 0.3) * z / camera.scale), "axis": (0, 0, 0),
+                      "cutoff": 0x7F, "id": case.next_id, "slot": beside.randrange(8), "frame_start": 0}
+            word = encode_descriptor(fields)
+            if footprint_tiles(case.unit, word) == {(level, column, row)}:
+                case.next_id += 1
+                case.send(word)
+                return
+        raise ValueError("all_hits: no cluster fits inside one tile")
+
+    every_way = [(column, row) for row in range(8) for column in range(4, 12)]
+    case.kept(slot=0, frame_start=1)
+    for tile in every_way:
+        in_tile(*tile)
+    case.drain()
+    for tile in every_way:
+        for _ in range(12):
+            in_tile(*tile)
+    case.drain()
+    case.kept(slot=0, frame_start=1)
+    for tile in every_way:
+        in_tile(*tile)
+    case.drain()
+    case.record(MARK_START)
+    for n in range(512):
+        in_tile(*every_way[n % 64])
+    case.record(MARK_END)
+    case.drain()
 
     def cluster():
         z = 2 ** rng.uniform(1, 6)
@@ -556,6 +593,11 @@ def capacity_case(draw_slots, seed):
     case.drain()
     case.read_counters()
     case.read_slots()
+
+    # size fields clamp in bank 0 too, which is the shadow now
+    for value in range(16):
+        case.write(0x13C, 0xA5A5 ^ value | value << 16 | (15 - value) << 20)
+        case.read(0x13C)
 
     # the next frame's bank has other capacities
     second = [rng.choice([0, 3, 64, 65535]) for _ in range(draw_slots)]
@@ -971,6 +1013,38 @@ def edges_case(draw_slots, seed):
     case.drain()
     case.read_counters()
     case.read(0x130)
+
+    # spheres just inside the near-plane margin are kept without a depth test, so this frame fetches
+    # no tile at all; ZNEAR's top fraction bit is clear, and so is that of every nearest depth
+    camera = [random_fp32(rng, rng.randint(-4, 12)) for _ in range(3)]
+    rows = random_rotation(rng)
+    znear = fp32_bits(2.0 ** rng.randint(-6, 6) * rng.uniform(1.0, 1.45))
+    wlog = rng.randint(8, 11)
+    hlog = rng.randint(8, 11)
+    build.frame(camera, rows, znear, fp32_bits((1 << (wlog - 1)) / rng.uniform(0.5, 1.5)), handles[21], wlog, hlog)
+    consts = build.consts()
+    past_near = dict(consts, znear=0)
+    zf = float(fp20.value(consts["znear"]))
+    sx = float(fp20.value(consts["scale_x"]))
+    done = 0
+    for _ in range(600):
+        if done == 60:
+            break
+        z = zf * rng.uniform(1.01, 1.05)
+        view = ((rng.uniform(0.25, 0.75) - 0.5) * (1 << wlog) / sx * z,
+                (rng.uniform(0.25, 0.75) - 0.5) * (1 << hlog) / sx * z, z)
+        fields = build.fields(build.center(view), 0)
+        flip = radius_flip(fields, consts, lambda f: near_keep(f, consts), 0, fp20.round20(fp32_bits(0.2 * z)))
+        if flip is None:
+            continue
+        fields["radius"] = flip[1] << 12
+        if not near_keep(fields, consts) or datapath(fields, past_near)["keep"]:
+            continue
+        case.next_id += 1
+        case.send(encode_descriptor(fields))
+        done += 1
+    case.drain()
+    case.read_counters()
     return case
 
 

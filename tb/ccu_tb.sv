@@ -930,6 +930,8 @@ module ccu_tb;
       return;
     if ($isunknown(address))
       fail("tile request address unknown");
+    else if (!tile_index.exists({l1_epoch, address}))
+      fail($sformatf("request for tile %010h, which no cluster of the case reaches in epoch %0d", address, l1_epoch));
     if (queue_count == QUEUE_DEPTH) begin
       fail("L1 model queue overflow");
       return;
@@ -1804,6 +1806,65 @@ module ccu_tb;
     wait_clk_steps(40);
   endtask
 
+  // presetn falls while a write's setup phase is on the bus. Sampled at the first pclk edge after the fall,
+  // the write never reaches the core, because its request crosses to clk at the same edges as the APB reset
+  // copy, which clears the core side of the crossing. Sampled before the fall, it has started in the core
+  // and is carried out.
+  task automatic check_abandoned_writes(real apb_hold);
+    logic [11:0] address;
+    logic [15:0] held;
+    logic [15:0] offered;
+    logic [31:0] data;
+    real setup_edge;
+    real fall;
+    bit sampled;
+
+    gate_cluster(255, 1'b1);
+    gate_wait_free();
+    address = REG_CAPACITY + 12'(4 * random_below(DRAW_SLOTS, 2));
+    gate_read(26 + int'(address[6:2]), data);
+    held = data[15:0];
+
+    for (int i = 0; i < 16; i++) begin
+      sampled = (i % 2) == 1;
+      offered = held ^ 16'(1 + random_below(65535, 2));
+      wait_pclk_steps(1);
+      setup_edge = pclk_edge_time + pclk_period;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = {address[11:2], 2'(random_word(1))};
+      apb_pwdata = 32'(offered);
+      if (sampled) begin
+        wait_pclk_steps(1);
+        apb_penable = 1'b1;
+        fall = setup_edge + 1.2 + 0.001 * real'(random_below(3600, 2));
+      end else begin
+        fall = setup_edge - 0.1 - 0.001 * real'(random_below(3700, 2));
+      end
+      #(fall - $realtime);
+      presetn = 1'b0;
+      apb_resets++;
+
+      // the requester is reset too and drops the access at its next edge
+      wait_pclk_steps(1);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      if ($realtime - fall < apb_hold)
+        #(apb_hold - ($realtime - fall));
+      release_apb();
+      wait_clk_steps(8);
+      wait_pclk_steps(6);
+
+      gate_read(26 + int'(address[6:2]), data);
+      if (data[15:0] !== (sampled ? offered : held))
+        fail($sformatf("write of %04h to %03h with presetn falling %0.3f ns %s its setup edge left %04h, expected %04h",
+          offered, address, sampled ? fall - setup_edge : setup_edge - fall, sampled ? "after" : "before",
+          data[15:0], sampled ? offered : held));
+      held = data[15:0];
+    end
+  endtask
+
   // every register first holds a value other than its reset value, then traffic stops and one reset acts
   task automatic check_gated_reset(real core_hold, real apb_hold);
     longint give_up;
@@ -1906,6 +1967,9 @@ module ccu_tb;
           fail($sformatf("after a core reset and one swap, %03h of bank 0 reads %08h, expected 0", gate_address(n), data));
       end
     end
+
+    if (!core)
+      check_abandoned_writes(apb_hold);
 
     apb_directed = 1'b0;
     if (core) begin
