@@ -25,6 +25,8 @@ include tests/tests.mk
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/ccu.toml
+# --release for a release, --record to write the figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: cases unit model ci ci-function ci-model ci-layout ci-equiv ci-early ci-dft
 
@@ -99,4 +101,4 @@ signoff: handoff
 	$(MAKE) x-reset
 	$(MAKE) x-reset NETLIST=$(BACKEND_DIR)/ccu_final.v
 	$(MAKE) scan-shift NETLIST=$(BACKEND_DIR)/ccu_final.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/ccu
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu
