@@ -71,6 +71,71 @@ if {$corner eq "ss"} {
   if {$cut == 0} {
     error "views: no blockage over the whole box in $lef_file"
   }
+
+  # pin openings
+  # Pins on the notch edges end short of the edge, so the blockage of their
+  # layer gets an opening from each pin's end to the edge, through which the
+  # level above reaches the pin. The block has no metal there, since its
+  # router keeps clear of the notch.
+  set notch_x [expr {[[$block getDieArea] xMax] / double($dbu) * (1.0 - $notch_fraction)}]
+  set notch_y [expr {[[$block getDieArea] yMax] / double($dbu) * (1.0 - $notch_fraction)}]
+  set openings {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
+        if {$layer eq $pin_layer_vertical_edge && abs($x1 + $notch_pin_gap - $notch_x) < 0.001 && $y0 >= $notch_y} {
+          dict lappend openings $layer [list $x1 $y0 $notch_x $y1]
+        } elseif {$layer eq $pin_layer_horizontal_edge && abs($y1 + $notch_pin_gap - $notch_y) < 0.001 && $x0 >= $notch_x} {
+          dict lappend openings $layer [list $x0 $y1 $x1 $notch_y]
+        }
+      }
+    }
+  }
+  dict for {layer boxes} $openings {
+    set polygon {}
+    set count [expr {[llength $outline] / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+      set px [lindex $outline [expr {2 * $index}]]
+      set py [lindex $outline [expr {2 * $index + 1}]]
+      set qx [lindex $outline [expr {2 * (($index + 1) % $count)}]]
+      set qy [lindex $outline [expr {2 * (($index + 1) % $count) + 1}]]
+      lappend polygon $px $py
+      if {abs($px - $notch_x) < 0.001 && abs($qx - $notch_x) < 0.001} {
+        set south [expr {$qy < $py}]
+        foreach opening [lsort -real -index 1 {*}[expr {$south ? "-decreasing" : ""}] $boxes] {
+          lassign $opening x0 y0 x1 y1
+          if {abs($x1 - $notch_x) >= 0.001} {
+            continue
+          }
+          if {$south} {
+            lappend polygon $notch_x $y1 $x0 $y1 $x0 $y0 $notch_x $y0
+          } else {
+            lappend polygon $notch_x $y0 $x0 $y0 $x0 $y1 $notch_x $y1
+          }
+        }
+      } elseif {abs($py - $notch_y) < 0.001 && abs($qy - $notch_y) < 0.001} {
+        set east [expr {$qx > $px}]
+        foreach opening [lsort -real -index 0 {*}[expr {$east ? "" : "-decreasing"}] $boxes] {
+          lassign $opening x0 y0 x1 y1
+          if {abs($y1 - $notch_y) >= 0.001} {
+            continue
+          }
+          if {$east} {
+            lappend polygon $x0 $notch_y $x0 $y0 $x1 $y0 $x1 $notch_y
+          } else {
+            lappend polygon $x1 $notch_y $x1 $y0 $x0 $y0 $x0 $notch_y
+          }
+        }
+      }
+    }
+    if {[regsub "(LAYER $layer ;\\s+)POLYGON \[^;\]+;" $text "\\1POLYGON $polygon ;" text] != 1} {
+      error "views: no blockage polygon on $layer in $lef_file"
+    }
+    puts "views: [llength $boxes] pin openings in the blockage on $layer"
+  }
+
   set output [open $lef_file w]
   puts -nonewline $output $text
   close $output

@@ -121,6 +121,32 @@ def inside_polygon(x, y, points):
     return crossings % 2 == 1
 
 
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def tiles_exactly(boxes, points):
+    """True where the boxes tile the polygon: each inside it, none overlapping, equal in area.
+
+    A box counts as inside when its corners, pulled in by a nanometre, and its
+    centre lie inside the polygon, which is exact for an L with openings of
+    one box each cut in from its edges."""
+    for x0, y0, x1, y1 in boxes:
+        probes = [(x0 + 0.0005, y0 + 0.0005), (x1 - 0.0005, y0 + 0.0005), (x0 + 0.0005, y1 - 0.0005),
+                  (x1 - 0.0005, y1 - 0.0005), ((x0 + x1) / 2, (y0 + y1) / 2)]
+        if not all(inside_polygon(x, y, points) for x, y in probes):
+            return False
+    ordered = sorted(boxes)
+    for index, (x0, y0, x1, y1) in enumerate(ordered):
+        for ox0, oy0, ox1, oy1 in ordered[index + 1:]:
+            if ox0 >= x1:
+                break
+            if oy0 < y1 and y0 < oy1:
+                return False
+    area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+    return abs(area - polygon_area(points)) < 1e-6 * max(1.0, area)
+
+
 def covers_exactly(boxes, points):
     """True where the boxes tile the rectilinear polygon with no gap, overlap or spill."""
     xs = sorted({x for box in boxes for x in (box[0], box[2])} | {x for x, _ in points})
@@ -176,8 +202,61 @@ def lef_text(path, top):
             layers[layer].append([(x0, y0), (x1, y0), (x1, y1), (x0, y1)])
         else:
             raise CheckError(f"{path}: unparsed OBS line: {line.strip()}")
+    pins = []
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+            continue
+        pin_layer = None
+        for line in pin.group(2).splitlines():
+            words = line.replace(";", " ").split()
+            if words and words[0] == "LAYER":
+                pin_layer = words[1]
+            elif words and words[0] == "RECT" and pin_layer:
+                pins.append((pin.group(1), pin_layer, *(float(value) for value in words[1:5])))
     return {"foreign": (foreign.group(1), float(foreign.group(2)), float(foreign.group(3))),
-            "size": (float(size.group(1)), float(size.group(2))), "obs": layers}
+            "size": (float(size.group(1)), float(size.group(2))), "obs": layers, "pins": pins}
+
+
+def pin_openings(pins, points, reach=0.2):
+    """Openings in a layer's blockage from each pin that ends short of the outline to that edge."""
+    edges = list(zip(points, points[1:] + points[:1]))
+    openings = defaultdict(list)
+    for _, layer, x0, y0, x1, y1 in pins:
+        best = None
+        for (ax, ay), (bx, by) in edges:
+            if ax == bx and min(ay, by) <= y0 and y1 <= max(ay, by):
+                for gap, box in ((ax - x1, (x1, y0, ax, y1)), (x0 - ax, (ax, y0, x0, y1))):
+                    if 0 < gap <= reach and (best is None or gap < best[0]):
+                        best = (gap, box)
+            if ay == by and min(ax, bx) <= x0 and x1 <= max(ax, bx):
+                for gap, box in ((ay - y1, (x0, y1, x1, ay)), (y0 - ay, (x0, ay, x1, y0))):
+                    if 0 < gap <= reach and (best is None or gap < best[0]):
+                        best = (gap, box)
+        if best and not on_outline((x0, y0, x1, y1), points):
+            openings[layer].append(tuple(round(value, 3) for value in best[1]))
+    return openings
+
+
+def opened_polygon(points, openings):
+    """The outline with each opening cut in from the edge that it reaches."""
+    result = []
+    for (px, py), (qx, qy) in zip(points, points[1:] + points[:1]):
+        result.append((px, py))
+        if px == qx:
+            cuts = [box for box in openings if px in (box[0], box[2])
+                    and min(py, qy) <= box[1] and box[3] <= max(py, qy)]
+            for x0, y0, x1, y1 in sorted(cuts, key=lambda box: box[1], reverse=qy < py):
+                inner = x0 if x1 == px else x1
+                ends = (y0, y1) if qy > py else (y1, y0)
+                result += [(px, ends[0]), (inner, ends[0]), (inner, ends[1]), (px, ends[1])]
+        elif py == qy:
+            cuts = [box for box in openings if py in (box[1], box[3])
+                    and min(px, qx) <= box[0] and box[2] <= max(px, qx)]
+            for x0, y0, x1, y1 in sorted(cuts, key=lambda box: box[0], reverse=qx < px):
+                inner = y0 if y1 == py else y1
+                ends = (x0, x1) if qx > px else (x1, x0)
+                result += [(ends[0], py), (ends[0], inner), (ends[1], inner), (ends[1], py)]
+    return result
 
 
 def liberty_time_scale(path):
@@ -372,10 +451,16 @@ def main():
         fail(f"LEF FOREIGN is {written['foreign']}, not {top} at the origin")
     if (round(written["size"][0], 3), round(written["size"][1], 3)) != (round(width, 3), round(height, 3)):
         fail(f"LEF SIZE {written['size'][0]:g} BY {written['size'][1]:g} differs from the die's {width:g} by {height:g}")
+    openings = pin_openings(written["pins"], outline)
+    blocked = {layer: normal_polygon(opened_polygon(outline, openings[layer])) if openings[layer] else outline
+               for layer in written["obs"]}
     for layer, shapes in written["obs"].items():
         for shape in shapes:
-            if normal_polygon(shape) != outline:
-                fail(f"LEF OBS on {layer} is {shape}, not the die outline")
+            if normal_polygon(shape) != blocked[layer]:
+                fail(f"LEF OBS on {layer} is not the die outline with its {len(openings[layer])} pin openings: "
+                     f"{shape[:6]} ...")
+    print("pin openings: " + (", ".join(f"{len(boxes)} on {layer}" for layer, boxes in sorted(openings.items())
+                                        if boxes) or "none"))
 
     results = {}
     for corner, signoff_corner in CORNERS.items():
@@ -433,14 +518,19 @@ def main():
     for layer, *box in facts["obstruction"]:
         layers[layer].append(tuple(float(value) for value in box))
     for layer, boxes in sorted(layers.items()):
-        if not covers_exactly(boxes, outline):
+        if layer in openings and openings[layer]:
+            if not tiles_exactly(boxes, blocked[layer]):
+                fail(f"obstructions on {layer} as read do not cover exactly the die outline less its pin openings")
+        elif not covers_exactly(boxes, outline):
             fail(f"obstructions on {layer} as read do not cover exactly the die outline")
     if set(layers) != set(written["obs"]):
         fail(f"obstructions read on {sorted(layers)}, written on {sorted(written['obs'])}")
     signal_shapes = [row for row in facts["lef_shape"] if row[0] in lef_pins]
-    misplaced = [row[0] for row in signal_shapes if not on_outline(tuple(float(value) for value in row[2:6]), outline)]
+    misplaced = [row[0] for row in signal_shapes
+                 if not on_outline(tuple(float(value) for value in row[2:6]), blocked.get(row[1], outline))]
     if misplaced:
-        fail(f"{len(misplaced)} pin shapes are not on the die's edge, first {misplaced[0]}")
+        fail(f"{len(misplaced)} pin shapes are neither on the die's edge nor at an opening to it, "
+             f"first {misplaced[0]}")
     print(f"outline: obstructions read on {len(layers)} layers, "
           f"{len(signal_shapes)} pin shapes checked against the edge")
 
