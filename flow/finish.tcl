@@ -90,19 +90,33 @@ for cell in final.each_cell():
         print(f"merge: cell {cell.name} is not placed")
         errors += 1
 
+# The SRAMs' LEF supply stripes end 24 nm from some of their signal pins, so
+# in the SRAMs every stripe is drawn cut back to the deck's metal spacing
+# around each pin shape that is smaller than a stripe.
+stripe_length = int(round(1.0 / final.dbu))
+spacing = int(round(0.040 / final.dbu))
 copied = 0
+trimmed = 0
 for index in list(final.layer_indexes()):
     info = final.get_info(index)
     if info.datatype != PIN_DATATYPE or info.layer not in METAL_LAYERS:
         continue
     drawing = final.layer(info.layer, DRAWING_DATATYPE)
-    for cell in [final_top] + [c for c in final.each_cell() if macros.match(c.name)]:
-        shapes = cell.shapes(index)
-        cell.shapes(drawing).insert(shapes)
-        copied += shapes.size()
+    final_top.shapes(drawing).insert(final_top.shapes(index))
+    copied += final_top.shapes(index).size()
+    for cell in [c for c in final.each_cell() if macros.match(c.name)]:
+        pins = pya.Region(cell.shapes(index))
+        small = pins.with_bbox_max(0, stripe_length, False)
+        stripes = pins.with_bbox_max(stripe_length, None, False)
+        cut = stripes - small.sized(spacing)
+        trimmed += 0 if cut.area() == stripes.area() else 1
+        cell.shapes(drawing).insert(small)
+        cell.shapes(drawing).insert(cut)
+        copied += cell.shapes(index).size()
 
 final.write(out_file)
-print(f"merge: {out_file}, {final.cells()} cells, {copied} pin shapes copied to drawing, {errors} errors")
+print(f"merge: {out_file}, {final.cells()} cells, {copied} pin shapes copied to drawing, "
+      f"stripes cut back on {trimmed} SRAM layers, {errors} errors")
 sys.exit(1 if errors else 0)
 }
 close $script
