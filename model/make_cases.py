@@ -301,7 +301,8 @@ def all_hits_case(draw_slots, seed):
                 return
         raise ValueError("all_hits: no cluster fits inside one tile")
 
-    every_way = [(column, row) for row in range(8) for column in range(4, 12)]
+    # row 0 goes last, since its tiles have no corner above them
+    every_way = [(column, row) for row in (1, 2, 3, 4, 5, 6, 7, 0) for column in range(4, 12)]
     case.kept(slot=0, frame_start=1)
     for tile in every_way:
         in_tile(*tile)
@@ -309,6 +310,29 @@ def all_hits_case(draw_slots, seed):
     for tile in every_way:
         for _ in range(12):
             in_tile(*tile)
+    case.drain()
+
+    # footprints on tile corners, so each way is also read and released through one bank alone
+    def on_corner(column, row, level=3):
+        corner = {(level, column + i, row + j) for i in (0, 1) for j in (0, 1)}
+        for _ in range(400):
+            z = 2 ** beside.uniform(1, 5)
+            x = (8 * column + 8 + beside.uniform(-0.4, 0.4)) * (1 << level)
+            y = (8 * row + 8 + beside.uniform(-0.4, 0.4)) * (1 << level)
+            fields = {"center": tuple(fp32_bits(c) for c in camera.at_texel(x, y, z)),
+                      "radius": fp32_bits(beside.uniform(0.05, 0.3) * z / camera.scale), "axis": (0, 0, 0),
+                      "cutoff": 0x7F, "id": case.next_id, "slot": beside.randrange(8), "frame_start": 0}
+            word = encode_descriptor(fields)
+            if footprint_tiles(case.unit, word) == corner:
+                case.next_id += 1
+                case.send(word)
+                return
+        raise ValueError("all_hits: no cluster fits on a tile corner")
+
+    for row in range(7):
+        for column in range(3, 12):
+            on_corner(column, row)
+            on_corner(column, row)
     case.drain()
     case.kept(slot=0, frame_start=1)
     for tile in every_way:
@@ -758,11 +782,12 @@ class EdgeBuilder:
     def consts(self):
         return self.case.unit.banks[self.case.unit.active].consts()
 
-    def frame(self, camera, rows, znear, scale, handle, wlog, hlog):
+    def frame(self, camera, rows, znear, scale, handle, wlog, hlog, scale_y=None):
         case = self.case
         writes = [(0x100 + 4 * j, camera[j]) for j in range(3)]
         writes += [(0x10C + 4 * (3 * i + j), fp32_bits(rows[i][j])) for i in range(3) for j in range(3)]
-        writes += [(0x130, znear), (0x134, scale), (0x138, scale), (0x13C, handle | wlog << 16 | hlog << 20)]
+        writes += [(0x130, znear), (0x134, scale), (0x138, scale if scale_y is None else scale_y),
+                   (0x13C, handle | wlog << 16 | hlog << 20)]
         writes += [(0x200 + 4 * s, 4096) for s in range(case.draw_slots)]
         for address, data in writes:
             if case.write(address, data):
@@ -885,6 +910,33 @@ class EdgeBuilder:
                 "id": self.case.next_id, "slot": self.rng.randrange(self.case.draw_slots), "frame_start": 0}
 
 
+def cone_edge(build, rng, consts, view):
+    # a cone decision on its edge, found by the radius; 1 when the cluster is placed
+    center = build.center(view)
+    d = [float(fp20.value(fp20.sub32to20(center[j], consts["cam"][j]))) for j in range(3)]
+    length = math.sqrt(sum(c * c for c in d))
+    if length == 0:
+        return 0
+    cutoff = 0.0 if rng.random() < 0.2 else rng.uniform(-0.95, 0.95)
+    cosine = rng.uniform(max(cutoff, -1.0), 1.0)
+    side = [rng.gauss(0, 1) for _ in range(3)]
+    dot = sum(side[j] * d[j] for j in range(3)) / length
+    side = [side[j] - dot * d[j] / length for j in range(3)]
+    norm = math.sqrt(sum(c * c for c in side)) or 1.0
+    sine = math.sqrt(max(0.0, 1 - cosine * cosine))
+    axis_vector = [cosine * d[j] / length + sine * side[j] / norm for j in range(3)]
+    axis, cutoff_byte = cone_bytes(axis_vector, cutoff)
+    fields = build.fields(center, 0, axis, cutoff_byte)
+    top = fp20.round20(fp32_bits(4 * length))
+    flip = radius_flip(fields, consts, lambda f: datapath(f, consts)["cone_cull"], 0, top)
+    if flip is None:
+        return 0
+    fields["radius"] = tie_radius(rng, flip[0])
+    chosen = fp20.round20(fields["radius"])
+    alternative = with_radius(fields, (flip[0] + flip[1] - chosen) << 12)
+    return int(build.place(fields, alternative))
+
+
 def fp32_float(bits):
     return struct.unpack("<f", struct.pack("<I", bits))[0]
 
@@ -940,30 +992,7 @@ def edges_case(draw_slots, seed):
         for _ in range(400):
             if done == 35:
                 break
-            view = view_point()
-            center = build.center(view)
-            d = [float(fp20.value(fp20.sub32to20(center[j], consts["cam"][j]))) for j in range(3)]
-            length = math.sqrt(sum(c * c for c in d))
-            if length == 0:
-                continue
-            cutoff = 0.0 if rng.random() < 0.2 else rng.uniform(-0.95, 0.95)
-            cosine = rng.uniform(max(cutoff, -1.0), 1.0)
-            side = [rng.gauss(0, 1) for _ in range(3)]
-            dot = sum(side[j] * d[j] for j in range(3)) / length
-            side = [side[j] - dot * d[j] / length for j in range(3)]
-            norm = math.sqrt(sum(c * c for c in side)) or 1.0
-            sine = math.sqrt(max(0.0, 1 - cosine * cosine))
-            axis_vector = [cosine * d[j] / length + sine * side[j] / norm for j in range(3)]
-            axis, cutoff_byte = cone_bytes(axis_vector, cutoff)
-            fields = build.fields(center, 0, axis, cutoff_byte)
-            top = fp20.round20(fp32_bits(4 * length))
-            flip = radius_flip(fields, consts, lambda f: datapath(f, consts)["cone_cull"], 0, top)
-            if flip is None:
-                continue
-            fields["radius"] = tie_radius(rng, flip[0])
-            chosen = fp20.round20(fields["radius"])
-            alternative = with_radius(fields, (flip[0] + flip[1] - chosen) << 12)
-            done += build.place(fields, alternative)
+            done += cone_edge(build, rng, consts, view_point())
 
         # near plane on the edge, where the depth is 65535 on both sides
         done = 0
@@ -1043,6 +1072,43 @@ def edges_case(draw_slots, seed):
         case.next_id += 1
         case.send(encode_descriptor(fields))
         done += 1
+    case.drain()
+    case.read_counters()
+
+    # a scale so small that the bounds of one axis fall below 2^-126 and flush to zero, while the
+    # scale over c stays above it
+    for frame, tiny_axis in enumerate((1, 0)):
+        camera = [random_fp32(rng, rng.randint(-4, 12)) for _ in range(3)]
+        rows = random_rotation(rng)
+        znear = fp32_bits(2.0 ** rng.randint(-10, -6) * rng.uniform(1, 2))
+        wlog = rng.randint(8, 11)
+        scale = fp32_bits((1 << (wlog - 1)) / rng.uniform(0.5, 1.5))
+        tiny = random_fp32(rng, rng.randint(-126, -125))
+        build.frame(camera, rows, znear, tiny if tiny_axis == 0 else scale, handles[22 + frame], wlog, wlog,
+                    scale_y=tiny if tiny_axis == 1 else scale)
+        consts = build.consts()
+        zf = float(fp20.value(consts["znear"]))
+        sx = float(fp20.value(consts["scale_x" if tiny_axis == 1 else "scale_y"]))
+        for _ in range(40):
+            z = zf * 2 ** rng.uniform(0.5, 4)
+            view = [(rng.uniform(0, 1 << wlog) - (1 << (wlog - 1))) / sx * z for _ in range(2)] + [z]
+            view[tiny_axis] = rng.uniform(-0.05, 0.05) * z
+            radius = fp32_bits(z * 2 ** rng.uniform(-8, -3))
+            build.place(build.fields(build.center(view), radius))
+        case.drain()
+        case.read_counters()
+
+    # cone decisions at a scale near 2^-63, where the squares underflow and the radius margin decides
+    camera = [random_fp32(rng, rng.randint(-66, -62)) for _ in range(3)]
+    rows = random_rotation(rng)
+    build.frame(camera, rows, fp32_bits(2.0 ** -72), fp32_bits(512.0), handles[24], 10, 10)
+    consts = build.consts()
+    done = 0
+    for _ in range(400):
+        if done == 40:
+            break
+        z = 2.0 ** rng.uniform(-64.5, -62.5)
+        done += cone_edge(build, rng, consts, (rng.uniform(-0.3, 0.3) * z, rng.uniform(-0.3, 0.3) * z, z))
     case.drain()
     case.read_counters()
     return case
