@@ -243,8 +243,9 @@ Size
 
 The block was first estimated at about 50,000 cells, and sign-off holds it to
 twice that. Synthesis at 16 draw slots gives 73,293 cells and the routed
-layout 86,574, taps, fillers and the SRAMs aside (whole sign-off run of commit
-175a3c6). The trial syntheses at 16, 32 and 48 draw slots gave 72,317, 75,744
+layout 84,916 with 1,176 spare cells, taps, fillers and the SRAMs aside
+(routed netlist of commit ``23c834f``; 86,574 without spares and with the
+earlier scan order, whole sign-off run of commit ``175a3c6``). The trial syntheses at 16, 32 and 48 draw slots gave 72,317, 75,744
 and 78,042 cells (run record Size at 16, 32 and 48 draw slots), so the slot
 count moves the block by 3 to 5% a step and does not explain the gap. The
 outline was frozen from the cell area, not from the count, so the larger count
@@ -288,37 +289,39 @@ reasons:
 - The registers hold 1,546 flops, 1,232 of them in the two constant banks,
   and the append unit 804, of which 512 are slot counts and snapshots.
 
-The layout adds 13,281 cells to the synthesized netlist. The scan swap adds
-none, since each flop is replaced by its scan twin, 0.0729 um2 larger.
-Counted in the routed netlist, the additions are:
+The layout adds 11,623 cells to the synthesized netlist, 84,916 in the
+routed netlist of commit ``23c834f`` (closure record in runs/). The scan
+swap adds none, since each flop is replaced by its scan twin, 0.0729 um2
+larger. Counted in the routed netlist by the names that the flow gives its
+cells, the additions are:
 
 .. list-table::
    :header-rows: 1
 
    * - added in the layout
      - cells
-   * - hold buffers on scan shift paths
-     - 4,323
-   * - hold buffers on functional flop inputs
-     - 1,366
-   * - hold buffers on SRAM inputs
-     - 865
-   * - other hold buffers
-     - 198
    * - setup and slew repair buffers
-     - 4,623
+     - 5,559
+   * - hold buffers
+     - 3,344
    * - clock tree buffers, 6 of them for the SRAM clocks
-     - 1,104
+     - 1,213
+   * - spare cells
+     - 1,176
    * - port buffers
-     - 664
-   * - gates rebuilt by timing repair, net of those they replaced
-     - 138
+     - 642
+   * - gates rebuilt by timing repair (670), less the synthesized gates they
+       replaced (982)
+     - -312
+   * - other
+     - 1
    * - total
-     - 13,281
+     - 11,623
 
-Most hold buffers sit on shift paths, because ``scan_en`` is left free in
-the flow so that the shift paths are repaired at FF, where a chain's short
-hop from one flop to the next meets the clock skew.
+Hold buffers sit mostly on functional flop inputs and SRAM inputs. The scan
+chains are reordered by clock leaf once the tree stands, so that few shift
+paths cross from one leaf to another, and those hops took 257 of the hold
+buffers against 3,886 with chains stitched by placement alone.
 
 Floorplan
 ---------
