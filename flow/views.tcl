@@ -136,6 +136,11 @@ if {$corner eq "ss"} {
     puts "views: [llength $boxes] pin openings in the blockage on $layer"
   }
 
+  # The block draws nothing above its M9 straps, so Pad stays open for the
+  # bumps and V9 vias of the level above.
+  set open_pad [regsub "\\n\\s*LAYER Pad ;\\s+POLYGON \[^;\]+;" $text "" text]
+  puts "views: $open_pad Pad blockages taken out"
+
   set output [open $lef_file w]
   puts -nonewline $output $text
   close $output
