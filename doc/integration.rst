@@ -15,8 +15,10 @@ Outline
 The die is the polygon below, in um. The notch, 92.016 by 122.580 um from
 (92.016, 122.580) to (184.032, 245.160), is outside the die and is left free
 for the L1. The core is inset 2.16 um from every edge. The LEF abstract
-obstructs every layer, from the base layers to Pad, over the L only, so the
-notch stays open to the level above on every layer.
+obstructs every layer from the base layers to M9 over the L only, so the
+notch stays open to the level above on every layer, and leaves Pad open
+over the block. On M4 and M5 the blockage has an opening from each notch pin
+to the notch edge (Pins).
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,12 @@ Pins
 ----
 
 Every signal pin is a 0.192 by 0.024 um shape on a routing track, reaching
-inward from its edge. The table gives the groups with the span of their pin
+inward from its edge. The pins on the two notch edges end 0.096 um (two
+track pitches) short of the edge, because the block's router treats the
+notch as one wide obstruction and keeps its wide-metal spacing of 0.072 um
+from it. The abstract leaves the blockage open between each of those pins
+and the edge, and nothing of the block lies there, so the level above
+reaches them from the notch on their own layer. The table gives the groups with the span of their pin
 centres along the edge, as the LEF abstract (``ccu.lef``) of that build has
 them, and the abstract lists every pin. Within a group the pins follow their
 names, bus bits in ascending index, southward on the west edge, outward from
@@ -91,13 +98,13 @@ the inner corner on the notch edges and eastward on the south edge.
      - 0.192
    * - ``tile_req_*``
      - 42
-     - notch west, x = 92.016
+     - notch west, pins end at x = 91.920
      - M4
      - y 124.572 to 132.444
      - 0.192
    * - ``tile_fill_*``
      - 258
-     - notch south, y = 122.580
+     - notch south, pins end at y = 122.484
      - M5
      - x 96.012 to 170.028
      - 0.288
@@ -179,10 +186,8 @@ west, and each net has nine (LEF abstract).
 The level above crosses the straps with its own horizontal straps on Pad and
 connects them by V9 vias where they cross. Every strap must be connected,
 because the IR drop below was computed with each rail held at all nine of
-its straps. Note that the abstract also obstructs Pad over the L, although
-the block draws nothing on Pad. A router that honours that obstruction will
-not place the V9 vias, so the Pad obstruction must be removed from the
-abstract before the grid above is built.
+its straps. The abstract obstructs M1 to M9 over the L and leaves Pad open
+for those straps and vias.
 
 The static IR drop of the block at TT (0.70 V) on the sustained workload,
 with each rail held ideal at its M9 straps, is given below with the share of
