@@ -91,8 +91,9 @@ for cell in final.each_cell():
         errors += 1
 
 # The SRAMs' LEF supply stripes end 24 nm from some of their signal pins, so
-# in the SRAMs every stripe is drawn cut back to the deck's metal spacing
-# around each pin shape that is smaller than a stripe.
+# in the SRAMs every stripe is cut back to the deck's metal spacing around
+# each pin shape that is smaller than a stripe, in the pin shapes and in
+# their drawn copy alike, since the deck's windows count both.
 stripe_length = int(round(1.0 / final.dbu))
 spacing = int(round(0.040 / final.dbu))
 copied = 0
@@ -110,9 +111,11 @@ for index in list(final.layer_indexes()):
         stripes = pins.with_bbox_max(stripe_length, None, False)
         cut = stripes - small.sized(spacing)
         trimmed += 0 if cut.area() == stripes.area() else 1
-        cell.shapes(drawing).insert(small)
-        cell.shapes(drawing).insert(cut)
         copied += cell.shapes(index).size()
+        cell.shapes(index).clear()
+        for layer in (index, drawing):
+            cell.shapes(layer).insert(small)
+            cell.shapes(layer).insert(cut)
 
 final.write(out_file)
 print(f"merge: {out_file}, {final.cells()} cells, {copied} pin shapes copied to drawing, "

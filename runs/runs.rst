@@ -80,3 +80,40 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,707
+   * - notch pins one track short of the edge, spares, SRAM clock buffers
+       by the pin, chains by leaf
+     - closure of the routed layout
+     - detailed route, stopped on 300 router markers
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 300 router markers (wide-metal spacing to the notch)
+     - not measured
+   * - notch pins two tracks short of the edge
+     - closure of the routed layout
+     - ECO, fill and GDS
+     - +27.8
+     - 0
+     - +7.4
+     - 0
+     - 0 router markers
+     - 12,631
+   * - sign-off's layout and timing checks on that layout
+     - closure of the routed layout
+     - sign-off, function checks and power left out
+     - +35.6
+     - 0
+     - +7.6
+     - 0
+     - 0 (deck, seed 1)
+     - 12,631
+   * - sign-off's DRC with seeds 2 and 3 on that GDS
+     - closure of the routed layout
+     - sign-off DRC only
+     -
+     -
+     -
+     -
+     - 4 and 20 M4.S.2 at SRAM pins
+     - 12,631
