@@ -1111,6 +1111,42 @@ def edges_case(draw_slots, seed):
         done += cone_edge(build, rng, consts, (rng.uniform(-0.3, 0.3) * z, rng.uniform(-0.3, 0.3) * z, z))
     case.drain()
     case.read_counters()
+
+    # spheres whose nearest point is exactly on the camera plane, against a ZNEAR near 2^-111: kept
+    # by the near-plane test, and fetching nothing
+    camera = [random_fp32(rng, rng.randint(-4, 4)) for _ in range(3)]
+    rows = random_rotation(rng)
+    build.frame(camera, rows, random_fp32(rng, -111) & 0x7FFFFFFF, fp32_bits(512.0), handles[25], 10, 10)
+    consts = build.consts()
+
+    def nearest(fields):
+        trace = {}
+        datapath(fields, consts, trace=trace)
+        return fp20.value(trace["zn"])
+
+    done = 0
+    for _ in range(200):
+        if done == 30:
+            break
+        z = 2 ** rng.uniform(-2, 4)
+        fields = build.fields(build.center((rng.uniform(-0.3, 0.3) * z, rng.uniform(-0.3, 0.3) * z, z)), 0)
+        low, high = 0, fp20.round20(fp32_bits(2 * z))
+        if nearest(with_radius(fields, low << 12)) <= 0 or nearest(with_radius(fields, high << 12)) >= 0:
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            if nearest(with_radius(fields, middle << 12)) > 0:
+                low = middle
+            else:
+                high = middle
+        fields["radius"] = high << 12
+        if nearest(fields) != 0:
+            continue
+        case.next_id += 1
+        case.send(encode_descriptor(fields))
+        done += 1
+    case.drain()
+    case.read_counters()
     return case
 
 
