@@ -91,9 +91,10 @@ for cell in final.each_cell():
         errors += 1
 
 # The SRAMs' LEF supply stripes end 24 nm from some of their signal pins, so
-# in the SRAMs every stripe is cut back to the deck's metal spacing around
-# each pin shape that is smaller than a stripe, in the pin shapes and in
-# their drawn copy alike, since the deck's windows count both.
+# in the SRAMs every stripe is shortened, over its whole width, to the deck's
+# metal spacing from each pin shape that is smaller than a stripe. This is
+# done in the pin shapes and in their drawn copy alike, since the deck's
+# windows count both, and keeps every stripe a rectangle.
 stripe_length = int(round(1.0 / final.dbu))
 spacing = int(round(0.040 / final.dbu))
 copied = 0
@@ -109,7 +110,18 @@ for index in list(final.layer_indexes()):
         pins = pya.Region(cell.shapes(index))
         small = pins.with_bbox_max(0, stripe_length, False)
         stripes = pins.with_bbox_max(stripe_length, None, False)
-        cut = stripes - small.sized(spacing)
+        halos = small.sized(spacing)
+        cut = pya.Region()
+        for stripe in stripes.each():
+            box = stripe.bbox()
+            pieces = pya.Region(box)
+            for halo in (halos & pya.Region(box)).each():
+                edge = halo.bbox()
+                if box.width() >= box.height():
+                    pieces -= pya.Region(pya.Box(edge.left, box.bottom, edge.right, box.top))
+                else:
+                    pieces -= pya.Region(pya.Box(box.left, edge.bottom, box.right, edge.top))
+            cut += pieces
         trimmed += 0 if cut.area() == stripes.area() else 1
         copied += cell.shapes(index).size()
         cell.shapes(index).clear()
