@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import math
 import os
 import random
 import struct
 from fractions import Fraction
 
+import ccu_model
 import fp20
 from ccu_model import ONE_PLUS_2M10, Unit, datapath, decode_descriptor, encode_descriptor, tile_address
 from fp20 import fp32_bits
@@ -282,8 +284,8 @@ def all_hits_case(draw_slots, seed):
     case = Case("all_hits", draw_slots, lambda e, h, level, x, y: pyramid.texel(level, x, y))
     case.program(camera, [4096] * draw_slots)
 
-    # every way holds a tile and is used, then released, also while it is looked up again, and by
-    # clusters that need another set; a second frame fetches the same 64 tiles and measures them all hitting
+    # every way holds a tile and is used and released, also while it is looked up again and by clusters
+    # that need another set, then a second frame fetches the same 64 tiles and measures them all hitting
     beside = random.Random(seed + 7)
 
     def in_tile(column, row, level=3):
@@ -911,7 +913,7 @@ class EdgeBuilder:
 
 
 def cone_edge(build, rng, consts, view):
-    # a cone decision on its edge, found by the radius; 1 when the cluster is placed
+    # a cone decision on its edge, found by the radius, and 1 when the cluster is placed
     center = build.center(view)
     d = [float(fp20.value(fp20.sub32to20(center[j], consts["cam"][j]))) for j in range(3)]
     length = math.sqrt(sum(c * c for c in d))
@@ -935,6 +937,28 @@ def cone_edge(build, rng, consts, view):
     chosen = fp20.round20(fields["radius"])
     alternative = with_radius(fields, (flip[0] + flip[1] - chosen) << 12)
     return int(build.place(fields, alternative))
+
+
+def root_near_tie(x):
+    # the midpoint above the truncated root squares to less than 32 units above x, at 2^-24 or 2^-25
+    exponent = (x >> 11) & 0xFF
+    if x >> 19 or exponent == 0:
+        return False
+    fraction = x & 0x7FF
+    scaled = (1 << 25 | fraction << 14) if exponent % 2 == 0 else (1 << 24 | fraction << 13)
+    middle = (math.isqrt(scaled) | 1)
+    return scaled <= middle * middle < scaled + 32
+
+
+@contextlib.contextmanager
+def root_raised(operand):
+    # the datapath with the root of one operand rounded one step up
+    plain = ccu_model.sqrt
+    ccu_model.sqrt = lambda x: plain(x) + 1 if x == operand else plain(x)
+    try:
+        yield
+    finally:
+        ccu_model.sqrt = plain
 
 
 def fp32_float(bits):
@@ -1044,7 +1068,7 @@ def edges_case(draw_slots, seed):
     case.read(0x130)
 
     # spheres just inside the near-plane margin are kept without a depth test, so this frame fetches
-    # no tile at all; ZNEAR's top fraction bit is clear, and so is that of every nearest depth
+    # no tile at all, and ZNEAR's top fraction bit is clear, as is that of every nearest depth
     camera = [random_fp32(rng, rng.randint(-4, 12)) for _ in range(3)]
     rows = random_rotation(rng)
     znear = fp32_bits(2.0 ** rng.randint(-6, 6) * rng.uniform(1.0, 1.45))
@@ -1112,8 +1136,8 @@ def edges_case(draw_slots, seed):
     case.drain()
     case.read_counters()
 
-    # spheres whose nearest point is exactly on the camera plane, against a ZNEAR near 2^-111: kept
-    # by the near-plane test, and fetching nothing
+    # spheres whose nearest point is exactly on the camera plane, against a ZNEAR near 2^-111, are
+    # kept by the near-plane test and fetch nothing
     camera = [random_fp32(rng, rng.randint(-4, 4)) for _ in range(3)]
     rows = random_rotation(rng)
     build.frame(camera, rows, random_fp32(rng, -111) & 0x7FFFFFFF, fp32_bits(512.0), handles[25], 10, 10)
@@ -1145,6 +1169,50 @@ def edges_case(draw_slots, seed):
         case.next_id += 1
         case.send(encode_descriptor(fields))
         done += 1
+    case.drain()
+    case.read_counters()
+
+    # footprint edges found by the radius where t squared lies just below a rounding midpoint of its
+    # root, so that the root rounded up would move the footprint
+    camera = [random_fp32(rng, rng.randint(-4, 12)) for _ in range(3)]
+    rows = random_rotation(rng)
+    wlog = rng.randint(9, 11)
+    build.frame(camera, rows, fp32_bits(2.0 ** rng.randint(-6, 0)), fp32_bits((1 << (wlog - 1)) / rng.uniform(0.5, 1.5)),
+                handles[26], wlog, wlog)
+    consts = build.consts()
+    zf = float(fp20.value(consts["znear"]))
+    sx = float(fp20.value(consts["scale_x"]))
+    done = 0
+    for _ in range(20000):
+        if done == 8:
+            break
+        z = zf * 2 ** rng.uniform(1, 10)
+        fields = build.fields(build.center([(rng.uniform(0, 1 << wlog) - (1 << (wlog - 1))) / sx * z
+                                            for _ in range(2)] + [z]), 0)
+        low = fp20.round20(fp32_bits(z * 2 ** rng.uniform(-6, -1)))
+        base = outcome(datapath(with_radius(fields, low << 12), consts))
+        if base[0] or base[1]:
+            continue
+        flip = radius_flip(fields, consts, lambda f: outcome(datapath(f, consts))[2:5] == base[2:5], low, low + 256)
+        if flip is None:
+            continue
+        for code in flip:
+            edge = with_radius(fields, code << 12)
+            trace = {}
+            out = datapath(edge, consts, trace=trace)
+            v = trace["v"]
+            c = fp20.mul(trace["zn"], fp20.add(v[2], trace["rw"]))
+            operands = [fp20.add(fp20.mul(h, h), c) for h in v[:2]]
+            if out["keep"] or not any(root_near_tie(x) for x in operands):
+                continue
+            moved = False
+            for operand in operands:
+                if root_near_tie(operand):
+                    with root_raised(operand):
+                        moved = moved or outcome(datapath(edge, consts))[2:5] != outcome(out)[2:5]
+            if moved and build.place(edge, mode="culled"):
+                done += 1
+                break
     case.drain()
     case.read_counters()
     return case

@@ -1724,8 +1724,8 @@ module ccu_tb;
       fail($sformatf("APB read of %03h in the reset check completed with pslverr %b", gate_address(n), error));
   endtask
 
-  // a cluster at the camera is kept whatever the rotation; one at the origin with cutoff -1 faces away,
-  // since the camera is at least 8 units from the origin
+  // a cluster at the camera is kept whatever the rotation, and one at the origin with cutoff -1 faces
+  // away, since the camera is at least 8 units from the origin
   task automatic gate_cluster(int slot, bit frame_start = 1'b0, bit face_away = 1'b0);
     logic [255:0] word;
 
