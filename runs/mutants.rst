@@ -1,0 +1,261 @@
+Mutant draws
+============
+
+The mutants check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and the runs of the testbench must catch 26
+and 14 of them. Three draws were made on the frozen RTL: the default draw
+and seeds 2 and 3. The draw follows the RTL text, so the same mutants come
+back after a change to the testbench or the cases, and each draw was run
+again at the end.
+
+The first run of each draw used the testbench as it stood then. For the
+default draw that was the bench at RTL freeze. Seed 2 was first run after
+the miss window was added, and seed 3 after the first answers below (cache
+ways, refused tile requests, the bank-0 clamp and the abandoned writes).
+
+.. code-block:: text
+
+   default draw, first run
+   PASS  mutants      2 of 2 items passed, 434 s
+         note: survivor 11 (all): rtl/ccu_regs.sv:270: bit 1 of a constant inverted in 'return 4'd1;', in the logic of u_regs.g_bank[0].pyramid
+         note: survivor 16 (all): rtl/ccu_clock_gate.sv:8: u_regs.g_bank[0].g_capacity[0].u_capacity_gate.clk inverted at pin CLK of u_regs.g_bank[0].g_capacity[2].u_capacity_gate.u_cell
+         note: survivor 25 (all): rtl/ccu_fp_less.sv:13: u_datapath.u_project.u_near.a_key[10] stuck at 1 in 'a_key < b_key'
+         note: survivor 97 (control): rtl/ccu_tile_tags.sv:287: u_tile_tags.needed[0] stuck at 1 in 'done && head_lookup && needed[w/SET_WAYS]'
+         note: survivor 98 (control): rtl/ccu_cdc_bridge.sv:90: 'rst || apb_reset_clk' stuck at 0 as the condition of 'if (rst || apb_reset_clk) begin'
+
+   seed 2, first run
+   FAIL  mutants      1 of 2 items passed, 516 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules, first run
+     - all modules, last run
+     - control logic, first run
+     - control logic, last run
+   * - default
+     - 27 of 30
+     - 29 of 30
+     - 18 of 20
+     - 20 of 20
+   * - seed 2
+     - 24 of 30
+     - 29 of 30
+     - 18 of 20
+     - 20 of 20
+   * - seed 3
+     - 27 of 30
+     - 29 of 30
+     - 18 of 20
+     - 19 of 20
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 36 10 10 30
+
+   * - draw
+     - mutant
+     - change
+     - first run
+     - last run
+     - test, or why none reaches it
+   * - default
+     - 11
+     - PYRAMID size clamp of bank 0 returns 3 for 0
+     - survived
+     - caught
+     - ``test=capacity``: PYRAMID read back from bank 0 for every size
+       field value
+   * - default
+     - 16
+     - clock of one bank-0 capacity register's gate inverted
+     - survived
+     - survived
+     - none, see below
+   * - default
+     - 25
+     - near-plane comparator, top fraction bit of the nearest depth stuck
+       at 1
+     - survived
+     - caught
+     - edge case: near-plane clusters, which must fetch no tile
+   * - default
+     - 97
+     - set 0 counted as needed in the reference of one way
+     - survived
+     - caught
+     - ``test=all_hits``: all 64 ways reused, then a measured burst over
+       64 tiles
+   * - default
+     - 98
+     - reset of the core side's register request removed
+     - survived
+     - caught
+     - ``test=reset_apb``: presetn swept across the setup edge of a write
+   * - seed 2
+     - 0
+     - reference of way 7 stuck at 1
+     - survived
+     - caught
+     - ``test=all_hits``, burst over 64 tiles
+   * - seed 2
+     - 1
+     - low bit of the margin added to the y upper bound inverted
+     - survived
+     - survived
+     - none found, see below
+   * - seed 2
+     - 12
+     - flush below 2^-126 of the y lower bound removed
+     - survived
+     - caught
+     - edge case: frame with SCALE_Y near 2^-126
+   * - seed 2
+     - 20
+     - constant of the square root's rounding compare, bit 5 inverted
+     - survived
+     - caught
+     - edge case: footprint edges where t squared lies just below a
+       rounding midpoint of its root
+   * - seed 2
+     - 22
+     - APB reset select ignores the synchronized reset outside test mode
+     - survived
+     - caught
+     - ``test=reset_apb``: presetn swept across the setup edge of a write
+   * - seed 2
+     - 29
+     - zero test of the near-plane threshold inverted
+     - survived
+     - caught
+     - edge case: near-plane clusters, which must fetch no tile
+   * - seed 2
+     - 94
+     - reference count of way 22 falls only when also referenced
+     - survived
+     - caught
+     - ``test=all_hits``, burst over 64 tiles
+   * - seed 2
+     - 108
+     - release of way 51 ignored when it is referenced in the same cycle
+     - survived
+     - caught
+     - ``test=all_hits``, burst over 64 tiles
+   * - seed 3
+     - 20
+     - sent-request queue loads its last entry while full
+     - survived
+     - survived
+     - none, see below
+   * - seed 3
+     - 25
+     - zero test of the cone test's radius margin also true for an
+       exponent field of 64
+     - survived
+     - caught
+     - edge case: cone decisions near 2^-63
+   * - seed 3
+     - 31
+     - zero test of the near-plane threshold also true for an exponent
+       field of 16
+     - survived
+     - caught
+     - edge case: spheres on the camera plane against a ZNEAR near
+       2^-111
+   * - seed 3
+     - 104
+     - answer of the crossing captured in every cycle but the response
+     - survived
+     - survived
+     - none, see below
+   * - seed 3
+     - 108
+     - release of way 32 through one bank ignored
+     - survived
+     - caught
+     - ``test=all_hits``: footprints on tile corners, then the burst
+
+Tests added
+-----------
+
+A way whose reference count leaks is never evicted again, so its set has 15
+ways. Nothing else changes at the ports, since the lost way only costs
+misses. The all-hit run therefore starts with a frame that fills all 64 ways,
+reads each tile twelve times in a row so that references and releases meet
+in one cycle, and reads the ways through one bank alone from tile corners.
+Row 0 of the pyramid has no corner above it, so its tiles are allocated last
+and their ways are the only ones not read through every bank alone.
+After a frame start it fetches 64 tiles again, 16 in each set, and measures a
+burst of 512 clusters over them. With all 64 ways the burst only hits, and
+the run already fails when ``desc_ready`` falls inside a measured burst.
+
+The tile files now list every tile that a tested cluster reaches, zero or
+not, and the testbench fails a request for any other. A cluster kept by the
+near-plane test or for its size must fetch nothing. This caught the
+near-plane comparator mutants at once. The edge case adds frames with spheres
+just inside the near-plane margin, and with spheres whose nearest depth is
+exactly zero against a ZNEAR near 2^-111.
+
+The APB reset run sweeps the fall of ``presetn`` across the setup edge of a
+write and reads the register back. A write sampled before the fall is
+carried out. One sampled at the first edge after it never reaches the core,
+because its request reaches ``clk`` at the same edge as the synchronized APB
+reset, which clears the core side of the crossing first.
+
+The edge case also gained two frames with SCALE_X or SCALE_Y near 2^-126,
+whose bounds on that axis fall below 2^-127 and must flush to zero, and a
+frame of cone decisions near 2^-63, where the squares underflow and the
+widened radius alone decides. Its last frame holds footprint edges, found by
+the radius, at which t squared on one axis has its root within 32 units of
+2^-24 below a rounding midpoint and the root rounded up would move the
+footprint. The search for them takes about a minute of the case's
+generation.
+
+Remaining survivors
+-------------------
+
+Default draw, mutant 16. The capacity register then takes its value at the
+falling edge, half a cycle early, with the same data and reset. Only two
+things read it. The capacity check reads the bank of the cluster in the
+append stage, and a write to that bank is refused while any of its clusters
+is in flight. The register read is an access of its own, many cycles after
+the write. Neither can sample the register in that half cycle, so it shows
+at no port in a simulation without delays.
+
+Seed 3, mutant 20. The sent-request queue is 16 deep and a request is only
+allocated while fewer than 16 are open, so the queue never takes a push
+while full.
+
+Seed 3, mutant 104. The answer is then captured one ``clk`` cycle after the
+response instead of at it, from the same register, which only changes at the
+next request. The APB side samples it at least one ``pclk`` period after the
+acknowledge rises, by which time it holds the same value.
+
+Seed 2, mutant 1, is left open. It changes the low bit of the margin added
+to the y upper bound. The margin is 2^-8 of the bound, so the widened bound
+changes only when the exact sum lies within 2^-19 of the bound from a
+rounding midpoint, and the change must then also carry the rectangle's edge
+across a texel boundary that decides the level or the footprint. A search
+like the one for the square root would reach it, but none has been written.
+
+With these tests the 12 runs take 16.4 s together in the bench check, and
+they reach 99.1% of the RTL's lines and 97.5% of its branches (836 of 844
+and 313 of 321).
+
+Not checked
+-----------
+
+The mutant verdicts above come from the sign-off runs. While the tests were
+written, single mutants were repeated locally on a mutant bench rebuilt with
+the newer testbench. With every register starting at 1 (as the mutant runs
+start), the RTL's own assertion ``no_prefetch_overflow`` in ``ccu_inflight``
+fails at time 0, before reset has acted, so such a start can only be
+simulated without assertions.
