@@ -4,10 +4,10 @@ Quetta-CCU integration
 Quetta-CCU is delivered as one flat hard macro on ASAP7, with six SRAMs
 inside, on an L-shaped outline. The graphics processing cluster carries one
 instance, placed so that the L1 texture cache fills the notch at the macro's
-northeast corner. The figures on this page come from the sign-off build of
-commit 175a3c6, that is the routed layout, its hand-off views, the clock
-report, the scan shift simulation and the whole sign-off run, and each table
-names the report it was read from.
+northeast corner. The figures on this page come from the build signed off
+in the whole sign-off run of commit 1395a3a, that is the routed layout, its
+hand-off views, the clock report, the scan shift simulation and the whole
+sign-off run, and each table names the report it was read from.
 
 Outline
 -------
@@ -203,16 +203,16 @@ the 2% limit per rail that remains for the grid above (sign-off ir check).
      - left for the level above
    * - ``VDD``
      - 4.83 mV, 0.69%
-     - ``u_tile_bank1`` at (173.512, 90.288)
-     - 1.59 mV
+     - ``u_tile_bank2_u_macro_clock_buffer`` at (125.172, 63.990)
+     - 1.62 mV
      - 9.17 mV, 1.31%
    * - ``VSS``
-     - 4.30 mV, 0.61%
-     - ``clkbuf_leaf_17_clk`` at (125.172, 79.380)
-     - 1.22 mV
-     - 9.70 mV, 1.39%
+     - 4.34 mV, 0.62%
+     - ``u_tile_bank2_u_macro_clock_buffer`` at (125.172, 64.260)
+     - 1.25 mV
+     - 9.66 mV, 1.38%
 
-The drop and the block's power of 59.7 mW (32.0 mW of it in the SRAMs,
+The drop and the block's power of 60.6 mW (32.0 mW of it in the SRAMs,
 sign-off power check) are estimates, because they rest on the SRAMs'
 typical-only models and the specification's macro figures of 3 mW per
 256x128 and 2 mW per 256x64 macro.
@@ -236,33 +236,33 @@ inside the block.
      - port registers, mean and skew (sign-off clocks check)
    * - ``clk``
      - SS
-     - 215.8 to 263.9 ps
-     - 269.8 / 282.2 / 293.9 ps
-     - 258.0 ps, 12.5 ps over 1,103 registers
+     - 195.1 to 232.3 ps
+     - 244.6 / 257.3 / 268.0 ps
+     - 233.7 ps, 7.9 ps over 1,101 registers
    * - ``clk``
      - FF
-     - 136.3 to 169.5 ps
-     - 166.2 / 175.4 / 186.0 ps
-     - 159.0 ps, 7.5 ps
+     - 122.1 to 149.2 ps
+     - 149.6 / 160.0 / 169.7 ps
+     - 144.2 ps, 6.9 ps
    * - ``pclk``
      - SS
-     - 52.1 to 57.1 ps
-     - 76.2 / 77.6 / 78.5 ps
-     - 69.4 ps, 1.0 ps over 79 registers
+     - 49.6 to 55.4 ps
+     - 72.5 / 74.2 / 75.5 ps
+     - 67.0 ps, 1.3 ps over 79 registers
    * - ``pclk``
      - FF
-     - 34.0 to 37.7 ps
-     - 46.4 / 47.8 / 48.6 ps
-     - 42.6 ps, 1.1 ps
+     - 32.3 to 35.7 ps
+     - 44.0 / 45.1 / 46.0 ps
+     - 40.6 ps, 0.9 ps
 
 The three columns are taken under different conditions. The Liberty views
 were written with an ideal edge at the pin, and their latest path at SS
-grows to 274.8 ps at 40 ps of input slew. The clock report drives the pin
+grows to 243.4 ps at 40 ps of input slew. The clock report drives the pin
 through the driving cell of the constraints and extracts the layout itself.
 Sign-off's clocks check uses its own extraction and counts only the
 registers that launch or capture at ports, whose skew it holds to 47.15 ps
 for ``clk`` and 250 ps for ``pclk``. The SRAM clock pins are clocked up to
-25.0 ps after the registers' mean at SS (clock report), inside the block's
+14.8 ps after the registers' mean at SS (clock report), inside the block's
 own timing.
 
 Views and corners
@@ -308,12 +308,12 @@ model exists for the shift mode, so shift paths at the level above are timed
 flat, with the netlist, the parasitics and ``ccu_shift.sdc``.
 
 Read back against the sign-off run (run record Hand-off views read back),
-the models give sign-off's port setup slack within 4.3 ps at the median,
-with single ports up to 32 ps apart at SS. Their hold arcs count from the
-model's shortest clock insertion, 215.8 ps at SS and 136.3 ps at FF for
+the models give sign-off's port setup slack within 3 ps at the median,
+with single ports up to 35 ps apart at SS. Their hold arcs count from the
+model's shortest clock insertion, 195.1 ps at SS and 122.1 ps at FF for
 ``clk``, and not from the mean arrival. A level above that counts the hold
-budgets from the mean arrival, as the block's SDC does, sees up to 55 ps (SS)
-and 28 ps (FF) more input hold slack than sign-off found. Until the views
+budgets from the mean arrival, as the block's SDC does, sees up to 51 ps (SS)
+and 25 ps (FF) more input hold slack than sign-off found. Until the views
 are written on the mean reference, the hold budgets at the level above must
 be counted from the shortest insertion.
 

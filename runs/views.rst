@@ -3,13 +3,13 @@ Hand-off views read back
 
 The hand-off views of ``ccu`` were read back as the level above will read
 them, and compared with the netlist, the layout's outline and the port slack
-of the whole sign-off run. The views in build/handoff are those of the layout
-signed off at commit ``175a3c6``. The routed DEF (SHA-256 a9aac63972ea0578),
-the GDS and the functional SDC match the hashes that the sign-off run in
-build/signoff/ccu recorded for its inputs, which the clean rebuild described
-in "Whole sign-off runs" repeated exactly. ``make views-check`` runs the
+of the whole sign-off run. The views in build/handoff are those of the
+layout signed off in the whole run of commit ``1395a3a`` (routed DEF SHA-256
+9fc7d255c2a9ab1b); the routed DEF, the GDS and the functional SDC match the
+hashes that that run recorded for its inputs. ``make views-check`` runs the
 check again on whatever build/handoff and build/signoff/ccu hold, and fails
-when their hashes differ.
+when their hashes differ. A first reading of the views of commit
+``175a3c6`` found the same disagreements within a few ps.
 
 What was read
 -------------
@@ -43,11 +43,14 @@ box (``u_block``), with every port wired straight to its pin.
      - SIZE 184.032 BY 245.16, FOREIGN ccu 0 0
      - 
 
-The LEF obstructs 20 layers (wells, implants, M1 to M9 and Pad), each with
-one polygon equal to the die's L. As read, each layer's obstruction boxes
-cover the L exactly, with nothing in the notch. All 743 signal pin shapes lie
-inside the L and touch its edge. Note that ``clk`` and ``pclk`` are declared
-USE SIGNAL in the LEF, not USE CLOCK.
+The LEF obstructs 19 layers (wells, implants, M1 to M9), each with one
+polygon, and leaves Pad open. On 17 of them the polygon is the die's L. On
+M4 and M5 it is the L with an opening from each notch pin to the notch edge
+(42 on M4, 258 on M5), because those pins end 0.096 um short of the edge. As
+read, each layer's obstruction boxes cover that polygon exactly, with nothing
+in the notch. Every one of the 743 signal pin shapes lies inside the L and
+touches its edge or an opening to it. Note that ``clk`` and ``pclk`` are
+declared USE SIGNAL in the LEF, not USE CLOCK.
 
 Port timing
 -----------
@@ -59,7 +62,7 @@ early and late derates on cell and net delays, and the case analysis on
 ``scan_en`` and ``test_mode``. Driving cells were left out, and clocks are
 propagated. The SDC counts every budget from the mean clock arrival at the
 block's registers, which a black box does not have, so that arrival
-(``clk`` 258.0 ps and ``pclk`` 69.4 ps at SS, 159.0 and 42.6 ps at FF) was
+(``clk`` 233.7 ps and ``pclk`` 67.2 ps at SS, 144.2 and 40.6 ps at FF) was
 added to each external delay. ``rst_n`` and ``presetn`` were left out,
 because sign-off bounds them with exceptions to inner pins.
 
@@ -77,100 +80,100 @@ that start (inputs) or end (outputs) at the port. The tolerance is 5 ps.
      - sign-off FF
    * - ``desc_valid``
      - setup
-     - 73.1
-     - 73.8
-     - 306.8
-     - 303.2
+     - 85.9
+     - 85.2
+     - 317.2
+     - 314.8
    * - ``desc_valid``
      - hold
-     - 117.4
-     - 75.1
-     - 48.4
-     - 26.0
+     - 109.7
+     - 70.2
+     - 44.9
+     - 25.0
    * - ``desc_data[0]``
      - setup
-     - 286.4
-     - 283.6
-     - 418.6
-     - 413.0
+     - 279.7
+     - 276.2
+     - 413.5
+     - 409.7
    * - ``desc_data[0]``
      - hold
-     - 105.1
-     - 64.4
-     - 43.3
-     - 22.2
+     - 146.3
+     - 107.8
+     - 59.7
+     - 40.8
    * - ``tile_fill_valid``
      - setup
-     - 355.4
-     - 351.6
-     - 458.6
-     - 453.1
+     - 348.5
+     - 351.1
+     - 460.1
+     - 455.4
    * - ``tile_fill_valid``
      - hold
-     - 107.6
-     - 65.6
-     - 43.9
-     - 21.0
+     - 144.2
+     - 107.0
+     - 59.8
+     - 40.0
    * - ``tile_fill_data[0]``
      - setup
-     - 377.3
-     - 383.0
-     - 488.6
-     - 487.2
+     - 325.0
+     - 337.0
+     - 468.0
+     - 470.7
    * - ``tile_fill_data[0]``
      - hold
-     - 100.5
-     - 53.8
-     - 39.5
-     - 14.5
+     - 156.6
+     - 105.3
+     - 61.4
+     - 36.0
    * - ``disp_ready``
      - setup
-     - 67.6
-     - 67.2
-     - 237.7
-     - 233.8
+     - 39.3
+     - 35.6
+     - 235.9
+     - 231.9
    * - ``disp_ready``
      - hold
-     - 110.2
-     - 67.9
-     - 46.2
-     - 25.4
+     - 98.3
+     - 70.2
+     - 40.2
+     - 31.3
    * - ``disp_valid``
      - setup
-     - 170.8
-     - 168.7
-     - 283.8
-     - 285.6
+     - 172.7
+     - 170.7
+     - 293.2
+     - 293.6
    * - ``disp_valid``
      - hold
-     - 159.4
-     - 194.6
-     - 78.4
-     - 98.4
+     - 156.7
+     - 191.9
+     - 78.5
+     - 96.7
    * - ``tile_req_valid``
      - setup
-     - 317.3
-     - 318.6
-     - 448.7
-     - 453.1
+     - 237.4
+     - 239.2
+     - 414.0
+     - 416.8
    * - ``tile_req_valid``
      - hold
-     - 179.0
-     - 216.6
-     - 75.4
-     - 96.2
+     - 189.4
+     - 225.4
+     - 85.5
+     - 104.4
    * - ``desc_ready``
      - setup
-     - 239.9
-     - 237.9
-     - 388.2
-     - 391.0
+     - 261.3
+     - 258.7
+     - 400.1
+     - 400.8
    * - ``desc_ready``
      - hold
-     - 149.0
-     - 187.8
-     - 72.4
-     - 93.6
+     - 159.1
+     - 196.1
+     - 76.4
+     - 95.3
 
 Over all ports the Liberty's slack less sign-off's is as follows.
 
@@ -189,76 +192,75 @@ Over all ports the Liberty's slack less sign-off's is as follows.
      - inputs
      - setup
      - 477
-     - +0.6
-     - -31.9
-     - +26.2
-     - 95
+     - +2.4
+     - -18.1
+     - +35.0
+     - 119
    * - SS
      - outputs
      - setup
      - 148
-     - +3.4
-     - -3.6
-     - +9.5
-     - 41
+     - +0.9
+     - -5.3
+     - +9.7
+     - 38
    * - SS
      - inputs
      - hold
      - 519
-     - +42.7
-     - +14.2
-     - +54.7
+     - +40.3
+     - +6.1
+     - +51.3
      - 519
    * - SS
      - outputs
      - hold
      - 148
-     - -39.7
-     - -46.3
-     - -14.1
+     - -36.7
+     - -42.0
+     - -14.0
      - 148
    * - FF
      - inputs
      - setup
      - 477
-     - +4.3
-     - -3.2
-     - +13.8
-     - 158
+     - +3.0
+     - -2.7
+     - +18.2
+     - 61
    * - FF
      - outputs
      - setup
      - 148
-     - -2.2
-     - -5.7
-     - +3.4
-     - 3
+     - -1.4
+     - -4.4
+     - +3.7
+     - 0
    * - FF
      - inputs
      - hold
      - 519
-     - +22.4
-     - +6.8
-     - +28.4
-     - 519
+     - +19.9
+     - +3.2
+     - +25.4
+     - 518
    * - FF
      - outputs
      - hold
      - 148
-     - -22.0
-     - -25.4
-     - -7.3
+     - -18.9
+     - -22.3
+     - -7.2
      - 148
 
 The check fails.
 
 .. code-block:: text
 
-   FAIL ss setup: 136 port slacks differ from sign-off's by over 5 ps, worst tile_req_ready at 160.3 against 192.2
-   FAIL ss hold: 667 port slacks differ from sign-off's by over 5 ps, worst tile_fill_data[23] at 147.0 against 92.3
-   FAIL ff setup: 161 port slacks differ from sign-off's by over 5 ps, worst tile_fill_data[240] at 455.8 against 442.1
-   FAIL ff hold: 667 port slacks differ from sign-off's by over 5 ps, worst tile_fill_data[23] at 56.7 against 28.3
-   views check: FAIL, 4 failures
+   FAIL ss setup: 157 port slacks differ from sign-off's by over 5 ps, worst scan_in[12] at 286.6 against 251.6
+   FAIL ss hold: 667 port slacks differ from sign-off's by over 5 ps, worst tile_fill_data[0] at 156.6 against 105.3
+   FAIL ff setup: 61 port slacks differ from sign-off's by over 5 ps, worst scan_in[12] at 355.1 against 336.8
+   FAIL ff hold: 666 port slacks differ from sign-off's by over 5 ps, worst tile_fill_data[0] at 61.4 against 36.0
 
 Hold
 ----
@@ -266,31 +268,31 @@ Hold
 On hold the Liberty is optimistic at every input and pessimistic at every
 output, by about the same amount. That amount is the gap between the mean
 clock arrival and the model's shortest clock insertion (its
-``min_clock_tree_path`` at zero slew, 215.8 ps at SS and 136.3 ps at FF),
-which is 42.3 ps at SS and 22.7 ps at FF. With the hold-side delays counted
-from that shortest insertion instead of the mean, the same session gave
-medians of +1.0 ps (inputs) and +1.7 ps (outputs) at SS and +0.1 and +0.3 ps
-at FF, with a spread like that of setup. The views' hold arcs thus behave
+``min_clock_tree_path`` at zero slew, 195.1 ps at SS and 122.1 ps at FF),
+which is 38.6 ps at SS and 22.1 ps at FF on this layout. On the layout of
+``175a3c6``, with the hold-side delays counted from that shortest insertion
+instead of the mean, the same session gave medians within 2 ps, with a
+spread like that of setup. The views' hold arcs thus behave
 as if the clock were counted from the earliest register, while sign-off
 counts the hold budgets from the mean arrival, as it does the setup budgets.
 
 A level above that times ``ccu`` from these views with budgets counted from
-the mean arrival, as the block's own SDC does, will see up to 55 ps (SS) and
-28 ps (FF) more hold slack at the inputs than sign-off found. The smallest
-input hold slack in sign-off at FF is 9.6 ps (``desc_data[173]``), where the
-Liberty gives 32.1 ps, so the difference matters. The views were not changed. Either the views are
+the mean arrival, as the block's own SDC does, will see up to 51 ps (SS) and
+25 ps (FF) more hold slack at the inputs than sign-off found, which is more
+than sign-off's own input hold slack at FF (22.4 ps at ``tile_fill_data[4]``),
+so the difference matters. The views were not changed. Either the views are
 written with the hold arcs on the mean reference, or the hold budgets at the
 level above are counted from the shortest insertion. Both are open.
 
 Setup
 -----
 
-Setup agrees at the median (within 4.3 ps), but single ports differ by up to
-32 ps at SS (``tile_req_ready``, Liberty 160.3 against 192.2 ps) and 14 ps at
+Setup agrees at the median (within 3 ps), but single ports differ by up to
+35 ps at SS (``scan_in[12]``, Liberty 286.6 against 251.6 ps) and 18 ps at
 FF. These spreads are not explained. Three differences between the two
 timings can contribute: sign-off drives every input from a driving cell while
-the check uses ideal edges, ``clk`` arrives at the block with 37 ps of slew
-at SS in sign-off and none here, and sign-off's input figures come only from
+the check uses ideal edges, ``clk`` arrives at the block through a driving cell in sign-off and with
+an ideal edge here, and sign-off's input figures come only from
 paths that are the worst at their endpoints.
 
 Bad inputs
@@ -314,6 +316,9 @@ with one fault, and failed on each with the fault named.
    * - bad_obs
      - M4 obstruction drawn as the full rectangle
      - ``FAIL LEF OBS on M4 is [...], not the die outline``, ``FAIL obstructions on M4 as read do not cover exactly the die outline``
+   * - bad_openings
+     - the pin openings left out of the M4 and M5 polygons
+     - ``FAIL LEF OBS on M4 is not the die outline with its 42 pin openings``
 
 A missing sign-off report and a session command that exits at once also
 fail the check.
