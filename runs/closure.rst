@@ -154,9 +154,12 @@ Before and after
    * - sign-off hold slack at FF, func and shift
      - +8.7 ps, +8.7 ps
      - +7.6 ps, +7.6 ps
+   * - power on the sustained workload (estimate)
+     - 59.7 mW
+     - 60.6 mW
 
 Figures before come from the whole sign-off run of ``175a3c6`` and the
 flow logs of that layout; figures after from the flow logs, the clock
-report, scripts/measure.py and a sign-off run of the layout and timing
-checks on the rebuilt layout. Power follows in Quetta-CCU whole sign-off
-runs.
+report, scripts/measure.py and the whole sign-off run of ``1395a3a``. Power
+rose by 0.9 mW, of which the 112 spare flops on the clock tree and the SRAM
+clock buffers take a share; it was not split further.

@@ -117,3 +117,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      -
      - 4 and 20 M4.S.2 at SRAM pins
      - 12,631
+   * - closure run, whole sign-off with the record
+     - whole sign-off runs, closure run
+     - SIGNOFF PASS
+     - +35.6
+     - 0
+     - +7.6
+     - 0
+     - 0; five DRC draws clean
+     - 12,631

@@ -126,3 +126,148 @@ flow repeats exactly at its fixed thread count.
 .. code-block:: text
 
    SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Closure run
+-----------
+
+The whole run on the rebuilt layout (notch pins two tracks in, spare cells,
+SRAM clock buffers by their pins, chains by clock leaf, hold margin 5 ps,
+SRAM stripes cut back), at commit ``1395a3a`` with ``--record``, gave
+SIGNOFF PASS with 28 checks passed in 38 minutes at 12 cores, and wrote its
+figures to runs/signoff.csv. ``goals`` holds the frozen outline.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 95 of the die's 475 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ccu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The five worst setup paths at SS and hold paths at FF in each mode, from
+sign-off's timing/MODE/CORNER/sta.tsv, slack in ps:
+
+.. code-block:: text
+
+   func SS setup
+      35.6  disp_ready -> u_append.out_main[35]$_DFFE_PP_/D
+      38.1  u_regs.g_bank[1].g_camera[0].value[30]$_SDFF_PP0_/QN -> u_datapath.u_camera_sub.u_dx.sum_q[17]$_DFF_P_/D
+      38.5  u_datapath.u_cone.u_a.y[0]$_DFF_P_/QN -> u_datapath.u_cone.u_a_square.product_q[22]$_DFF_P_/D
+      39.0  u_datapath.u_cone.u_a.y[2]$_DFF_P_/QN -> u_datapath.u_cone.u_a_square.product_q[23]$_DFF_P_/D
+      39.2  u_datapath.u_cone.u_kd_xy.y[12]$_DFF_P_/QN -> u_datapath.u_cone.u_s.sum_q[15]$_DFF_P_/D
+   func FF hold
+       7.6  u_regs.g_bank[1].g_camera[1].value[25]$_SDFF_PP0_/QN -> u_regs.g_bank[1].g_camera[1].value[28]$_SDFF_PP0_/SI
+       7.6  u_regs.g_bank[1].g_camera[1].value[23]$_SDFF_PP0_/QN -> u_regs.g_bank[1].g_camera[1].value[22]$_SDFF_PP0_/SI
+       7.6  u_datapath.u_camera_sub.u_dx.y[4]$_DFF_P_/QN -> u_datapath.u_camera_sub.u_dx.y[9]$_DFF_P_/SI
+       7.6  u_regs.g_bank[1].g_camera[2].value[27]$_SDFF_PP0_/QN -> u_regs.g_bank[1].g_camera[2].value[24]$_SDFF_PP0_/SI
+       7.8  u_regs.g_bank[0].g_camera[1].value[27]$_SDFF_PP0_/QN -> u_regs.g_bank[0].g_camera[1].value[13]$_SDFF_PP0_/SI
+   shift SS setup (10 ns shift period)
+    4898.5  rst_n -> u_tile_tags.ref_count[100]$_SDFFE_PP0P_/D
+    4900.8  rst_n -> u_tile_tags.ref_count[450]$_SDFFE_PP0P_/D
+    4901.0  rst_n -> u_tile_tags.ref_count[10]$_SDFFE_PP0P_/D
+    4905.7  rst_n -> u_tile_tags.ref_count[90]$_SDFFE_PP0P_/D
+    4906.0  rst_n -> u_tile_tags.ref_count[70]$_SDFFE_PP0P_/D
+   shift FF hold
+       7.6  u_regs.g_bank[1].g_camera[1].value[25]$_SDFF_PP0_/QN -> u_regs.g_bank[1].g_camera[1].value[28]$_SDFF_PP0_/SI
+       7.6  u_regs.g_bank[1].g_camera[1].value[23]$_SDFF_PP0_/QN -> u_regs.g_bank[1].g_camera[1].value[22]$_SDFF_PP0_/SI
+       7.6  u_datapath.u_camera_sub.u_dx.y[4]$_DFF_P_/QN -> u_datapath.u_camera_sub.u_dx.y[9]$_DFF_P_/SI
+       7.6  u_regs.g_bank[1].g_camera[2].value[27]$_SDFF_PP0_/QN -> u_regs.g_bank[1].g_camera[2].value[24]$_SDFF_PP0_/SI
+       7.8  u_regs.g_bank[0].g_camera[1].value[27]$_SDFF_PP0_/QN -> u_regs.g_bank[0].g_camera[1].value[13]$_SDFF_PP0_/SI
+
+The worst path through each port group in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - check
+     - start
+     - end
+     - slack (ps)
+   * - ``desc_``
+     - setup, SS
+     - ``desc_valid``
+     - ``u_intake.desc_ready_q$_SDFF_PP1_/D``
+     - +85.2
+   * - ``desc_``
+     - hold, FF
+     - ``desc_data[189]``
+     - ``u_intake.g_entry[1].stored[189]$_DFF_P_/D``
+     - +23.0
+   * - ``tile_``
+     - setup, SS
+     - ``tile_req_ready``
+     - ``u_tile_tags.u_miss_queue.data[6]$_DFFE_PP_/D``
+     - +164.7
+   * - ``tile_``
+     - hold, FF
+     - ``tile_fill_data[4]``
+     - ``u_tile_tags.fill_data_q[4]$_DFF_P_/D``
+     - +22.4
+   * - ``disp_``
+     - setup, SS
+     - ``disp_ready``
+     - ``u_append.out_main[35]$_DFFE_PP_/D``
+     - +35.6
+   * - ``disp_``
+     - hold, FF
+     - ``disp_ready``
+     - ``u_append.out_room$_SDFF_PP1_/D``
+     - +31.3
+   * - ``apb_``
+     - setup, SS
+     - ``apb_psel``
+     - ``u_apb.req_addr[7]$_DFFE_PP_/D``
+     - +2,122.8
+   * - ``apb_``
+     - hold, FF
+     - ``apb_pwdata[1]``
+     - ``u_apb.req_wdata[1]$_DFFE_PP_/D``
+     - +13.3
+
+Input paths are the worst of each group; the outputs have more slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run (``175a3c6``)
+     - closure run (``1395a3a``)
+   * - setup slack, worst of both modes (SS)
+     - +34.1 ps
+     - +35.6 ps
+   * - hold slack, worst of both modes (FF)
+     - +8.7 ps
+     - +7.6 ps
+   * - power on the sustained workload (estimate)
+     - 59.7 mW
+     - 60.6 mW, of it 32.0 mW in the SRAMs
+   * - static IR drop (estimate)
+     - 0.69%
+     - 0.69% (4.8 mV, ``VDD``), 0.62% (``VSS``)
+   * - lines and branches covered
+     - 98.8%, 97.2%
+     - 99.1%, 97.5%
+   * - mutants caught, all and control
+     - 90%, 90%
+     - 97%, 100%
+   * - cell area
+     - 12,707 um2
+     - 12,631 um2
+
+DRC over more windows
+---------------------
+
+The deck ran on 95 of the die's 475 windows in each run. On the GDS of the
+closure run, seeds 2, 3, 4 and 5 were run as ``signoff run --only drc
+--seed N``, each with its own output folder, besides the default draw of the
+whole run. Before the SRAM stripes were cut back, seeds 2 and 3 found 4 and
+20 M4.S.2 markers at SRAM pins, and the first cut, which notched the
+stripes, drew M4.AUX.3 and M4.W.1 markers with seeds 2 to 4 (closure
+record). On the final GDS all five draws pass with no marker beyond the
+rules that stock blocks break too. Located by the cell layers of each
+window's GDS on the 19 by 25 grid, the five draws cover 219 distinct windows
+with cells, and 223 counting the windows without cells apart, of the 475.

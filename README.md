@@ -11,54 +11,79 @@ at SS.
 ![routed layout](runs/ccu_routed.png)
 
 The routed design gives **SIGNOFF PASS** in the whole sign-off run of commit
-`175a3c6`, and again in `make signoff` from a clean checkout of commit
-`5b49b41`, which rebuilt everything to GDS (runs/signoff.rst). The RTL is
-frozen at `175a3c6`.
+`1395a3a`, which recorded the figures below (runs/signoff.rst, Closure run).
+The RTL is frozen at `175a3c6`. Release 1.0 is described under Releases.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `175a3c6` at 16 draw
-slots, unless a row names another source. Power and IR drop rest on the
-SRAMs' typical-only models and are estimates.
+Figures come from the whole sign-off run of commit `1395a3a` at 16 draw slots, unless a row names another
+source. Power and IR drop rest on the SRAMs' typical-only models and are
+estimates.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, both modes | 943 ps | +34.1 ps setup slack | sign-off slack |
-| hold at FF, both modes | 0 | +8.7 ps | sign-off slack |
+| core clock at SS, both modes | 943 ps | +35.6 ps setup slack | sign-off slack |
+| hold at FF, both modes | 0 | +7.6 ps | sign-off slack |
 | hit throughput | 1.0 cluster a cycle | 1.0000 | bench run test=all_hits |
-| sustained throughput | 0.8 cluster a cycle | 0.9989 | bench run test=workload |
-| cells | about 50,000 planned, 100,000 locked | 73,293 synthesized, 86,574 placed | sign-off size and placement |
-| SLVT share | at most 35% of cells | 14.9% | scripts/measure.py on the routed DEF |
-| utilization over the L | 53% at the floorplan | 53.03% at the floorplan, 57.66% routed with taps and macros | layout check, scripts/measure.py |
-| outline | L, notch a quarter of the box | box 184.032 x 245.160 um (45,117 um2), notch 92.016 x 122.580 um | layout check |
-| region density, routed | | 57.7% northwest, 55.3% southwest, 45.7% southeast | scripts/measure.py |
-| clock skew and latency, `clk` at SS | | 24.1 ps skew, 269.8 to 293.9 ps | scripts/clock_report.py |
-| clock-pin slew | 60 ps at TT | 55.5 ps at TT, 61.5 ps at SS | scripts/clock_report.py |
-| static IR drop | 2% per rail | 0.69% (estimate) | sign-off ir |
-| power, sustained workload | | 59.7 mW (estimate) | sign-off power |
+| sustained throughput | 0.8 cluster a cycle | 0.9989, at 0.012 misses a cluster | bench run test=workload |
+| miss-path throughput | | 0.730 at 0.092 misses a cluster, against the bank bound 1 / (1 + 4m) = 0.732 | bench run test=misses |
+| cells | about 50,000 planned, 100,000 locked | 73,293 synthesized, 84,916 routed with 1,176 spare cells | sign-off size, scripts/measure.py |
+| SLVT share | at most 35% of cells | 15.2% | scripts/measure.py on the routed DEF |
+| utilization over the L | 53% at the floorplan | 53.03% at the floorplan, 57.42% routed with taps and macros | layout check, scripts/measure.py |
+| outline | L, notch a quarter of the box, box frozen at 45,118 um2 | box 184.032 x 245.160 um (45,117 um2), notch 92.016 x 122.580 um | layout check, sign-off goals |
+| region density, routed | | 56.6% northwest, 55.6% southwest, 46.0% southeast | scripts/measure.py |
+| clock skew and latency, `clk` at SS | 25 ps in the tree stage | 23.4 ps skew, 244.6 to 268.0 ps | scripts/clock_report.py |
+| clock-network slew, every pin, SS, TT, FF, both modes | 50 ps, the flow's limit | 47.0 ps worst, at SS | scripts/clock_report.py |
+| hold buffers | | 3,344 (6,752 before the chains were ordered by clock leaf) | runs/closure.rst |
+| router markers, final check | 0 | 0 | route and ECO stages |
+| static IR drop | 2% per rail | 0.69% `VDD`, 0.62% `VSS` (estimate) | sign-off ir |
+| power, sustained workload | | 60.6 mW, 32.0 mW of it in the SRAMs (estimate) | sign-off power |
 | scan | full scan, 16 chains | 15 `clk` chains of 983 or 984 flops, one `pclk` chain of 86, all shifted through | scan shift simulation |
 | unknowns after reset | none on control outputs | none, RTL and routed netlist | four-state reset simulation |
-| coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
-| mutants | 85% of all, 70% of control | 90% and 90% | sign-off mutants |
-| DRC, LVS, routing | clean | clean (DRC on a fifth of the windows, LVS traced to cell pins) | sign-off |
+| coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off coverage |
+| mutants | 85% of all, 70% of control | 97% and 100% (29 of 30, 20 of 20); seeds 2 and 3: 29 of 30 and 20 or 19 of 20 | sign-off mutants, runs/mutants.rst |
+| DRC, LVS, routing | clean | clean; DRC over 223 distinct windows with five seeds, LVS traced to cell pins | sign-off, runs/signoff.rst |
 
 The design is one flat level, so no flat timing across a hierarchy is
-needed. The clock-pin slew limit of the SDC is not set, so the clock report
-reads every clock-tree pin's slew at each corner and mode and reports it
-without judging it.
+needed. The miss-path figure reaches the bound of the bank organization
+(Quetta-CCU specification, Tile cache): each fill holds the four banks for
+four beats, so at m misses a cluster the rate cannot pass 1 / (1 + 4m), and
+0.8 is lost above 0.0625 misses a cluster. The sustained workload stays below
+that and its 0.9989 says little about the miss path.
 
 ## Status
 
 Closed: the specification (doc/), the reference model and rounding check,
 the protocol models, the RTL at 16 draw slots (frozen at `175a3c6`), the
 testbench with 12 runs, constraints for both modes, synthesis, the L
-floorplan, power grid, scan, placement, clock tree, routing, fill, GDS, the
-hand-off views and the whole sign-off run.
+floorplan, power grid, scan with chains ordered by clock leaf, placement
+with spare cells, clock tree, routing with no router marker, fill, GDS, the
+hand-off views and the whole sign-off.
 
-Open: the sustained workload touches few tiles (0.012 misses a cluster), so
-its figure says little about the miss path; the router's own checker leaves
-600 markers where the notch pins meet the notch edge, which sign-off's
-routing check and DRC do not count.
+Open, each with its record:
+
+- The Liberty views' hold arcs count from the model's shortest clock
+  insertion and not from the mean arrival that the block's port budgets use,
+  so read back against sign-off they give up to 51 ps more input hold
+  slack at SS; setup agrees at the median within a few ps, with single ports
+  up to 35 ps apart. `make views-check` fails on it (runs/views.rst), and the
+  integration notes tell the level above how to count hold budgets.
+- Four mutant survivors: three that no test can reach and one near-tie of a
+  rounding margin that a targeted search could reach (runs/mutants.rst).
+- Sign-off's DRC checks windows drawn at random, 223 of the die's
+  475 over five seeds, and ASAP7's LVS traces metal only, without device
+  extraction. The SRAMs are drawn from their LEF.
+- The 32- and 48-slot variants are tested in unit tests and model cases, not
+  in the top testbench, which cannot override parameters.
+
+## Releases
+
+Release 1.0 is the commit tagged `v1.0`. It holds the RTL at 16 draw
+slots with its reference model, the testbench, the constraints, the flow that
+rebuilds the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, SDC), the documents and the run records. Its release run,
+`make signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout, is
+recorded in runs/signoff.rst. What stays open is listed under Status.
 
 ## Running
 
@@ -76,7 +101,9 @@ simulations. It takes about 10 minutes.
 GDS and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC), runs the clock report, the layout measurements, the
 reset and scan simulations on the routed netlist, and the whole sign-off,
-which takes about 50 minutes. Other targets: `make synth`, `make sizes`,
+which takes about an hour. `make signoff SIGNOFF_FLAGS="--release --record"`
+is the release run. `make views-check` reads the hand-off LEF and Liberty
+back against the last sign-off run. Other targets: `make synth`, `make sizes`,
 `make layout`, `make equiv`, `make cases`, `make unit`, `make model`
 (Murphi models, outside CI).
 
