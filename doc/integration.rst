@@ -152,8 +152,8 @@ Neighbours
      - scan pins 471.5 ps in func, 4 ns in shift
 
 Budgets count from the mean clock arrival at the block's registers. The
-constraints set them through the sign-off tool's ``at_mean_arrival`` helper,
-so a level above that reads the block's SDC without that helper must set
+constraints set them through the sign-off tool's ``at_mean_arrival`` procedure,
+so a level above that reads the block's SDC without that procedure must set
 the same delays against its own figure for the mean arrival.
 
 Supplies
