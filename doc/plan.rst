@@ -126,6 +126,13 @@ other limits depend on it:
      - about 512 / (L + 6)
      - L > about 630 cycles
 
+The testbench measures every throughput figure against one L1 model: it
+accepts a request in 75% of cycles, answers in request order with a first
+beat 4 to 31 ``clk`` cycles after acceptance, and sends the four beats of a
+tile in consecutive cycles except for 10% of random gaps (Quetta-CCU
+sustained workload, L1 model). With those latencies the bank bound sets the
+rate in every run.
+
 A cluster holds the tag stage one cycle for each miss after its first, so
 the stage takes 1 + e cycles per descriptor, where e is at most 3m/4
 because a footprint has at most four tiles. The stage can set the rate only
