@@ -126,3 +126,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0; five DRC draws clean
      - 12,631
+   * - release 1.0, make signoff with the release bars from a clean checkout
+     - whole sign-off runs, release run
+     - SIGNOFF PASS
+     - +35.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,631

@@ -271,3 +271,28 @@ record). On the final GDS all five draws pass with no marker beyond the
 rules that stock blocks break too. Located by the cell layers of each
 window's GDS on the 19 by 25 grid, the five draws cover 219 distinct windows
 with cells, and 223 counting the windows without cells apart, of the 475.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a fresh clone of commit
+``d99328d`` rebuilt synthesis, layout, clock tree, routing, ECO, fill, GDS
+and the hand-off views in 3.4 minutes, to the routed DEF that the closure
+run had signed off (SHA-256 9fc7d255c2a9ab1b), passed the clock report, the
+layout measurements, both four-state reset simulations and the scan shift
+through all 16 chains, and gave SIGNOFF PASS under the release bars in 35
+minutes. The record check compared its figures with runs/signoff.csv,
+written by the closure run; sign-off refuses ``--record`` in a release run
+(``SIGNOFF ERROR: CI and releases compare figures with the record``), so a
+first attempt with both flags stopped before any check. ``lock`` compared
+the limits with the locked copy.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make ci`` on another fresh clone of the same commit, with an empty HOME,
+passed in about 5 minutes.

@@ -16,9 +16,9 @@ The RTL is frozen at `175a3c6`. Release 1.0 is described under Releases.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `1395a3a` at 16 draw slots, unless a row names another
-source. Power and IR drop rest on the SRAMs' typical-only models and are
-estimates.
+Figures come from the whole sign-off run of commit `1395a3a` at 16 draw
+slots, unless a row names another source. Power and IR drop rest on the
+SRAMs' typical-only models and are estimates.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -64,26 +64,30 @@ Open, each with its record:
 
 - The Liberty views' hold arcs count from the model's shortest clock
   insertion and not from the mean arrival that the block's port budgets use,
-  so read back against sign-off they give up to 51 ps more input hold
-  slack at SS; setup agrees at the median within a few ps, with single ports
+  so read back against sign-off they give up to 51 ps more input hold slack
+  at SS; setup agrees at the median within a few ps, with single ports
   up to 35 ps apart. `make views-check` fails on it (runs/views.rst), and the
   integration notes tell the level above how to count hold budgets.
 - Four mutant survivors: three that no test can reach and one near-tie of a
   rounding margin that a targeted search could reach (runs/mutants.rst).
-- Sign-off's DRC checks windows drawn at random, 223 of the die's
-  475 over five seeds, and ASAP7's LVS traces metal only, without device
-  extraction. The SRAMs are drawn from their LEF.
+- Sign-off's DRC checks windows drawn at random, 223 of the die's 475 over
+  five seeds, and ASAP7's LVS traces metal only, without device extraction.
+  The SRAMs are drawn from their LEF.
 - The 32- and 48-slot variants are tested in unit tests and model cases, not
   in the top testbench, which cannot override parameters.
 
 ## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It holds the RTL at 16 draw
-slots with its reference model, the testbench, the constraints, the flow that
-rebuilds the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, SDC), the documents and the run records. Its release run,
-`make signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout, is
-recorded in runs/signoff.rst. What stays open is listed under Status.
+| release | commit | release run | contents |
+|---|---|---|---|
+| 1.0 | tag `v1.0` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `d99328d`: SIGNOFF PASS, 29 checks passed with lock, goals and record among them, in 38 minutes with the rebuild | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC (rebuilt by `make handoff`), the RTL at 16 draw slots with its reference model, the testbench, constraints, flow scripts, documents and run records |
+
+The release run rebuilt everything from the checkout to the same routed DEF
+(SHA-256 9fc7d255c2a9ab1b) that the closure run signed off, and compared its
+figures with runs/signoff.csv, which the closure run of `1395a3a` had
+written; sign-off does not record in a release run. `v1.0` adds to
+`d99328d` only this table, the run records and one paragraph of the
+specification. What stays open is listed under Status.
 
 ## Running
 
@@ -101,8 +105,9 @@ simulations. It takes about 10 minutes.
 GDS and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC), runs the clock report, the layout measurements, the
 reset and scan simulations on the routed netlist, and the whole sign-off,
-which takes about an hour. `make signoff SIGNOFF_FLAGS="--release --record"`
-is the release run. `make views-check` reads the hand-off LEF and Liberty
+which takes about an hour. `make signoff SIGNOFF_FLAGS=--release` is the
+release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a
+change that moves the figures. `make views-check` reads the hand-off LEF and Liberty
 back against the last sign-off run. Other targets: `make synth`, `make sizes`,
 `make layout`, `make equiv`, `make cases`, `make unit`, `make model`
 (Murphi models, outside CI).
