@@ -1215,6 +1215,56 @@ def edges_case(draw_slots, seed):
                 break
     case.drain()
     case.read_counters()
+
+    # y upper bounds widened to exactly zero, found by the radius, where the margin cancels the bound and
+    # a bound one step lower would pick the row below the middle and another level; y texels are four
+    # times taller than x texels, so that the y rows decide the level
+    camera = [random_fp32(rng, rng.randint(-4, 12)) for _ in range(3)]
+    rows = random_rotation(rng)
+    wlog = rng.randint(9, 11)
+    scale = fp32_bits((1 << (wlog - 3)) / rng.uniform(0.5, 1.5))
+    build.frame(camera, rows, fp32_bits(2.0 ** rng.randint(-6, 0)), scale, handles[27], wlog, wlog,
+                scale_y=fp32_bits(4 * fp32_float(scale)))
+    consts = build.consts()
+    zf = float(fp20.value(consts["znear"]))
+    sx = float(fp20.value(consts["scale_x"]))
+    trace = {}
+
+    def upper_sign(fields):
+        datapath(fields, consts, trace=trace)
+        return trace["y_hi"] >> 19
+
+    done = 0
+    for _ in range(4000):
+        if done == 2:
+            break
+        z = zf * 2 ** rng.uniform(1, 10)
+        view = (rng.uniform(-0.125, 0.125) * (1 << wlog) / sx * z,
+                -rng.uniform(0.0125, 0.125) * (1 << (wlog - 1)) / sx * z, z)
+        fields = build.fields(build.center(view), 0)
+        datapath(fields, consts, trace=trace)
+        vy = trace["v"][1]
+
+        # p + q is exactly 2^-8 of p - q only when twice the significand of p = vy vz lies within one
+        # of a multiple of 257, so other centers are passed over before the radius is searched
+        p = fp20.mul(vy, trace["v"][2])
+        if not p >> 19 or (2 * (p & 0x7FF | 0x800)) % 257 not in (0, 1, 256):
+            continue
+        flip = radius_flip(fields, consts, upper_sign, 0, fp20.round20(fp32_bits(2 * abs(float(fp20.value(vy))))))
+        if flip is None:
+            continue
+        below, edge = (with_radius(fields, code << 12) for code in flip)
+        out = datapath(edge, consts, trace=trace)
+        other = datapath(below, consts)
+        if trace["y_hi"] != 0 or out["keep"] or out["cone_cull"] or other["keep"] or other["level"] == out["level"]:
+            continue
+        spare = build.footprint_tiles(consts, other)
+        if spare & build.tiles.claimed or not build.place(edge, mode="culled"):
+            continue
+        build.tiles.claimed |= spare
+        done += 1
+    case.drain()
+    case.read_counters()
     return case
 
 

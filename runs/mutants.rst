@@ -6,7 +6,9 @@ and 20 more in control logic, and the runs of the testbench must catch 26
 and 14 of them. Three draws were made on the frozen RTL: the default draw
 and seeds 2 and 3. The draw follows the RTL text, so the same mutants come
 back after a change to the testbench or the cases, and each draw was run
-again at the end.
+again at the end. The default draw and seed 2 were run once more after the
+edge case gained its frame of y upper bounds at zero. The seed 3 figures come
+from the run before that frame.
 
 The first run of each draw used the testbench as it stood then. For the
 default draw that was the bench at RTL freeze. Seed 2 was first run after
@@ -45,7 +47,7 @@ Results
      - 20 of 20
    * - seed 2
      - 24 of 30
-     - 29 of 30
+     - 30 of 30
      - 18 of 20
      - 20 of 20
    * - seed 3
@@ -110,8 +112,9 @@ Survivors
      - 1
      - low bit of the margin added to the y upper bound inverted
      - survived
-     - survived
-     - none found, see below
+     - caught
+     - edge case: y upper bounds widened to exactly zero, where the
+       margin's low bit decides the level
    * - seed 2
      - 12
      - flush below 2^-126 of the y lower bound removed
@@ -219,6 +222,25 @@ the radius, at which t squared on one axis has its root within 32 units of
 footprint. The search for them takes about a minute of the case's
 generation.
 
+Inverting the low bit of the y upper bound's margin changes the widened
+bound only when the exact sum of bound and margin lies next to a rounding
+midpoint. Away from zero, a margin taken from the upper bound itself puts
+the sum there at only a few texel boundaries, and a search over footprint
+edges found by the radius met none. At zero it is easier. When the numerator
+p + q of the upper bound is exactly 2^-8 of the numerator p - q of the lower
+bound, the margin cancels the upper bound and the widened bound is exactly
+zero. With the low bit of an odd margin inverted, the bound falls one unit
+of the margin below zero, and the rectangle's top row moves from the middle
+row to the one below it. The last frame of the edge case holds two such
+clusters, found by the sign of the bound as the radius grows. Its y texels
+are four times taller than its x texels, so that the y rows decide the
+level, and each cluster is placed where a bound one step lower gives another
+level. The search only tries centers for which twice the significand of p,
+the product of vy and vz, lies within one of a multiple of 257, since the
+exact ratio needs it. A cluster with an even margin would not reach the
+mutant, but both of these move the level under it, and the seed 2 run
+catches it in the edge case.
+
 Remaining survivors
 -------------------
 
@@ -239,14 +261,7 @@ response instead of at it, from the same register, which only changes at the
 next request. The APB side samples it at least one ``pclk`` period after the
 acknowledge rises, by which time it holds the same value.
 
-Seed 2, mutant 1, is left open. It changes the low bit of the margin added
-to the y upper bound. The margin is 2^-8 of the bound, so the widened bound
-changes only when the exact sum lies within 2^-19 of the bound from a
-rounding midpoint, and the change must then also carry the rectangle's edge
-across a texel boundary that decides the level or the footprint. A search
-like the one for the square root would reach it, but none has been written.
-
-With these tests the 12 runs take 16.4 s together in the bench check, and
+With these tests the 12 runs take 15.5 s together in the bench check, and
 they reach 99.1% of the RTL's lines and 97.5% of its branches (836 of 844
 and 313 of 321).
 
