@@ -41,7 +41,7 @@ SRAMs' typical-only models and are estimates.
 | scan | full scan, 16 chains | 15 `clk` chains of 983 or 984 flops, one `pclk` chain of 86, all shifted through | scan shift simulation |
 | unknowns after reset | none on control outputs | none, RTL and routed netlist | four-state reset simulation |
 | coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off coverage |
-| mutants | 85% of all, 70% of control | 97% and 100% (29 of 30, 20 of 20); seeds 2 and 3: 29 of 30 and 20 or 19 of 20 | sign-off mutants, runs/mutants.rst |
+| mutants | 85% of all, 70% of control | 97% and 100% (29 of 30, 20 of 20); seed 2: 30 of 30 and 20 of 20 after the release; seed 3: 29 of 30 and 19 of 20 | sign-off mutants, runs/mutants.rst |
 | DRC, LVS, routing | clean | clean; DRC over 223 distinct windows with five seeds, LVS traced to cell pins | sign-off, runs/signoff.rst |
 
 The design is one flat level, so no flat timing across a hierarchy is
@@ -68,8 +68,10 @@ Open, each with its record:
   at SS; setup agrees at the median within a few ps, with single ports
   up to 35 ps apart. `make views-check` fails on it (runs/views.rst), and the
   integration notes tell the level above how to count hold budgets.
-- Four mutant survivors: three that no test can reach and one near-tie of a
-  rounding margin that a targeted search could reach (runs/mutants.rst).
+- Three mutant survivors over the three draws, each listed with the reason
+  why no test can reach it (runs/mutants.rst). The near-tie of a rounding
+  margin that survived seed 2 is caught since the release, by a searched
+  frame of the `edges` case.
 - Sign-off's DRC checks windows drawn at random, 223 of the die's 475 over
   five seeds, and ASAP7's LVS traces metal only, without device extraction.
   The SRAMs are drawn from their LEF.
