@@ -79,7 +79,8 @@ handoff: views
 	cp $(BACKEND_DIR)/ccu_final.gds $(BACKEND_DIR)/ccu_final.v $(HANDOFF_DIR)/
 	cp $(BACKEND_DIR)/views/ccu.lef $(BACKEND_DIR)/views/ccu_ss.lib $(BACKEND_DIR)/views/ccu_ff.lib $(HANDOFF_DIR)/
 	cp $(BACKEND_DIR)/views/ccu_ss.spef $(BACKEND_DIR)/views/ccu_ff.spef $(HANDOFF_DIR)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(HANDOFF_DIR)/sdc/
+	cp $(BACKEND_DIR)/views/ccu_func_ss.sdc $(BACKEND_DIR)/views/ccu_func_ff.sdc $(HANDOFF_DIR)/sdc/
+	cp $(BACKEND_DIR)/views/ccu_shift_ss.sdc $(BACKEND_DIR)/views/ccu_shift_ff.sdc $(HANDOFF_DIR)/sdc/
 	ls -l $(HANDOFF_DIR)
 
 # the hand-off views read back as a black box, against the last whole sign-off run
@@ -90,7 +91,7 @@ VIEWS_CHECK_DIR = $(BUILD_DIR)/views-check
 views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --signoff $(BUILD_DIR)/signoff/ccu \
-	  --layout $(BACKEND_DIR)/ccu_final.def --out $(VIEWS_CHECK_DIR) --run "$(PNR_RUN)" \
+	  --layout $(BACKEND_DIR)/ccu_final.def --targets $(BACKEND_DIR)/views --out $(VIEWS_CHECK_DIR) --run "$(PNR_RUN)" \
 	  >$(VIEWS_CHECK_DIR)/views_check.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
 

@@ -4,7 +4,8 @@ PYTHON ?= python3
 backend_env = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) BACKEND_DIR=$(BACKEND_DIR) KLAYOUT=$(KLAYOUT)
 backend_common = flow/settings.tcl $(LAYOUT_SDC) $(SDC_COMMON)
 
-# A stage takes its name, script, inputs, output, extra environment and extra version command.
+# A stage takes its name, script, inputs, output, extra environment, extra version command and,
+# where it is not a router script, its own command.
 # As in the placement flow, a stage runs again only when the content of its
 # inputs, the router's version included, differs from what it last ran on.
 define backend_stage
@@ -15,7 +16,7 @@ define backend_stage
 	else \
 	  rm -f $(BACKEND_DIR)/$(1).sum; \
 	  start=$$(date +%s); \
-	  $(backend_env) $(5) $(PNR_RUN) flow/$(2).tcl >$(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }; \
+	  $(backend_env) $(5) $(if $(7),$(7),$(PNR_RUN) flow/$(2).tcl) >$(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  echo "backend: $(1) took $$seconds s"; \
 	  echo "$(1) $$seconds" >>$(BACKEND_DIR)/times.txt; \
@@ -37,10 +38,22 @@ eco: route
 finish: eco
 	$(call backend_stage,finish,finish,$(BACKEND_DIR)/ccu_eco.odb flow/settings.tcl flow/finish.tcl,$(BACKEND_DIR)/ccu_final.gds,ROUTED_DB=$(BACKEND_DIR)/ccu_eco.odb,$(KLAYOUT) -v;)
 
-# each corner in a session of its own
+# Each corner is written in sessions of its own: extraction and the block's own
+# timing as sign-off runs them, in OpenROAD, then the router's model and
+# abstract, then the model's arcs moved to the hand-off constraints.
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
+views_timing_inputs = $(BACKEND_DIR)/ccu_final.def $(backend_common) $(SDC_SHIFT) flow/views_timing.tcl
+calibrate_inputs = $(BACKEND_DIR)/ccu_final.v flow/settings.tcl flow/views_blackbox.tcl scripts/calibrate_views.py scripts/check_views.py
+calibrate_run = $(PYTHON) scripts/calibrate_views.py --view-dir $(BACKEND_DIR)/views --netlist $(BACKEND_DIR)/ccu_final.v --run "$(PNR_RUN)"
+
 views: finish
-	$(call backend_stage,views_ss,views,$(BACKEND_DIR)/ccu_final.odb $(backend_common) flow/views.tcl,$(BACKEND_DIR)/views/ccu_ss.lib,VIEW_CORNER=ss)
-	$(call backend_stage,views_ff,views,$(BACKEND_DIR)/ccu_final.odb $(backend_common) flow/views.tcl,$(BACKEND_DIR)/views/ccu_ff.lib,VIEW_CORNER=ff)
+	$(call backend_stage,views_timing_ss,views_timing,$(views_timing_inputs),$(BACKEND_DIR)/views/target_ss.tsv,VIEW_CORNER=ss,$(OPENROAD) -version;,$(OPENROAD_RUN) flow/views_timing.tcl)
+	$(call backend_stage,views_ss,views,$(BACKEND_DIR)/ccu_final.odb $(BACKEND_DIR)/views/ccu_ss.spef $(backend_common) flow/views.tcl,$(BACKEND_DIR)/views/ccu_ss_raw.lib,VIEW_CORNER=ss)
+	$(call backend_stage,calibrate_ss,calibrate,$(BACKEND_DIR)/views/ccu_ss_raw.lib $(BACKEND_DIR)/views/ccu_func_ss.sdc $(BACKEND_DIR)/views/target_ss.tsv $(calibrate_inputs),$(BACKEND_DIR)/views/ccu_ss.lib,,,$(calibrate_run) --corner ss)
+	$(call backend_stage,views_timing_ff,views_timing,$(views_timing_inputs),$(BACKEND_DIR)/views/target_ff.tsv,VIEW_CORNER=ff,$(OPENROAD) -version;,$(OPENROAD_RUN) flow/views_timing.tcl)
+	$(call backend_stage,views_ff,views,$(BACKEND_DIR)/ccu_final.odb $(BACKEND_DIR)/views/ccu_ff.spef $(backend_common) flow/views.tcl,$(BACKEND_DIR)/views/ccu_ff_raw.lib,VIEW_CORNER=ff)
+	$(call backend_stage,calibrate_ff,calibrate,$(BACKEND_DIR)/views/ccu_ff_raw.lib $(BACKEND_DIR)/views/ccu_func_ff.sdc $(BACKEND_DIR)/views/target_ff.tsv $(calibrate_inputs),$(BACKEND_DIR)/views/ccu_ff.lib,,,$(calibrate_run) --corner ff)
 
 clock-report: finish
 	$(PYTHON) scripts/clock_report.py --layout $(BACKEND_DIR)/ccu_final.def --run "$(PNR_RUN)" \

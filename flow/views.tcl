@@ -41,19 +41,26 @@ set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $sdc_file]
 set_propagated_clock [all_clocks]
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/${design_top}_$corner.spef
+# parasitics of the views' timing session, extracted as sign-off extracts them
+read_spef $view_dir/${design_top}_$corner.spef
 
+# The arcs count from the block's clock pins. The calibration step then moves
+# each port's arcs to the hand-off constraints' reference.
 write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top \
-  $view_dir/${design_top}_$corner.lib
+  $view_dir/${design_top}_${corner}_raw.lib
+
 # abstract
 # Each layer is blocked over the die's bounding box, the notch included,
 # where the neighbouring block sits. The blockages are cut back to the L.
 if {$corner eq "ss"} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      [$block findBTerm [get_full_name $source]] setSigType CLOCK
+    }
+  }
   set lef_file $view_dir/$design_top.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
-  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set outline {}
   foreach point [[$block getDieAreaPolygon] getPoints] {
