@@ -279,94 +279,79 @@ def liberty_time_scale(path):
 
 # sign-off timing facts
 
-def signoff_timing(path, scale):
-    """Constraints as sign-off read them (in the Liberty's unit), the clock references and the
-    worst slack (ns) of each port that sign-off's endpoint paths start or end at."""
+def signoff_facts(path):
+    """Sign-off's clock references (ns), the clocks' source ports, the ports that its exceptions
+    bound at inner pins, and the worst slack (ns) of each port that its endpoint paths start or end at."""
     references = {}
-    commands = []
+    sources = set()
     excepted = set()
     slack = defaultdict(dict)
-    skipped = defaultdict(int)
-    rows = [line.rstrip("\n").split("\t") for line in open(path)]
-    for row in rows:
+    for line in open(path):
+        row = line.rstrip("\n").split("\t")
         if row[0] == "reference":
             references[row[1]] = float(row[3])
-
-    def time(value):
-        return f"{float(value) * 1000.0 / scale:.4f}"
-
-    def objects(word):
-        kind, _, name = word.partition(":")
-        if kind not in {"ports", "clocks"}:
-            raise CheckError(f"{path}: object {word} is not a port or clock")
-        return f"[get_{kind} {{{name}}}]"
-
-    for row in rows:
-        kind = row[0]
-        if kind == "slack":
+        elif row[0] == "slack":
             side, _, is_port, value, endpoint, startpoint = row[1:7]
             port = endpoint if is_port == "1" else startpoint
             if is_port == "1" or "/" not in startpoint:
                 value = float(value)
                 if side not in slack[port] or value < slack[port][side]:
                     slack[port][side] = value
+        elif row[0] == "sdc" and row[1] == "create_clock":
+            sources.update(word.partition(":")[2] for word in row[2:] if word.startswith("ports:"))
+        elif row[0] == "sdc" and row[1] in {"set_max_delay", "set_false_path"}:
+            if any(word.startswith("pins:") for word in row[2:]):
+                excepted.update(word.partition(":")[2] for word in row[2:] if word.startswith("ports:"))
+    if not references or not slack:
+        raise CheckError(f"{path}: no clock references or port slack")
+    return references, sources, excepted, slack
+
+
+# hand-off constraints
+
+def handoff_sdc(path, corner):
+    """The clock arrivals that a hand-off SDC carries as figures, once it is seen to stand alone."""
+    text = open(path).read()
+    lines = text.splitlines()
+    if not lines or not re.match(rf"#.*\bat {corner.upper()}\b", lines[0]):
+        raise CheckError(f"{path}: its first line does not name the corner {corner.upper()}")
+    for number, line in enumerate(lines, 1):
+        code = line.split("#", 1)[0]
+        if re.search(r"\b(source|read_\w+|include|open|exec|glob)\b", code) or re.search(r"[\w.]*/[\w.]+\.\w+", code):
+            raise CheckError(f"{path}:{number}: does not stand alone: {line.strip()}")
+        if re.search(r"\b(at_mean_arrival|mean_clock_arrival|get_pins|get_cells)\b|-reference_pin", code):
+            raise CheckError(f"{path}:{number}: names what a timing model lacks: {line.strip()}")
+    arrivals = {clock: float(value) for clock, value in re.findall(r"^set (\w+)_arrival (-?[\d.]+)\s*$", text, re.M)}
+    if not arrivals:
+        raise CheckError(f"{path}: no clock arrival figures")
+    return arrivals
+
+
+def flow_targets(path):
+    """{port: {side: (worst, shown)}} in ps from the views' timing session: the port's worst slack,
+    and the worst among the paths that are the worst at their endpoints."""
+    targets = defaultdict(dict)
+    for line in open(path):
+        row = line.rstrip("\n").split("\t")
+        if row[0] == "port":
             continue
-        if kind != "sdc":
-            continue
-        command, words = row[1], row[2:]
-        if command == "create_clock":
-            name, period, source = words[1], words[3], words[4]
-            commands.append(f"create_clock -name {name} -period {time(period)} {objects(source)}")
-        elif command == "set_clock_uncertainty":
-            commands.append(f"set_clock_uncertainty {words[0]} {time(words[1])} [get_clocks {{{words[2]}}}]")
-        elif command == "set_propagated_clock":
-            commands.append(f"set_propagated_clock {objects(words[0])}")
-        elif command == "set_load":
-            commands.append(f"set_load {words[0]} {words[1]} {objects(words[2])}")
-        elif command in {"set_input_delay", "set_output_delay"}:
-            value, clock, side = float(words[0]), words[2].partition(":")[2], words[3]
-            if "-reference_pin" not in words or clock not in references:
-                raise CheckError(f"{path}: {command} on {words[-1]} has no clock reference")
-            # the budget counts from the mean clock arrival inside the block, which the
-            # black box does not have, so that arrival is added to the external delay
-            shift = references[clock] if command == "set_input_delay" else -references[clock]
-            commands.append(f"{command} -clock {clock} {side} -add_delay {time(value + shift)} {objects(words[-1])}")
-        elif command == "set_timing_derate":
-            if any(word.startswith("lib_cells:") for word in words):
-                skipped["derates on inner cells"] += 1
-                continue
-            # the record merges the SDC's cell and net derates into one line
-            for delay in ("-cell_delay", "-net_delay"):
-                commands.append(f"set_timing_derate {words[0]} {delay} {words[1]}")
-        elif command == "set_case_analysis":
-            commands.append(f"set_case_analysis {words[0]} {objects(words[1])}")
-        elif command in {"set_max_delay", "set_false_path"}:
-            if any(word.startswith("pins:") for word in words):
-                excepted.update(word.partition(":")[2] for word in words if word.startswith("ports:"))
-                skipped["exceptions to inner pins"] += 1
-                continue
-            if command == "set_max_delay":
-                options = [word if not word.startswith("clocks:") else objects(word) for word in words[:-1]]
-                commands.append(f"set_max_delay {time(words[-1])} {' '.join(options)}")
-            else:
-                commands.append("set_false_path " + " ".join(objects(word) if ":" in word else word for word in words))
-        elif command == "set_driving_cell":
-            skipped["driving cells"] += 1
-        else:
-            raise CheckError(f"{path}: unparsed constraint {command}")
-    if not references or not commands:
-        raise CheckError(f"{path}: no clock references or constraints")
-    return commands, references, excepted, slack, dict(skipped)
+        if len(row) != 8:
+            raise CheckError(f"{path}: unparsed line {line.strip()}")
+        for side, columns, shown in (("max", row[2:4], row[6]), ("min", row[4:6], row[7])):
+            values = [float(value) for value in columns if value not in {"", "INF", "-INF"}]
+            if values and shown:
+                targets[row[0]][side] = (min(values), float(shown))
+    return targets
 
 
 # one session of the router for each corner
 
-def run_session(args, corner, buses):
+def run_session(args, corner, buses, constraints):
     facts_path = os.path.join(args.out, f"facts_{corner}.tsv")
     if os.path.exists(facts_path):
         os.remove(facts_path)
     environment = dict(os.environ, VIEWS_DIR=args.out, HANDOFF_DIR=args.handoff, VIEWS_CORNER=corner,
-                       VIEWS_BUSES=" ".join(buses))
+                       VIEWS_BUSES=" ".join(buses), VIEWS_SDC=constraints)
     log_path = os.path.join(args.out, f"session_{corner}.log")
     with open(log_path, "w") as log:
         try:
@@ -394,6 +379,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of the whole sign-off run")
     parser.add_argument("--layout", required=True, help="routed DEF the views were written from")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--targets", required=True, help="folder of the views' timing session's port slack")
     parser.add_argument("--run", required=True, help="command that runs a Tcl script of the router in batch")
     parser.add_argument("--script", default="scripts/check_views.tcl")
     parser.add_argument("--top", default="ccu")
@@ -412,7 +398,6 @@ def main():
     top = args.top
     netlist = need(os.path.join(args.handoff, f"{top}_final.v"))
     lef = need(os.path.join(args.handoff, f"{top}.lef"))
-    sdc = need(os.path.join(args.handoff, "sdc", f"{top}_func.sdc"))
     gds = need(os.path.join(args.handoff, f"{top}_final.gds"))
     report_path = need(os.path.join(args.signoff, "report.json"))
     need(args.layout)
@@ -420,7 +405,7 @@ def main():
     # same build as the sign-off run
     report = json.load(open(report_path))
     recorded = report.get("inputs", {})
-    for name, path in (("constraints/ccu_func.sdc", sdc), ("build/backend/ccu_final.gds", gds),
+    for name, path in (("constraints/ccu_func.sdc", "constraints/ccu_func.sdc"), ("build/backend/ccu_final.gds", gds),
                        ("build/backend/ccu_final.def", args.layout)):
         if name not in recorded:
             fail(f"sign-off's report records no {name}")
@@ -467,22 +452,38 @@ def main():
         liberty = need(os.path.join(args.handoff, f"{top}_{corner}.lib"))
         scale = liberty_time_scale(liberty)
         timing = need(os.path.join(args.signoff, "timing", "func", signoff_corner, "sta.tsv"))
-        commands, references, excepted, slack, skipped = signoff_timing(timing, scale)
-        with open(os.path.join(args.out, f"ports_{corner}.sdc"), "w") as handle:
-            handle.write("\n".join(commands) + "\n")
-        notes.append(f"{corner}: clock references " + ", ".join(f"{clock} {value * 1000:.1f} ps"
-                                                                for clock, value in sorted(references.items()))
-                     + "; left out: " + ", ".join(f"{count} {what}" for what, count in sorted(skipped.items())))
-        facts, status, complete, log_path = run_session(args, corner, buses)
+        references, sources, excepted, slack = signoff_facts(timing)
+        constraints = need(os.path.join(args.handoff, "sdc", f"{top}_func_{corner}.sdc"))
+        arrivals = handoff_sdc(constraints, corner)
+        for clock, value in sorted(references.items()):
+            if clock not in arrivals:
+                fail(f"{constraints} carries no arrival of clock {clock}")
+            elif abs(arrivals[clock] - value * 1000.0) > 1.0:
+                fail(f"{constraints}: {clock} arrival {arrivals[clock]:.1f} ps, sign-off's reference {value * 1000.0:.1f} ps")
+        notes.append(f"{corner}: arrivals in the hand-off SDC " + ", ".join(f"{clock} {value:.1f} ps" for clock, value in sorted(arrivals.items()))
+                     + "; sign-off's references " + ", ".join(f"{clock} {value * 1000:.1f} ps" for clock, value in sorted(references.items())))
+        targets = flow_targets(need(os.path.join(args.targets, f"target_{corner}.tsv")))
+        facts, status, complete, log_path = run_session(args, corner, buses, constraints)
         if status != 0 or not complete:
             fail(f"{corner} session ended with status {status}{'' if complete else ' before its last fact'}, see {log_path}")
-        results[corner] = (facts, slack, excepted, scale)
+        results[corner] = (facts, slack, excepted, scale, targets)
+        clocks = sources
 
     # pins in the three views
     facts = results["ss"][0]
-    lef_pins = {row[0]: row[1].lower() for row in facts["lef_pin"] if row[2] == "SIGNAL"}
+    lef_pins = {row[0]: row[1].lower() for row in facts["lef_pin"] if row[2] in {"SIGNAL", "CLOCK"}}
+    uses = {row[0]: row[2] for row in facts["lef_pin"]}
+    for name, use in sorted(uses.items()):
+        expected = "CLOCK" if name in clocks else {"VDD": "POWER", "VSS": "GROUND"}.get(name, "SIGNAL")
+        if use != expected:
+            fail(f"LEF pin {name} is USE {use}, not {expected}")
+    for supply in ("VDD", "VSS"):
+        if supply not in uses:
+            fail(f"LEF has no supply pin {supply}")
+    print(f"LEF uses: clocks {', '.join(sorted(name for name, use in uses.items() if use == 'CLOCK'))}, "
+          f"supplies {', '.join(sorted(name + ' ' + use for name, use in uses.items() if use in {'POWER', 'GROUND'}))}")
     views = [("LEF", lef_pins)] + [(f"{corner} Liberty", {row[0]: row[1] for row in corner_facts["lib_pin"]})
-                                   for corner, (corner_facts, _, _, _) in results.items()]
+                                   for corner, (corner_facts, _, _, _, _) in results.items()]
     for view, pins in views:
         if not pins:
             fail(f"{view}: no pins read")
@@ -494,7 +495,7 @@ def main():
         for bit in sorted(set(bits) & set(pins)):
             if pins[bit] != bits[bit]:
                 fail(f"{view} pin {bit} is {pins[bit]}, the netlist's port is {bits[bit]}")
-    for corner, (corner_facts, _, _, _) in results.items():
+    for corner, (corner_facts, _, _, _, _) in results.items():
         for row in corner_facts["lib_bus"]:
             name = row[0]
             msb, lsb = ports[name][1]
@@ -540,7 +541,8 @@ def main():
     table = {}
     beyond = []
     only_liberty = defaultdict(int)
-    for corner, (corner_facts, slack, excepted, scale) in results.items():
+    hidden = []
+    for corner, (corner_facts, slack, excepted, scale, targets) in results.items():
         for name, late, early in corner_facts["slack"]:
             if name not in bits:
                 fail(f"{corner}: slack for unknown port {name}")
@@ -569,6 +571,17 @@ def main():
                 compared[(corner,) + key].append(difference)
                 table[(name, check, corner)] = (liberty_ps, signoff_ns * 1000.0)
                 if abs(difference) > tolerance:
+                    # A report by endpoint shows a path only where it is the endpoint's worst, so
+                    # sign-off can miss a port's worst path that ends beside a worse one. That
+                    # stands where the flow's timing finds sign-off's figure among the endpoints'
+                    # worst paths and the Liberty's at the port's own worst.
+                    worst, shown = targets.get(name, {}).get(side, (None, None))
+                    if (worst is not None and abs(shown - signoff_ns * 1000.0) <= tolerance
+                            and abs(liberty_ps - worst) <= tolerance and worst < shown - tolerance):
+                        hidden.append(f"{corner} {check} at {name}: Liberty {liberty_ps:.1f} ps is the port's worst path, "
+                                      f"{shown - worst:.1f} ps below sign-off's {signoff_ns * 1000.0:.1f}, whose report "
+                                      f"shows it at no endpoint")
+                        continue
                     beyond.append((abs(difference), corner, check, name, liberty_ps, signoff_ns * 1000.0))
         for name in sorted(excepted):
             notes.append(f"{corner}: {name} left out, sign-off bounds it with an exception to an inner pin")
@@ -584,13 +597,15 @@ def main():
             print(f"{name:20} {check:6} {cells[0]:>11} {cells[1]:>12} {cells[2]:>11} {cells[3]:>12}")
 
     print()
-    print(f"{'corner':6} {'ports':7} {'check':6} {'compared':>8} {'median':>8} {'least':>8} {'most':>8} {'beyond':>7}  (Liberty less sign-off, ps)")
+    print(f"{'corner':6} {'ports':7} {'check':6} {'compared':>8} {'median':>8} {'least':>8} {'most':>8} {'failing':>7}  (Liberty less sign-off, ps)")
     for (corner, direction, check), values in sorted(compared.items()):
-        over = sum(1 for value in values if abs(value) > tolerance)
+        over = sum(1 for entry in beyond if entry[1:3] == (corner, check) and bits[entry[3]] == direction)
         print(f"{corner:6} {direction:7} {check:6} {len(values):8} {statistics.median(values):8.1f} "
               f"{min(values):8.1f} {max(values):8.1f} {over:7}")
     for (corner, check), count in sorted(only_liberty.items()):
         notes.append(f"{corner} {check}: {count} ports have a Liberty path but start no worst path in sign-off's report")
+    for text in hidden:
+        notes.append(text)
     if not compared:
         fail("no port slack was compared")
     for corner in CORNERS:

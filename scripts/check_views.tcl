@@ -31,7 +31,11 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-# timing view
+# timing view, after the library of the hand-off constraints' driving cell
+set corner_tag [string toupper $corner]
+foreach flavor $vt_flavors {
+  read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${flavor}VT_${corner_tag}_nldm_220122.lib*]
+}
 read_liberty $handoff_dir/${design_top}_$corner.lib
 foreach lib_pin [get_lib_pins */$design_top/*] {
   puts $facts [join [list lib_pin [get_name $lib_pin] [get_property $lib_pin direction]] \t]
@@ -54,7 +58,7 @@ flush $facts
 # black-box top
 read_verilog $work_dir/views_top.v
 link_design views_top
-read_sdc $work_dir/ports_$corner.sdc
+read_sdc $::env(VIEWS_SDC)
 
 # port slack
 # An input's slack is taken at the macro pin, where the model's setup and hold arcs end.
