@@ -151,10 +151,9 @@ Neighbours
      - west
      - scan pins 471.5 ps in func, 4 ns in shift
 
-Budgets count from the mean clock arrival at the block's registers. The
-constraints set them through the sign-off tool's ``at_mean_arrival`` procedure,
-so a level above that reads the block's SDC without that procedure must set
-the same delays against its own figure for the mean arrival.
+Budgets count from the mean clock arrival at the block's registers, which
+the hand-off constraints carry as a figure of each corner (see Views and
+corners).
 
 Supplies
 --------
@@ -236,28 +235,34 @@ inside the block.
      - port registers, mean and skew (sign-off clocks check)
    * - ``clk``
      - SS
-     - 195.1 to 232.3 ps
+     - 196.3 to 234.4 ps
      - 244.6 / 257.3 / 268.0 ps
      - 233.7 ps, 7.9 ps over 1,101 registers
    * - ``clk``
      - FF
-     - 122.1 to 149.2 ps
+     - 123.2 to 151.0 ps
      - 149.6 / 160.0 / 169.7 ps
      - 144.2 ps, 6.9 ps
    * - ``pclk``
      - SS
-     - 49.6 to 55.4 ps
+     - 49.4 to 55.0 ps
      - 72.5 / 74.2 / 75.5 ps
      - 67.0 ps, 1.3 ps over 79 registers
    * - ``pclk``
      - FF
-     - 32.3 to 35.7 ps
+     - 32.2 to 35.6 ps
      - 44.0 / 45.1 / 46.0 ps
      - 40.6 ps, 0.9 ps
 
 The three columns are taken under different conditions. The Liberty views
-were written with an ideal edge at the pin, and their latest path at SS
-grows to 243.4 ps at 40 ps of input slew. The clock report drives the pin
+were written with an ideal edge at the pin. Their shortest ``clk`` path
+ends at the slot-count registers of one draw slot, behind its write-enable
+clock gate (``u_append.g_slot[6].count``), and their longest rising path
+at the clock pin of a tile-bank SRAM (``u_tile_bank1`` at SS,
+``u_tile_bank3`` at FF). For ``pclk`` the shortest ends at
+``u_apb.apb_prdata[17]``, the longest at ``u_cdc_bridge.u_ack_sync.stage1``
+(SS) or ``u_apb.req_wdata[7]`` (FF). The models' setup and hold arcs do not count from
+these paths but from the clock pin. The clock report drives the pin
 through the driving cell of the constraints and extracts the layout itself.
 Sign-off's clocks check uses its own extraction and counts only the
 registers that launch or capture at ports, whose skew it holds to 47.15 ps
@@ -293,29 +298,52 @@ Views and corners
      - ``ccu_ss.spef``, ``ccu_ff.spef``
      - flat timing with the netlist
    * - constraints
-     - ``ccu_func.sdc``, ``ccu_shift.sdc``, ``ccu_common.sdc``
-     - the block's own modes
+     - ``ccu_func_ss.sdc``, ``ccu_func_ff.sdc``, ``ccu_shift_ss.sdc``,
+       ``ccu_shift_ff.sdc``
+     - the block's modes at each corner, with the mean arrivals as figures
 
-Both timing models were written from the functional constraints, with
-``scan_en`` and ``test_mode`` at 0, and with the ``set_driving_cell`` lines
-left out, so that no driving cell is counted into the arcs. The level above
-applies its own drivers. Each model was written in a session that held only
-its own corner, because with both corners loaded the fast model takes the
-slow clock-to-output and hides hold misses. The level above reads the SS
-model for setup and the FF model for hold, each in a corner or scene of its
-own. No timing
-model exists for the shift mode, so shift paths at the level above are timed
-flat, with the netlist, the parasitics and ``ccu_shift.sdc``.
+The hand-off constraints are one file for each mode and corner,
+``ccu_func_ss.sdc``, ``ccu_func_ff.sdc``, ``ccu_shift_ss.sdc`` and
+``ccu_shift_ff.sdc``. Each stands alone and names only the block's ports and
+clocks. It carries the block's clocks, uncertainties, case analysis,
+driving cell (BUFx4 on every input), output load (10 fF), 5% derates and
+exceptions, and every port budget counted from the mean clock arrival at the
+block's registers, which it holds as a figure of its corner.
 
-Read back against the sign-off run (run record Hand-off views read back),
-the models give sign-off's port setup slack within 3 ps at the median,
-with single ports up to 35 ps apart at SS. Their hold arcs count from the
-model's shortest clock insertion, 195.1 ps at SS and 122.1 ps at FF for
-``clk``, and not from the mean arrival. A level above that counts the hold
-budgets from the mean arrival, as the block's SDC does, sees up to 51 ps (SS)
-and 25 ps (FF) more input hold slack than sign-off found. Until the views
-are written on the mean reference, the hold budgets at the level above must
-be counted from the shortest insertion.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, SS
+     - mean arrival, FF
+   * - ``clk``
+     - 233.7 ps
+     - 144.2 ps
+   * - ``pclk``
+     - 67.0 ps
+     - 40.6 ps
+
+A level above times the block in one session or scene for each corner: the
+LEF, that corner's Liberty and that corner's functional SDC, with its own
+clock tree to ``clk`` and ``pclk``. Clocks are propagated, and the model's
+arcs count from the clock at the block's pins. The SDC leaves the model's
+own arcs not derated again, because they already carry the block's derates. SS
+serves setup and FF hold. Each model was written in a session that held only
+its corner, because with both loaded the fast model takes the slow
+clock-to-output and hides hold misses.
+
+Each model is exact at the SDC's drivers and loads, less a margin of 2 ps,
+against the block's own timing, which runs as sign-off runs it. Away from
+them it errs on the pessimistic side. Timed against the block with BUFx2 and
+BUFx12f drivers and 3 and 30 fF loads, it gave every port 0.2 to 3.6 ps
+less slack than the block. The derivation is in the specification
+(Quetta-CCU specification, Timing views), the read-back in the run record
+Hand-off views read back. The resets ``rst_n`` and ``presetn`` keep the
+uncalibrated arcs, since their bounds end inside the block, and the SDC
+bounds them from the pin instead.
+
+No timing model exists for the shift mode, so shift paths at the level above
+are timed flat, with the netlist, the parasitics and ``ccu_shift_*.sdc``.
 
 Resets
 ------
@@ -488,8 +516,10 @@ is not tied off or a spare flop is on a chain.
 Known limitations
 -----------------
 
-- Sign-off's DRC ran on 95 of the die's 475 windows, a random fifth, and does
-  not judge 55,292 markers in 13 rules that stock blocks also break.
+- Sign-off's DRC runs on a random fifth of the die's 475 windows, and does
+  not judge the markers in rules that stock blocks also break. The windows
+  that further draws covered are listed in the run record DRC over every
+  window.
 - ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins and extracted no device, and the SRAMs were traced to their
   pins and not checked inside.
@@ -502,9 +532,6 @@ Known limitations
 - Capture is not constrained as a mode of its own. Whether the paths from
   ``rst_n`` and ``presetn`` through the reset selects, with ``test_mode``
   high and ``scan_en`` low, are timed was not checked.
-- The abstract obstructs Pad over the L (see Supplies).
-- The timing models' hold arcs count from the shortest clock insertion, not
-  from the mean arrival (see Views and corners).
-- The router's own checker left 600 markers where the notch pins meet the
-  notch edge, which sign-off's routing check and DRC do not count (run record
-  First route of the full design).
+- The timing models are exact only at the hand-off constraints' drivers and
+  loads, and were compared with the block from BUFx2 to BUFx12f drivers and
+  from 3 to 30 fF loads (see Views and corners). The shift mode has no model.

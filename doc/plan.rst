@@ -245,6 +245,45 @@ and sign-off can change and the flow does not see:
 
 The sum, 3.3 ps, is rounded up to 5 ps.
 
+Timing views
+------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, through a reference register whose arrival lies nearest that
+mean. The timer reads the reference register's late arrival for setup and
+its early arrival for hold, which at SS lie 19.6 ps after and before the
+mean of 233.7 ps, and 10.8 ps around 144.2 ps at FF. An output's budget
+also gets the clock reconvergence credit of the tree that the reference
+register shares with the output's register. A timing model has neither the
+reference register nor its tree, and a level above that reads it counts
+from the clock at the block's pin.
+
+The hand-off constraints therefore carry the mean arrival of each clock as a
+figure of their corner, and every budget counts from it. The timing model
+of each corner starts from the router's model of the routed block, whose
+arcs count from the clock pin. Each port's arcs are then moved, by data
+transition, so that the model timed as a black box under the hand-off
+constraints gives the worst slack that the block's own timing gives that
+port for each data transition, less a margin of 2 ps.
+The block's own timing runs as sign-off runs it, with the same extraction,
+constraints and timer. The black box is timed at the hand-off constraints'
+drivers (BUFx4) and loads (10 fF), with the model's arcs not derated again,
+because they already carry the block's derates.
+
+Away from that operating point the model keeps the router's dependence on
+slew and load, and the dependence of each clock-to-output arc is derated by
+5%, late or early, about the operating point, since the router takes it
+from the output cell without the block's derates. Timed against the block
+itself with BUFx2 and BUFx12f drivers and with 3 and 30 fF loads, the model
+before the margin read at most 1.8 ps optimistic (``scan_in[12]``, whose
+pin net is 15 fF long) and 1.2 ps at outputs. The margin of 2 ps covers
+this, so the model errs on the pessimistic side at every timed port, by
+2 ps at the operating point and by 0.2 to 3.6 ps over that range. The
+reset inputs keep the router's arcs, because their bounds end at the first
+stage of their synchronizers inside the block. How the level above reads the
+views is stated in the integration notes (Quetta-CCU integration, Views and
+corners).
+
 Size
 ----
 
