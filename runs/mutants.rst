@@ -6,9 +6,9 @@ and 20 more in control logic, and the runs of the testbench must catch 26
 and 14 of them. Three draws were made on the frozen RTL: the default draw
 and seeds 2 and 3. The draw follows the RTL text, so the same mutants come
 back after a change to the testbench or the cases, and each draw was run
-again at the end. The default draw and seed 2 were run once more after the
-edge case gained its frame of y upper bounds at zero. The seed 3 figures come
-from the run before that frame.
+again at the end. All three were run once more after the edge case gained
+its frame of y upper bounds at zero (commit ``7028c41``); seed 3 gave the
+same figures as before it, 29 of 30 and 19 of 20, in 384 s.
 
 The first run of each draw used the testbench as it stood then. For the
 default draw that was the bench at RTL freeze. Seed 2 was first run after
@@ -16,6 +16,12 @@ the miss window was added, and seed 3 after the first answers below (cache
 ways, refused tile requests, the bank-0 clamp and the abandoned writes).
 
 .. code-block:: text
+
+   seed 3, run of commit 153d917
+   PASS  mutants      2 of 2 items passed, 384 s
+         note: all: set aside by rule, without proof, and redrawn: 5. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+         note: survivor 20 (all): rtl/ccu_shift_queue.sv:28: u_tile_tags.u_sent_queue.shifted_valid[15] stuck at 0 in '~shifted_valid', in the logic of u_tile_tags.u_sent_queue.load_push (Yosys's $not, pin A, bit 15 of 16)
+         note: survivor 104 (control): rtl/ccu_cdc_bridge.sv:116: 'waiting && reg_resp' inverted as the condition of 'if (waiting && reg_resp) begin', in the logic of u_cdc_bridge.resp_rdata
 
    default draw, first run
    PASS  mutants      2 of 2 items passed, 434 s
