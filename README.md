@@ -41,7 +41,7 @@ SRAMs' typical-only models and are estimates.
 | scan | full scan, 16 chains | 15 `clk` chains of 983 or 984 flops, one `pclk` chain of 86, all shifted through | scan shift simulation |
 | unknowns after reset | none on control outputs | none, RTL and routed netlist | four-state reset simulation |
 | coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off coverage |
-| mutants | 85% of all, 70% of control | 97% and 100% (29 of 30, 20 of 20); seed 2: 30 of 30 and 20 of 20 after the release; seed 3: 29 of 30 and 19 of 20 | sign-off mutants, runs/mutants.rst |
+| mutants | 85% of all, 70% of control | 97% and 100% (29 of 30, 20 of 20); seed 2: 30 of 30 and 20 of 20 after the release; seed 3: 29 of 30 and 19 of 20, also after the edge-case change | sign-off mutants, runs/mutants.rst |
 | DRC, LVS, routing | clean | clean; DRC over 223 distinct windows with five seeds, LVS traced to cell pins | sign-off, runs/signoff.rst |
 
 The design is one flat level, so no flat timing across a hierarchy is
@@ -58,16 +58,12 @@ the protocol models, the RTL at 16 draw slots (frozen at `175a3c6`), the
 testbench with 12 runs, constraints for both modes, synthesis, the L
 floorplan, power grid, scan with chains ordered by clock leaf, placement
 with spare cells, clock tree, routing with no router marker, fill, GDS, the
-hand-off views and the whole sign-off.
+hand-off views, read back against sign-off by `make views-check` (every
+timed port 2 ps pessimistic at SS and FF, but two whose worst path sign-off's
+report by endpoint does not show; runs/views.rst), and the whole sign-off.
 
 Open, each with its record:
 
-- The Liberty views' hold arcs count from the model's shortest clock
-  insertion and not from the mean arrival that the block's port budgets use,
-  so read back against sign-off they give up to 51 ps more input hold slack
-  at SS; setup agrees at the median within a few ps, with single ports
-  up to 35 ps apart. `make views-check` fails on it (runs/views.rst), and the
-  integration notes tell the level above how to count hold budgets.
 - Three mutant survivors over the three draws, each listed with the reason
   why no test can reach it (runs/mutants.rst). The near-tie of a rounding
   margin that survived seed 2 is caught since the release, by a searched
@@ -75,6 +71,10 @@ Open, each with its record:
 - Sign-off's DRC checks windows drawn at random, 223 of the die's 475 over
   five seeds, and ASAP7's LVS traces metal only, without device extraction.
   The SRAMs are drawn from their LEF.
+- The timing models are moved to the block's own slack at the hand-off
+  SDC's drivers and loads. Between BUFx2 and BUFx12f drivers and 3 and 30 fF
+  loads they gave 0.2 to 3.6 ps less slack than the block; outside that
+  range they were not compared. The shift mode has no model.
 - The 32- and 48-slot variants are tested in unit tests and model cases, not
   in the top testbench, which cannot override parameters.
 
@@ -105,14 +105,15 @@ simulations. It takes about 10 minutes.
 
 `make signoff` rebuilds synthesis, layout, clock tree, routing, ECO, fill,
 GDS and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, SDC), runs the clock report, the layout measurements, the
-reset and scan simulations on the routed netlist, and the whole sign-off,
-which takes about an hour. `make signoff SIGNOFF_FLAGS=--release` is the
-release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a
-change that moves the figures. `make views-check` reads the hand-off LEF and Liberty
-back against the last sign-off run. Other targets: `make synth`, `make sizes`,
-`make layout`, `make equiv`, `make cases`, `make unit`, `make model`
-(Murphi models, outside CI).
+netlist, SPEF, and a stand-alone SDC for each mode and corner), runs the
+clock report, the layout measurements, the reset and scan simulations on
+the routed netlist, and the whole sign-off, which takes about an hour.
+`make signoff SIGNOFF_FLAGS=--release` is the release run, and
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
+the figures. `make views-check` reads the hand-off LEF, Liberty and
+per-corner SDC back as a black box against the last sign-off run. Other
+targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
+`make cases`, `make unit`, `make model` (Murphi models, outside CI).
 
 ## Tools
 
