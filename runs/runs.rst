@@ -135,3 +135,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631
+   * - release 1.0.1, make signoff with the release bars from a clean checkout, then the views check
+     - whole sign-off runs, release 1.0.1 run
+     - SIGNOFF PASS, views check passed
+     - +35.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,631

@@ -296,3 +296,38 @@ the limits with the locked copy.
 
 ``make ci`` on another fresh clone of the same commit, with an empty HOME,
 passed in about 5 minutes.
+
+Release 1.0.1 run
+-----------------
+
+``make signoff SIGNOFF_FLAGS="--release"`` on a fresh clone of commit
+``b294e191258dfa05c0c38706697879cc6e4944a6`` rebuilt synthesis, layout,
+clock tree, routing, ECO, fill, GDS and the hand-off views, now written from
+OpenROAD's extraction and port timing and moved to the block's own slack, to
+the same routed DEF (SHA-256 9fc7d255c2a9ab1b). The GDS differs from the
+closure run's only in its time stamps, and KLayout's layout comparison finds
+the two equal. The clock report, the layout measurements, both four-state
+reset simulations and the scan shift passed, and sign-off gave SIGNOFF PASS
+under the release bars in 41 minutes, 52 minutes with the rebuild, while
+two DRC draws ran beside it. Its figures equal the closure run's record:
+setup +35.6 ps, hold +7.6 ps, power 60.6 mW (estimate), 12,631 um2 of cells.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 447 s
+   PASS  drc          3 of 3 items passed, 831 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views-check`` in the same clone then read the new views back against
+that run and passed (run record Hand-off views read back):
+
+.. code-block:: text
+
+   ss     input   setup       477     -2.0    -19.1     -2.0       0
+   ss     input   hold        519     -2.0     -2.0     -2.0       0
+   ff     input   hold        519     -2.0     -2.0     -2.0       0
+   views check: PASS, 0 failures
+

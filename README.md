@@ -12,7 +12,7 @@ at SS.
 
 The routed design gives **SIGNOFF PASS** in the whole sign-off run of commit
 `1395a3a`, which recorded the figures below (runs/signoff.rst, Closure run).
-The RTL is frozen at `175a3c6`. Release 1.0 is described under Releases.
+The RTL is frozen at `175a3c6`. Releases 1.0 and 1.0.1 are described under Releases.
 
 ## Targets and results
 
@@ -82,14 +82,15 @@ Open, each with its record:
 
 | release | commit | release run | contents |
 |---|---|---|---|
-| 1.0 | tag `v1.0` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `d99328d`: SIGNOFF PASS, 29 checks passed with lock, goals and record among them, in 38 minutes with the rebuild | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC (rebuilt by `make handoff`), the RTL at 16 draw slots with its reference model, the testbench, constraints, flow scripts, documents and run records |
+| 1.0 | tag `v1.0`, `ba0e7be79466689aa4efffe3589ef9929191b6e6` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `d99328d4dd73205a9b20c2d32410df1583803bc0`: SIGNOFF PASS, 29 checks passed with lock, goals and record among them, in 38 minutes with the rebuild | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC (rebuilt by `make handoff`), the RTL at 16 draw slots with its reference model, the testbench, constraints, flow scripts, documents and run records |
+| 1.0.1 | tag `v1.0.1`, the commit that adds this row to `b294e191258dfa05c0c38706697879cc6e4944a6` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `b294e191258dfa05c0c38706697879cc6e4944a6`: SIGNOFF PASS, 29 checks passed, in 52 minutes with the rebuild; `make views-check` then passed | the same layout (routed DEF SHA-256 9fc7d255c2a9ab1b) with new timing views: each port's Liberty arcs moved to the block's own slack less 2 ps, the output arcs' load dependence derated, one stand-alone SDC for each mode and corner carrying the mean clock arrivals, the LEF's clocks USE CLOCK; the views' extraction and port timing now run as sign-off's |
 
-The release run rebuilt everything from the checkout to the same routed DEF
-(SHA-256 9fc7d255c2a9ab1b) that the closure run signed off, and compared its
-figures with runs/signoff.csv, which the closure run of `1395a3a` had
-written; sign-off does not record in a release run. `v1.0` adds to
-`d99328d` only this table, the run records and one paragraph of the
-specification. What stays open is listed under Status.
+Each release run rebuilt everything from the checkout to the routed DEF that
+the closure run of `1395a3a` signed off, and compared its figures with
+runs/signoff.csv, which that run wrote; sign-off does not record in a
+release run. `v1.0` adds to the commit of its release run only this table,
+run records and one paragraph of the specification, and `v1.0.1` only this
+table and run records. What stays open is listed under Status.
 
 ## Running
 
