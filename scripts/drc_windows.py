@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Which windows of the die a sampled DRC run checked, and which windows of the L no run has checked.
 
-locate FOLDER: reads each windowN.gds that a DRC run clipped out and prints, as JSON, the cell of the
-die's 19 by 25 grid that it holds. cover FILE...: reads those JSON files and prints the covered and
+locate FOLDER: reads each windowN.gds that a DRC run clipped out, or where that is gone the markers of
+its windowN.lyrdb, and prints, as JSON, the cell of the die's 19 by 25 grid that it holds. cover FILE...: reads those JSON files and prints the covered and
 the missing windows of the L."""
 
 import json
@@ -54,6 +54,23 @@ def locate(path):
     return list(best)
 
 
+def locate_markers(path):
+    """The cell that holds most of the window's markers, or None for a window without markers."""
+    width, height = cell_size()
+    votes = Counter()
+    text = open(path).read()
+    for match in re.finditer(r"<value>(?:polygon|box|edge|edge-pair): \(([^)]*)\)", text):
+        points = [tuple(float(value) for value in point.split(",")) for point in re.split(r"[;/]", match.group(1))
+                  if "," in point]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        votes[(int(x // width), int(y // height))] += 1
+    if not votes:
+        return None
+    (best, _), = votes.most_common(1)
+    return list(best)
+
+
 def in_l(column, row):
     width, height = cell_size()
     return not (column * width >= NOTCH[0] and row * height >= NOTCH[1])
@@ -65,13 +82,22 @@ def main():
         return 2
     if sys.argv[1] == "locate":
         folder = sys.argv[2]
-        names = sorted((name for name in os.listdir(folder) if re.fullmatch(r"window\d+\.gds", name)),
+        names = sorted({name.rsplit(".", 1)[0] for name in os.listdir(folder) if re.fullmatch(r"window\d+\.(gds|lyrdb)", name)},
                        key=lambda name: int(re.findall(r"\d+", name)[0]))
         if not names:
-            raise ValueError(f"{folder}: no window GDS")
-        cells = {name: locate(os.path.join(folder, name)) for name in names}
-        if len({tuple(cell) for cell in cells.values()}) != len(cells):
-            raise ValueError(f"{folder}: two clips located in one window")
+            raise ValueError(f"{folder}: no window GDS or marker file")
+        cells = {}
+        for name in names:
+            gds = os.path.join(folder, name + ".gds")
+            cell = locate(gds) if os.path.exists(gds) else locate_markers(os.path.join(folder, name + ".lyrdb"))
+            if cell is None:
+                print(f"drc windows: {name} has no GDS and no marker, and is not counted", file=sys.stderr)
+            else:
+                cells[name] = cell
+        seen = Counter(tuple(cell) for cell in cells.values())
+        for cell, count in seen.items():
+            if count > 1:
+                print(f"drc windows: {count} windows located in {cell}, which counts once", file=sys.stderr)
         print(json.dumps(cells))
         return 0
     covered = Counter()
