@@ -305,7 +305,7 @@ Views and corners
 The hand-off constraints are one file for each mode and corner,
 ``ccu_func_ss.sdc``, ``ccu_func_ff.sdc``, ``ccu_shift_ss.sdc`` and
 ``ccu_shift_ff.sdc``. Each stands alone and names only the block's ports and
-clocks. It carries the block's clocks, uncertainties, case analysis,
+clocks and two library cells. It carries the block's clocks, uncertainties, case analysis,
 driving cell (BUFx4 on every input), output load (10 fF), 5% derates and
 exceptions, and every port budget counted from the mean clock arrival at the
 block's registers, which it holds as a figure of its corner.
@@ -326,9 +326,12 @@ block's registers, which it holds as a figure of its corner.
 A level above times the block in one session or scene for each corner: the
 LEF, that corner's Liberty and that corner's functional SDC, with its own
 clock tree to ``clk`` and ``pclk``. Clocks are propagated, and the model's
-arcs count from the clock at the block's pins. The SDC leaves the model's
-own arcs not derated again, because they already carry the block's derates. SS
-serves setup and FF hold. Each model was written in a session that held only
+arcs count from the clock at the block's pins. The SDC does not derate the
+model's arcs again, because they already carry the block's derates. An input
+delay of the SDC is the outside budget plus the mean arrival, counted from
+the clock edge at the block's pin, so at SS a descriptor bit may reach the
+pin up to 377 + 233.7 = 610.7 ps after that edge. An output delay is the
+budget less the mean arrival. SS serves setup and FF hold. Each model was written in a session that held only
 its corner, because with both loaded the fast model takes the slow
 clock-to-output and hides hold misses.
 
