@@ -144,3 +144,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631
+   * - sign-off's DRC with 26 further seeds on the release GDS
+     - DRC over every window
+     - sign-off DRC only
+     -
+     -
+     -
+     -
+     - 0 in every draw; 322 of 367 windows of the L checked
+     - 12,631

@@ -271,6 +271,9 @@ record). On the final GDS all five draws pass with no marker beyond the
 rules that stock blocks break too. Located by the cell layers of each
 window's GDS on the 19 by 25 grid, the five draws cover 219 distinct windows
 with cells, and 223 counting the windows without cells apart, of the 475.
+The run record DRC over every window places them again with a locator that
+also finds the windows inside the SRAMs (225 of the 367 windows of the L)
+and records the further draws.
 
 Release run
 -----------

@@ -42,7 +42,7 @@ SRAMs' typical-only models and are estimates.
 | unknowns after reset | none on control outputs | none, RTL and routed netlist | four-state reset simulation |
 | coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off coverage |
 | mutants | 85% of all, 70% of control | 97% and 100% (29 of 30, 20 of 20); seed 2: 30 of 30 and 20 of 20 after the release; seed 3: 29 of 30 and 19 of 20, also after the edge-case change | sign-off mutants, runs/mutants.rst |
-| DRC, LVS, routing | clean | clean; DRC over 223 distinct windows with five seeds, LVS traced to cell pins | sign-off, runs/signoff.rst |
+| DRC, LVS, routing | clean | clean; DRC over 322 of the 367 windows of the L in 30 draws, the other 45 drawn by none of 45 seeds; LVS traced to cell pins | sign-off, runs/drc.rst, runs/signoff.rst |
 
 The design is one flat level, so no flat timing across a hierarchy is
 needed. The miss-path figure reaches the bound of the bank organization
@@ -68,8 +68,10 @@ Open, each with its record:
   why no test can reach it (runs/mutants.rst). The near-tie of a rounding
   margin that survived seed 2 is caught since the release, by a searched
   frame of the `edges` case.
-- Sign-off's DRC checks windows drawn at random, 223 of the die's 475 over
-  five seeds, and ASAP7's LVS traces metal only, without device extraction.
+- Sign-off's DRC checks windows drawn at random. 30 draws checked all 322
+  windows of the L that any of 45 seeds draws, clean; 45 windows, inside the
+  SRAMs or in the filled channels beside them, were drawn by none
+  (runs/drc.rst). ASAP7's LVS traces metal only, without device extraction.
   The SRAMs are drawn from their LEF.
 - The timing models are moved to the block's own slack at the hand-off
   SDC's drivers and loads. Between BUFx2 and BUFx12f drivers and 3 and 30 fF
