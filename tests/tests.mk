@@ -17,6 +17,9 @@ SCAN_TB = tests/scan/scan_tb.sv
 SCAN_TRACE = tests/scan/scan_chains.py
 SCAN_CHAINS = 16
 
+# spare flops that a metal-only change stitched into chains, one instance per line
+SCAN_USED_SPARES ?=
+
 # a netlist counts as given only on the command line or from the environment,
 # since the synthesis rules give NETLIST a default of their own
 dft_netlist_given = $(filter command line environment,$(origin NETLIST))
@@ -70,7 +73,7 @@ endif
 
 # scan shift through every chain
 # the simulation also runs when the trace fails, so that every traced chain is reported
-# $(call dft_scan_shift,NETLIST,FOLDER,EXPECTED OUTCOME)
+# $(call dft_scan_shift,NETLIST,FOLDER,EXPECTED OUTCOME,USED SPARES)
 define dft_scan_shift
 	@test -f $(1) || { echo "scan-shift: no netlist $(1)"; exit 1; }
 	@mkdir -p $(2)
@@ -78,7 +81,7 @@ define dft_scan_shift
 	$(call dft_file_list,$(2)/sim.f,$(DFT_CELL_MODELS) $(DFT_SRAM_MODELS) $(1) $(SCAN_TB))
 	@start=$$(date +%s%N); \
 	python3 $(SCAN_TRACE) $(1) --chains $(SCAN_CHAINS) --header $(2)/chains.svh --report $(2)/chains.txt \
-	  >$(2)/trace.log 2>&1; trace=$$?; \
+	  $(if $(4),--used-spares $(4)) >$(2)/trace.log 2>&1; trace=$$?; \
 	traced=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	grep -q '^scan-shift: traced' $(2)/trace.log || trace=1; \
 	grep -E '^scan-shift' $(2)/trace.log | head -20; \
@@ -92,12 +95,12 @@ define dft_scan_shift
 	fi; \
 	elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	if [ $$trace -eq 0 ] && [ $$sim -eq 0 ]; then outcome=pass; else outcome=fail; fi; \
-	echo "scan-shift $(1): $$outcome in $$elapsed ms ($$traced ms tracing), logs in $(2)"; \
+	echo "scan-shift $(1)$(if $(4), with $(4)): $$outcome in $$elapsed ms ($$traced ms tracing), logs in $(2)"; \
 	[ $$outcome = $(3) ] || { echo "scan-shift: expected $(3)"; exit 1; }
 endef
 
 scan-shift: $(DFT_CELL_MODELS)
-	$(call dft_scan_shift,$(SCAN_NETLIST),$(DFT_DIR)/scan,pass)
+	$(call dft_scan_shift,$(SCAN_NETLIST),$(DFT_DIR)/scan,pass,$(SCAN_USED_SPARES))
 
 # checks seen to fail on broken copies
 DFT_SELFTEST_DIR = $(DFT_DIR)/selftest
@@ -116,10 +119,34 @@ endef
 
 SCAN_BREAK_GATE ?=
 
+# $(call dft_scan_reported,FOLDER,PATTERN)
+dft_scan_reported = @grep -q '$(2)' $(1)/trace.log || { echo "scan-shift-selftest: no '$(2)' in $(1)/trace.log"; exit 1; }
+
+# spare flops, two of them stitched into chains
+spare_dir = $(DFT_SELFTEST_DIR)/spares
+spare_netlist = $(spare_dir)/ccu_spares.v
+
 scan-shift-selftest: $(DFT_CELL_MODELS)
 	@mkdir -p $(DFT_SELFTEST_DIR)/small
 	python3 tests/scan/small_netlist.py $(DFT_SELFTEST_DIR)/small/ccu_small.v
 	$(call dft_scan_breaks,$(DFT_SELFTEST_DIR)/small/ccu_small.v,$(DFT_SELFTEST_DIR)/small,clock_gate)
+	@mkdir -p $(spare_dir)
+	python3 tests/scan/small_netlist.py $(spare_netlist) --spares --used-list $(spare_dir)/used.txt \
+	  --tied-list $(spare_dir)/tied.txt
+	$(call dft_scan_shift,$(spare_netlist),$(spare_dir)/listed,pass,$(spare_dir)/used.txt)
+	@test $$(grep -c '^scan-shift: used spare .* on chain [0-9]*$$' $(spare_dir)/listed/trace.log) -eq 2 || \
+	  { echo "scan-shift-selftest: the two used spares were not traced on chains"; exit 1; }
+	$(call dft_scan_shift,$(spare_netlist),$(spare_dir)/unlisted,fail)
+	$(call dft_scan_reported,$(spare_dir)/unlisted,^scan-shift: 2 spare flops off clk)
+	head -1 $(spare_dir)/used.txt >$(spare_dir)/partly_used.txt
+	$(call dft_scan_shift,$(spare_netlist),$(spare_dir)/partly_listed,fail,$(spare_dir)/partly_used.txt)
+	$(call dft_scan_reported,$(spare_dir)/partly_listed,^scan-shift: 1 spare flops off clk)
+	{ cat $(spare_dir)/used.txt; head -1 $(spare_dir)/tied.txt; } >$(spare_dir)/tied_used.txt
+	$(call dft_scan_shift,$(spare_netlist),$(spare_dir)/tied_listed,fail,$(spare_dir)/tied_used.txt)
+	$(call dft_scan_reported,$(spare_dir)/tied_listed,^scan-shift: used spare .* on no chain)
+	rm -f $(spare_dir)/missing.txt
+	$(call dft_scan_shift,$(spare_netlist),$(spare_dir)/no_list,fail,$(spare_dir)/missing.txt)
+	$(call dft_scan_reported,$(spare_dir)/no_list,cannot read the list of used spare flops)
 ifneq ($(dft_netlist_given),)
 	$(call dft_scan_breaks,$(NETLIST),$(DFT_SELFTEST_DIR)/given,$(SCAN_BREAK_GATE))
 endif

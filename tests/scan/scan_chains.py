@@ -373,6 +373,21 @@ def trace_chain(connectivity, index, scan_in, scan_out, out_ports, taken, clock_
             return flops, inversions, f"{name} drives nothing"
 
 
+def read_used_spares(path):
+    used = []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) > 1:
+                raise SyntaxError(f"{path} line {number}: more than one instance name")
+            if fields[0] in used:
+                raise SyntaxError(f"{path} line {number}: {fields[0]} is listed twice")
+            used.append(fields[0])
+    return used
+
+
 def write_header(path, chains, results):
     lengths = ", ".join(str(len(result[0])) for result in results)
     inverts = ", ".join(str(result[1] % 2) for result in results)
@@ -394,10 +409,21 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--core-clock", default="clk")
     parser.add_argument("--apb-clock", default="pclk")
-    parser.add_argument("--spare", default="spare_*", help="names of spare flops, which stay off the chains")
+    parser.add_argument("--spare", default="spare_*",
+                        help="names of spare flops, which stay off the chains unless listed as used")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare flops taken into use, one instance per line, traced as chain flops")
     parser.add_argument("--header", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+
+    used = []
+    if args.used_spares is not None:
+        try:
+            used = read_used_spares(args.used_spares)
+        except (OSError, UnicodeDecodeError, SyntaxError) as error:
+            print(f"scan-shift: FAIL, cannot read the list of used spare flops, {error}")
+            return 1
 
     with open(args.netlist) as source:
         text = source.read()
@@ -428,11 +454,19 @@ def main():
     problems = [result[2] for result in results if result[2] is not None]
     scan_flops = [name for name in netlist.instances if connectivity.is_scan_flop(name)]
 
-    # spare flops stay off the chains with every input tied low
+    # spare flops
     spares = [name for name in netlist.instances
               if fnmatch.fnmatchcase(name, args.spare) and connectivity.cell(name).startswith("SDF")]
-    scan_flops = [name for name in scan_flops if name not in spares]
-    loose = [name for name in spares
+    unknown = [name for name in used if name not in spares]
+    if unknown:
+        problems.append(f"{len(unknown)} listed spare flops are not spare flops of the netlist")
+        lines.append(f"scan-shift: {len(unknown)} listed spare flops not found among the {args.spare} "
+                     f"flops, such as {', '.join(unknown[:3])}")
+
+    # unused spares stay off the chains with every input tied low
+    unused = [name for name in spares if name not in used]
+    scan_flops = [name for name in scan_flops if name not in unused]
+    loose = [name for name in unused
              if not all(connectivity.tied_low(connectivity.pin_net(name, pin)) for pin in ("D", "SE", "SI"))
              or connectivity.source_port(connectivity.pin_net(name, "CLK"), {})[0] != args.core_clock
              or name in taken]
@@ -440,11 +474,24 @@ def main():
         problems.append(f"{len(loose)} spare flops are not tied off, such as {', '.join(loose[:3])}")
         lines.append(f"scan-shift: {len(loose)} spare flops off {args.core_clock}, with a data input not tied low "
                      f"or on a chain, such as {', '.join(loose[:3])}")
-    if spares:
-        lines.append(f"scan-shift: {len(spares)} spare flops on {args.core_clock} off the chains, data inputs tied low")
+    if unused:
+        lines.append(f"scan-shift: {len(unused) - len(loose)} spare flops on {args.core_clock} off the chains, "
+                     f"data inputs tied low")
+
+    # used spares are chain flops with a live data input
+    for name in used:
+        if name not in spares:
+            continue
+        idle = connectivity.tied_low(connectivity.pin_net(name, "D"))
+        if name in taken and not idle:
+            lines.append(f"scan-shift: used spare {name} on chain {taken[name]}")
+            continue
+        where = f"on chain {taken[name]}" if name in taken else "on no chain"
+        problems.append(f"used spare {name} is {where}" + (" with D tied low" if idle else ""))
+        lines.append(f"scan-shift: used spare {name} {where}" + (", D still tied low" if idle else ""))
 
     # flops that no chain reaches, and scan enables fed from elsewhere
-    unchained = [name for name in scan_flops if name not in taken]
+    unchained = [name for name in scan_flops if name not in taken and name not in used]
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, such as {', '.join(unchained[:3])}")
         lines.append(f"scan-shift: {len(unchained)} scan flops on no chain, such as {', '.join(unchained[:3])}")

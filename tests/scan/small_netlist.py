@@ -14,6 +14,10 @@ PORTS = [
 
 CHAINS = 16
 
+# spare flops taken into use, keyed by the chain and stage they follow
+SPARE_GROUPS = 2
+USED_SPARES = {(0, 1): "spare_group_0_scan_flop_1", (3, 2): "spare_group_1_scan_flop_0"}
+
 
 class Writer:
 
@@ -22,6 +26,8 @@ class Writer:
         self.cells = []
         self.assigns = []
         self.count = 0
+        self.used = []
+        self.tied = []
 
     def wire(self, name):
         self.wires.append(name)
@@ -41,7 +47,7 @@ class Writer:
 
 # chains differ in length and carry what a layout leaves on a scan path, such
 # as buffers, inverter pairs, a lone inverter, gated clocks and escaped names
-def build():
+def build(spares=False):
     writer = Writer()
 
     writer.wire("scan_enable_a")
@@ -71,9 +77,27 @@ def build():
                 net = writer.buffer(writer.buffer(net, inverting=True), inverting=True, flavor="SL")
             if index == 4 and stage == 1:
                 net = writer.buffer(net, inverting=True)
+            if spares and (index, stage) in USED_SPARES:
+                name = USED_SPARES[index, stage]
+                output = writer.wire(f"{name}_qn")
+                writer.cell("SDFHx1_ASAP7_75t_L", name, CLK="clk", D=f"tile_fill_data[{len(writer.used)}]",
+                            SE="scan_enable_b", SI=net, QN=output)
+                writer.used.append(name)
+                net = output
         if index % 4 == 1:
             net = writer.buffer(net)
         writer.assigns.append(f"  assign scan_out[{index}] = {net};")
+
+    # unused spares, every input on the tie cell of their group
+    if spares:
+        for group in range(SPARE_GROUPS):
+            low = writer.wire(f"spare_group_{group}_low")
+            writer.cell("TIELOx1_ASAP7_75t_L", f"spare_group_{group}_tie", L=low)
+            for flop in range(2):
+                name = f"spare_group_{group}_scan_flop_{flop}"
+                if name not in writer.used:
+                    writer.cell("SDFHx1_ASAP7_75t_L", name, CLK="clk", D=low, SE=low, SI=low)
+                    writer.tied.append(name)
 
     for name in ("desc_ready", "tile_req_valid", "tile_fill_ready", "disp_valid", "apb_pready", "apb_pslverr"):
         writer.assigns.append(f"  assign {name} = tie_low;")
@@ -85,9 +109,14 @@ def build():
 def main():
     parser = argparse.ArgumentParser(description="Write a small stitched netlist of the ccu ports.")
     parser.add_argument("output")
+    parser.add_argument("--spares", action="store_true", help="add spare flops, two of them stitched into chains")
+    parser.add_argument("--used-list", metavar="FILE", help="write the names of the stitched spare flops")
+    parser.add_argument("--tied-list", metavar="FILE", help="write the names of the tied-off spare flops")
     args = parser.parse_args()
+    if (args.used_list or args.tied_list) and not args.spares:
+        parser.error("--used-list and --tied-list need --spares")
 
-    writer = build()
+    writer = build(args.spares)
     lines = [f"module ccu ({', '.join(name for _, _, name in PORTS)});"]
     for direction, width, name in PORTS:
         lines.append(f"  {direction} {f'[{width - 1}:0] ' if width else ''}{name};")
@@ -97,6 +126,10 @@ def main():
     lines.append("endmodule")
     with open(args.output, "w") as netlist:
         netlist.write("\n".join(lines) + "\n")
+    for path, names in ((args.used_list, writer.used), (args.tied_list, writer.tied)):
+        if path:
+            with open(path, "w") as listing:
+                listing.write("".join(name + "\n" for name in names))
 
 
 if __name__ == "__main__":
