@@ -64,6 +64,8 @@ $(SIZES_DIR)/sizes.txt: $(foreach slots,$(SIZE_SLOTS),$(SIZES_DIR)/$(slots)/ccu.
 # tied low until the chains are stitched in the layout, so it is taken off both sides
 NETLIST ?= $(SYNTH_DIR)/ccu.v
 EQUIV_DIR = $(SYNTH_DIR)/equiv
+# spare flops of a metal-only change and the RTL registers they implement
+EQUIV_REGISTER_MAP ?=
 comma = ,
 
 define equiv_job
@@ -95,6 +97,8 @@ equiv: $(NETLIST) $(SYNTH_DIR)/ccu.v
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) \
 	  >$(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/drop_port.py $(NETLIST) $(EQUIV_DIR)/in/net.v ccu scan_out
+	$(if $(EQUIV_REGISTER_MAP),python3 tools/name_registers.py $(EQUIV_DIR)/in/net.v $(SYNTH_DIR)/ccu.v \
+	  $(EQUIV_REGISTER_MAP) $(EQUIV_DIR)/in/named.v && mv $(EQUIV_DIR)/in/named.v $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	echo "$$equiv_job" >$(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml >eqcheck.out 2>&1; \
