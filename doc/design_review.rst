@@ -135,3 +135,74 @@ or run that covers it.
        reset value, traffic stops and one reset acts. The reads that follow,
        before any write, find every register at its reset value after
        ``rst_n`` and unchanged after ``presetn`` alone.
+
+Release 1.1
+-----------
+
+Rows E1 to E5 come from the review of the release 1.1 plan, which puts the
+constant bank into bit 56 of the dispatch entry as a change in metal only on
+the released layout. E1 to E4 concern the layout change and are covered by
+its own runs, E5 by the function runs of the level ``ccu_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The main entry's bank flop lands on the released worst path. Its
+       next state needs the pop and so ``disp_ready``. The spare groups are
+       tens of um from the append unit, and an enable built there adds 70 to
+       80 ps against the +35.6 ps of ``disp_ready`` to ``u_append.out_main``.
+       The new wire also loads the net of ``disp_ready``.
+     - serious
+     - The main bit's next state is a select on ``disp_ready`` in its last
+       gate, beside the flop, and both of its data inputs come from
+       registers only. The released worst path keeps positive slack with
+       the added load.
+     - Setup at SS of the ECO run on ``disp_ready`` to the new flop and to
+       ``u_append.out_main``, before and after (ECO run record); sign-off
+       timing of ``ccu_eco1``.
+   * - E2
+     - The scan shift trace rejects the used spare flops, because its spare
+       check fails any spare flop whose D, SE or SI is not tied low or that
+       sits on a chain.
+     - serious
+     - The check is told which spare flops the ECO uses and traces them as
+       chain flops.
+     - Scan shift simulation on the ECO netlist; the same check still fails
+       on a used spare that is not listed.
+   * - E3
+     - ``disp_data[56]`` has no port buffer, and SDFHx1 has only QN.
+     - minor
+     - The pin is driven from a spare buffer, and the flop stores the bank
+       inverted or drives an inverter.
+     - Sign-off electrical check of ``ccu_eco1``.
+   * - E4
+     - Two flops in one chain break the chain balance (chains 0 to 14
+       within one flop).
+     - minor
+     - One flop goes into each of two chains of the shorter length.
+     - Layout check's chain balance on the ECO database; scan shift
+       simulation.
+   * - E5
+     - The old bank reads free while up to two of its entries still wait
+       in the output register and its skid entry. Mesh launch, reloading
+       its camera copy on that status, draws them with the next frame's
+       camera.
+     - minor
+     - The integration notes tell mesh launch to release its camera copy
+       from the bank bits it receives (Quetta-CCU integration, Dispatch
+       bank).
+     - Run ``test=bank_swap`` on case ``bank_swap``: swaps with
+       ``disp_ready`` held low, so that the two waiting entries are of
+       different banks, popped in each order, and bit 56 of every entry
+       checked against the model, also after core resets that land while
+       an entry of the other bank waits. Unit test ``tb_ccu_append``: both
+       bank bits through pops, moves and writes. Both fail on the frozen
+       RTL. The function checks of ``ccu_eco1`` pass (run record Mutant
+       draws, Release 1.1).

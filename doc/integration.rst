@@ -377,6 +377,24 @@ Software writes the shadow bank, writes ``COMMIT``, and then task fetch sends
 the first frame start, which swaps the banks. A frame start without a commit
 keeps the active bank.
 
+Dispatch bank
+-------------
+
+From release 1.1, bit 56 of every dispatch entry names the constant bank
+that culled its cluster (Quetta-CCU interface, Dispatch entry). In release
+1.0 the bit is 0. Mesh launch keeps a copy of the camera of each bank and
+draws every entry with the copy that bit 56 names, so that across a bank
+swap the old frame's survivors are drawn with the old camera. Entries leave
+in order, and the first entry that carries the other bank follows the last
+entry of the old one.
+
+Mesh launch must release its copy of a bank's camera from the bank bits it
+receives, and not from ``STATUS``. The shadow-busy status ends when the
+bank's last cluster leaves the append stage, while up to two entries of that
+bank can still wait in the output register and its skid entry. A copy
+reloaded when ``STATUS`` shows the shadow bank free would draw those entries
+with the next frame's camera.
+
 Scan
 ----
 
@@ -535,6 +553,10 @@ Known limitations
 - Capture is not constrained as a mode of its own. Whether the paths from
   ``rst_n`` and ``presetn`` through the reset selects, with ``test_mode``
   high and ``scan_en`` low, are timed was not checked.
+- Bit 56 of the dispatch entry changes only where entries of one bank
+  follow entries of the other. When a frame appends no entry, the entries
+  of the frames before and after it use the same bank and cannot be told
+  apart by the bit alone.
 - The timing models are exact only at the hand-off constraints' drivers and
   loads, and were compared with the block from BUFx2 to BUFx12f drivers and
   from 3 to 30 fF loads (see Views and corners). The shift mode has no model.

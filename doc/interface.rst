@@ -122,8 +122,33 @@ Dispatch entry
      - draw slot
    * - 55:40
      - list position: the slot's count before this entry was appended
-   * - 63:56
+   * - 56
+     - constant bank of the cluster, from release 1.1 (0 in release 1.0)
+   * - 63:57
      - reserved, 0
+
+Bit 56 is the bank that the cluster took at intake, and so the bank whose
+capacity the append stage checked (Constant banks). The entry at the port
+sits in an output register with one skid entry behind it, and the bank bit
+is stored in both and moves with its entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - bit 56 at the port
+   * - pop with an entry waiting in the skid entry
+     - the waiting entry's bank, which moves up with it
+   * - survivor appended while the output register is empty or being
+       popped with no entry waiting
+     - the survivor's bank
+   * - frame start that swaps the banks
+     - unchanged for entries already appended, which is why the output
+       register and the skid entry can hold entries of different banks.
+       Clusters after the frame start carry the new bank.
+   * - core reset
+     - not defined while ``disp_valid`` is low. Bank 0 is active after the
+       reset, so entries carry 0 until the first swap.
 
 Tile request and fill
 ---------------------
@@ -321,7 +346,10 @@ the shadow. Reads and writes at the shadow addresses reach the shadow bank.
 
 Every cluster carries its bank from intake to the append stage, so constants
 and capacities never change under a cluster that uses them. The capacity
-check uses the bank of the cluster being appended.
+check uses the bank of the cluster being appended, and from release 1.1 the
+dispatch entry gives that bank in bit 56. Note that the old bank becomes free
+when its last cluster leaves the append stage, while up to two of its entries
+can still wait at the dispatch port.
 
 Resets
 ------

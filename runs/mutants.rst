@@ -280,3 +280,116 @@ the newer testbench. With every register starting at 1 (as the mutant runs
 start), the RTL's own assertion ``no_prefetch_overflow`` in ``ccu_inflight``
 fails at time 0, before reset has acted, so such a start can only be
 simulated without assertions.
+
+Release 1.1
+-----------
+
+Release 1.1 puts the constant bank into bit 56 of the dispatch entry. Its
+RTL, model, testbench and unit-test changes form one patch, which
+``make eco-tree`` applies to a copy of the frozen tree, and sign-off judges
+that copy as the level ``ccu_eco1``. The three draws were run on the frozen
+tree of release 1.0 with the patch whose SHA-256 begins
+``b613c7adc6718bae``.
+
+Sign-off allows 12 runs of the testbench. The level therefore runs the new
+directed run ``test=bank_swap`` in place of ``test=random +seed=1``. A first
+attempt put it in place of ``test=reset_core`` instead, and seed 3 then left
+control mutant 95 uncaught (the way compare of one bank's release in the
+tile tags, inverted), which of all runs only ``test=reset_core`` catches.
+Every mutant that the runs caught in the three draws of that attempt was
+then repeated on sign-off's mutant benches, run by run, and none was caught
+by ``test=random +seed=1`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+     - run
+   * - default
+     - 29 of 30
+     - 20 of 20
+     - 16
+     - ``signoff run signoff/ccu_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco1-fn``,
+       334 s for the mutants
+   * - seed 2
+     - 30 of 30
+     - 20 of 20
+     - none
+     - ``signoff run signoff/ccu_eco1.toml --only mutants --seed 2 -j 2 --out build/signoff/eco1-mut-seed2``,
+       541 s
+   * - seed 3
+     - 29 of 30
+     - 19 of 20
+     - 20, 104
+     - ``signoff run signoff/ccu_eco1.toml --only mutants --seed 3 -j 2 --out build/signoff/eco1-mut-seed3``,
+       620 s
+
+These are the figures of the last runs on the frozen RTL, and the survivors
+are the same three, for the reasons given under Remaining survivors. The
+default run also passed the design, bench and coverage checks. Its 12 runs
+took 20.9 s together and reached 99.1% of the lines and 97.5% of the
+branches (844 of 852 and 318 of 326). The points not reached are the same
+as on the frozen RTL, so every line and branch of the change is reached.
+
+None of the three draws has a mutant in the new logic. Ten mutants of it were
+therefore made by hand, each edited into a copy of the patched RTL, and
+simulated with the simulator on the runs ``test=bank_swap``,
+``test=apb_race``, ``test=reset_both`` and ``test=frames`` and on the unit
+test ``tb_ccu_append`` at 16 draw slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - the main bit takes ``stage_bank`` where the spare entry moves up
+     - ``test=bank_swap``, unit test
+   * - the main bit takes the spare bit inverted
+     - ``test=bank_swap``, ``test=apb_race``, ``test=reset_both``, unit test
+   * - the main bit never takes the spare bit
+     - ``test=bank_swap``, unit test
+   * - the main bit takes the spare bit without a pop
+     - ``test=bank_swap``, unit test
+   * - the main bit takes ``stage_bank`` inverted
+     - all five
+   * - the spare bit is never written
+     - ``test=bank_swap``, ``test=apb_race``, ``test=reset_both``, unit test
+   * - the spare bit takes ``stage_bank`` inverted
+     - ``test=bank_swap``, ``test=apb_race``, ``test=reset_both``, unit test
+   * - the spare bit is also written by a result that is not appended
+     - none
+   * - the main bit is also written by a result that is not appended
+     - none
+   * - the main bit is written whenever the main entry is free, without a
+       fire of the append stage
+     - none
+
+The spare bit reaches the port only after a survivor has written it, so the
+first of the three that pass changes nothing at the ports. The other two
+change bit 56 only while ``disp_valid`` is low, until the next survivor
+writes the main entry, and the interface does not define the entry then.
+Sign-off counts an output in every cycle, so either would be a survivor if
+a draw picked it. The same holds for the fields of the main entry since
+release 1.0.
+
+New checks seen to fail
+-----------------------
+
+``make eco-selftest`` runs the patched testbench's ``test=bank_swap`` and the
+patched unit test on the frozen RTL, whose bit 56 is always 0, and on the
+patched RTL. Both fail on the frozen RTL at their first entry of bank 1, on
+bit 56 alone, and both pass on the patched RTL:
+
+.. code-block:: text
+
+   append-16: pass, exit 0, log build/eco1-check/append-16.log
+   append-32: pass, exit 0, log build/eco1-check/append-32.log
+   append-48: pass, exit 0, log build/eco1-check/append-48.log
+   bank_swap on the patched RTL: pass, exit 0, log build/eco1-check/bench_patched.log
+   bank_swap on the frozen RTL: fail, exit 1, log build/eco1-check/bench_frozen.log
+   BENCH FAIL at 1568.916 ns, clk cycle 1664: dispatch entry 0 is 0000000000000001, expected 0100000000000001: constant bank 0 in bit 56, expected 1
+   append-16 on the frozen RTL: fail, exit 1, log build/eco1-check/append_frozen.log
+   ERROR 8958: dispatch 0000030500000003, expected 0100030500000003: bank 0 in bit 56, expected 1
