@@ -21,7 +21,9 @@ synth: $(SYNTH_DIR)/ccu.v
 sizes: $(SIZES_DIR)/sizes.txt
 
 -include flow/backend.mk
+-include flow/eco1.mk
 include tests/tests.mk
+include eco/eco.mk
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/ccu.toml
@@ -45,8 +47,9 @@ unit:
 model:
 	bash model/murphi/run.sh
 
-# continuous integration: function, rounding, layout through placement, equivalence, early sign-off
-ci: ci-function ci-model ci-layout ci-equiv ci-early ci-dft
+# continuous integration: function, also of the ECO level, rounding, layout through placement, equivalence,
+# early sign-off
+ci: ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
@@ -73,7 +76,13 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 
 .PHONY: handoff signoff
 
+.PHONY: handoff-only
+
 handoff: views
+	$(MAKE) --no-print-directory handoff-only
+
+# the copies alone, from the views in BACKEND_DIR
+handoff-only:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/sdc
 	cp $(BACKEND_DIR)/ccu_final.gds $(BACKEND_DIR)/ccu_final.v $(HANDOFF_DIR)/
@@ -85,18 +94,26 @@ handoff: views
 
 # the hand-off views read back as a black box, against the last whole sign-off run
 VIEWS_CHECK_DIR = $(BUILD_DIR)/views-check
+VIEWS_SIGNOFF_DIR = $(BUILD_DIR)/signoff/ccu
 
 .PHONY: views-check
 
 views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
-	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --signoff $(BUILD_DIR)/signoff/ccu \
+	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --signoff $(VIEWS_SIGNOFF_DIR) \
 	  --layout $(BACKEND_DIR)/ccu_final.def --targets $(BACKEND_DIR)/views --out $(VIEWS_CHECK_DIR) --run "$(PNR_RUN)" \
 	  >$(VIEWS_CHECK_DIR)/views_check.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
 
+# the whole sign-off of both levels: release 1.0's layout, then the change of release 1.1 on it
+.PHONY: signoff-ccu
+
+signoff:
+	$(MAKE) --no-print-directory signoff-ccu
+	$(MAKE) --no-print-directory signoff-eco1
+
 # the whole sign-off on the routed layout, with the project's own checks
-signoff: handoff
+signoff-ccu: handoff
 	$(MAKE) clock-report
 	$(MAKE) measure
 	$(MAKE) x-reset

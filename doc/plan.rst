@@ -432,6 +432,85 @@ Chains are stitched by placement after the first global placement, and no
 chain ends on a synchronizer's first stage. In ``shift`` both clocks run at
 10 ns.
 
+Release 1.1 change
+------------------
+
+Release 1.1 puts the constant bank of each cluster into bit 56 of the
+dispatch entry (Quetta-CCU interface, Dispatch entry). The base layers of
+release 1.0 are kept, so the change is made in metal on the released routed
+database, with the spare cells that the placement holds: 56 groups in four
+regions, each of two SDFHx1 flops on ``clk``, four NAND2, four NOR2, four
+INV, two BUF, two AO22, two AO21 and a TIELO, with every input tied low.
+
+Logic. Each entry of the dispatch skid buffer gets one register.
+``main_bank`` loads ``spare_bank`` when an entry pops with the spare entry
+valid, loads ``stage_bank`` when a survivor is written into the main entry,
+and holds otherwise. ``spare_bank`` loads ``stage_bank`` when a survivor is
+written into the spare entry. With disp_ready = r, the pop is the output
+valid and r, so the next states are
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - r = 1
+     - r = 0
+   * - ``main_bank``
+     - ``spare_bank`` if both entries are valid, else ``stage_bank`` on a
+       write, else held
+     - ``stage_bank`` if the main entry is empty and a survivor is written,
+       else held
+   * - ``spare_bank``
+     - held
+     - ``stage_bank`` if the main entry is valid, the spare entry empty and a
+       survivor is written, else held
+
+where a survivor is written when the append stage fires with an append
+(``stage_valid``, ``out_room`` and ``stage_append``). Each next state is
+built as an AO22 that selects on disp_ready between the two columns, and
+both columns come from register outputs only. This keeps the new logic off
+the path from disp_ready into the output register, which is the released
+worst path.
+
+Cells. The two groups nearest the centre of the output registers are used,
+``spare_southeast_00`` for ``main_bank`` (38.3 um away, 62 um from the
+``disp_data[56]`` pin) and ``spare_southeast_01`` for ``spare_bank``
+(43.6 um). Each flop stores its bank as synthesis does, so QN carries the
+complement, and a spare inverter and buffer beside the main flop drive the
+pin. disp_ready enters through one spare buffer in the main group, taken
+from the net after its input and hold buffers, so the released net carries a
+single new pin and about 45 um of new wire. 27 cells of the two groups
+implement the logic, pin and scan links, and two buffers of the northwest
+groups drive the scan links (Scan, below). The buffer that held bit 56 low
+keeps its tied input and has no load. No cell is added, removed, moved or
+resized, and no fill changes.
+
+Scan. Chains 12 to 14 were the three ``clk`` chains of 983 flops. The new
+flops go into chains 12 and 13, one each, at the link that adds the least
+wire, so chains 0 to 14 end at 984 flops except chain 14 at 983. Those
+chains run in the northwest, 80 to 120 um from the groups, so each new link
+is driven by a spare buffer at both ends: one in the northwest group nearest
+the link, which takes the link's scan-in net, and one beside the new flop,
+which drives the next flop's SI from QN. No functional net carries the long
+scan wires. Each new flop takes the next flop's scan enable.
+
+Routing. The wires of every net whose pins changed are removed and routed
+again incrementally. M1 to M7 and their vias change; M8 and M9, which hold
+only the supply grid, do not.
+
+Timing. disp_ready arrives 472 ps after the clock, and its path to
+``u_append.out_main`` had 35.6 ps of slack at SS. The new branch adds about
+10 fF to the net of its input buffer (BUFx3), which slows that buffer and
+the gate after it. The slack falls to 20.9 ps (sign-off of ``ccu_eco1``).
+The new flops' D paths start at the same net and add the spare buffer, an
+inverter and the AO22: at SS they meet the clock with about 229 ps to spare,
+and at FF the spare buffer keeps hold at about 14.5 ps. ``disp_data[56]``
+leaves QN through the inverter and buffer and the 62 um wire to the pin,
+with about 204 ps of the 472 ps output budget to spare. The scan links, with
+two buffers and about 140 um of wire each, hold at FF with more than 40 ps
+in both modes, and shift at 10 ns. Figures without a source are the ECO
+stage's own timing, with extraction from the routed wires.
+
 Verification
 ------------
 

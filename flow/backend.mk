@@ -47,7 +47,13 @@ views_timing_inputs = $(BACKEND_DIR)/ccu_final.def $(backend_common) $(SDC_SHIFT
 calibrate_inputs = $(BACKEND_DIR)/ccu_final.v flow/settings.tcl flow/views_blackbox.tcl scripts/calibrate_views.py scripts/check_views.py
 calibrate_run = $(PYTHON) scripts/calibrate_views.py --view-dir $(BACKEND_DIR)/views --netlist $(BACKEND_DIR)/ccu_final.v --run "$(PNR_RUN)"
 
+.PHONY: views-only
+
 views: finish
+	$(MAKE) --no-print-directory views-only
+
+# the view stages alone, on the final database in BACKEND_DIR
+views-only:
 	$(call backend_stage,views_timing_ss,views_timing,$(views_timing_inputs),$(BACKEND_DIR)/views/target_ss.tsv,VIEW_CORNER=ss,$(OPENROAD) -version;,$(OPENROAD_RUN) flow/views_timing.tcl)
 	$(call backend_stage,views_ss,views,$(BACKEND_DIR)/ccu_final.odb $(BACKEND_DIR)/views/ccu_ss.spef $(backend_common) flow/views.tcl,$(BACKEND_DIR)/views/ccu_ss_raw.lib,VIEW_CORNER=ss)
 	$(call backend_stage,calibrate_ss,calibrate,$(BACKEND_DIR)/views/ccu_ss_raw.lib $(BACKEND_DIR)/views/ccu_func_ss.sdc $(BACKEND_DIR)/views/target_ss.tsv $(calibrate_inputs),$(BACKEND_DIR)/views/ccu_ss.lib,,,$(calibrate_run) --corner ss)

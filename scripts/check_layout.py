@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import itertools
 import os
 import re
 import sys
@@ -10,6 +11,16 @@ from collections import Counter, defaultdict
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# logic of the spare gate kinds, for used gates that keep some inputs tied low
+SPARE_FUNCTIONS = {
+    "INV": lambda p: not p["A"],
+    "BUF": lambda p: p["A"],
+    "NAND2": lambda p: not (p["A"] and p["B"]),
+    "NOR2": lambda p: not (p["A"] or p["B"]),
+    "AO21": lambda p: (p["A1"] and p["A2"]) or p["B"],
+    "AO22": lambda p: (p["A1"] and p["A2"]) or (p["B1"] and p["B2"]),
+}
 
 
 class CheckError(Exception):
@@ -207,6 +218,12 @@ class Layout:
         width, height = self.masters[self.design["components"][name]["master"]]["size"]
         return width * height
 
+    # Filler and decap cells (LEF class CORE SPACER) hold no logic and take every
+    # free site of a routed layout, so area figures leave them out. Taps stay in,
+    # as on the placed layout.
+    def is_spacer(self, component):
+        return self.masters[component["master"]]["class"] == "CORE SPACER"
+
 
 def outline(layout):
     """Finds the L: a bounding box W by H with the notch at the northeast outside the die."""
@@ -266,7 +283,7 @@ def utilization(layout, core, floorplan_cells):
     tap_area = 0.0
     for name, component in layout.design["components"].items():
         kind = layout.masters[component["master"]]["class"]
-        if kind.startswith("BLOCK"):
+        if kind.startswith("BLOCK") or layout.is_spacer(component):
             continue
         if "WELLTAP" in kind or "ENDCAP" in kind or component["master"].startswith("TAPCELL"):
             tap_area += layout.area_of(name)
@@ -312,7 +329,7 @@ def region_density(layout, width, height):
             free += overlap(row, quadrant) - sum(overlap(row, m) for m in macros if overlap(row, quadrant))
         used = 0.0
         for component_name, component in layout.design["components"].items():
-            if layout.masters[component["master"]]["class"].startswith("BLOCK"):
+            if layout.masters[component["master"]]["class"].startswith("BLOCK") or layout.is_spacer(component):
                 continue
             used += overlap(layout.box_of(component_name), quadrant)
         if name == "northeast":
@@ -555,7 +572,7 @@ class Netlist:
         return None
 
 
-def scan_chains(layout):
+def scan_chains(layout, used_flops=None):
     settings = layout.settings
     netlist = Netlist(layout)
     in_port = settings["scan_in_port"]
@@ -565,6 +582,9 @@ def scan_chains(layout):
     spare_pattern = settings["spare_pattern"]
     flops = [n for n, c in layout.design["components"].items()
              if c["master"].startswith("SDF") and not fnmatch.fnmatchcase(n, spare_pattern)]
+    if used_flops is not None:
+        flops += [n for n in used_flops if fnmatch.fnmatchcase(n, spare_pattern)
+                  and layout.design["components"].get(n, {}).get("master", "").startswith("SDF")]
     clock_of = {}
     problems = []
     for flop in flops:
@@ -608,7 +628,12 @@ def scan_chains(layout):
         if chain and fnmatch.fnmatchcase(chain[-1], sync_pattern):
             problems.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
         clock = settings["scan_core_clock"] if index < core_chains else settings["scan_apb_clock"]
-        strays = [f for f in chain if clock_of.get(f) != clock]
+        unlisted = [f for f in chain if used_flops is not None and f not in clock_of
+                    and fnmatch.fnmatchcase(f, spare_pattern)]
+        if unlisted:
+            problems.append(f"chain {index} holds {len(unlisted)} spare flops not listed as used, "
+                            f"such as {unlisted[0]}")
+        strays = [f for f in chain if clock_of.get(f) != clock and f not in unlisted]
         if strays:
             problems.append(f"chain {index} holds {len(strays)} flops off {clock}, such as {strays[0]}")
         lengths[index] = len(chain)
@@ -624,7 +649,55 @@ def scan_chains(layout):
                   + " ".join(f"{i}:{n}" for i, n in lengths.items()))
 
 
-def spare_cells(layout):
+def toggles(function, pin, connected, tied):
+    """Whether the output follows pin for some levels of the other connected inputs, tied inputs low."""
+    others = [p for p in connected if p != pin]
+    for values in itertools.product((False, True), repeat=len(others)):
+        levels = dict.fromkeys(tied, False)
+        levels.update(zip(others, values))
+        if function({**levels, pin: False}) != function({**levels, pin: True}):
+            return True
+    return False
+
+
+def used_spare(layout, netlist, name, inputs, tie_net, used_flops):
+    """Problems of a spare cell that a metal-only change connected, and the inputs it keeps tied low."""
+    settings = layout.settings
+    master = layout.design["components"][name]["master"]
+    tied = [pin for pin, net in inputs.items() if net == tie_net]
+    connected = [pin for pin, net in inputs.items() if net not in (None, tie_net)]
+    problems = [f"{name}/{pin} is open" for pin, net in inputs.items() if net is None]
+    for pin in sorted(netlist.output_pins(name)):
+        net = netlist.net_of.get((name, pin))
+        if net is None or len(layout.design["nets"][net]["terms"]) < 2:
+            problems.append(f"{name}/{pin} is used but drives nothing")
+
+    if master.startswith("SDF"):
+        if name not in used_flops:
+            problems.append(f"{name} is a used spare flop that is not listed")
+        if tied:
+            problems.append(f"{name} is a used spare flop with {', '.join(tied)} still tied low")
+        net = netlist.net_of.get((name, "CLK"))
+        if net is None or netlist.source_port(net) != settings["scan_core_clock"]:
+            problems.append(f"{name}/CLK is not on {settings['scan_core_clock']}")
+        return problems, []
+
+    # A used gate may keep an input tied low when that input only selects the
+    # logic (B of an AO21 makes it an AND2). A tie that leaves a connected
+    # input without effect on the output is a half-made connection.
+    if tied:
+        function = SPARE_FUNCTIONS.get(re.match(r"[A-Z]+\d*", master).group(0))
+        if function is None:
+            problems.append(f"{name} keeps {', '.join(tied)} tied low and its logic is not known here")
+        else:
+            idle = [pin for pin in connected if not toggles(function, pin, connected, tied)]
+            if idle:
+                problems.append(f"{name} is partly tied: with {', '.join(tied)} low, "
+                                f"{', '.join(idle)} cannot change its output")
+    return problems, [f"{name}/{pin}" for pin in tied]
+
+
+def spare_cells(layout, used_flops=None):
     """Spare groups: kinds, regions, data inputs on a tie-low net, flops on the core clock, outputs open."""
     settings = layout.settings
     pattern = settings["spare_pattern"]
@@ -639,6 +712,16 @@ def spare_cells(layout):
     kinds = Counter()
     regions = Counter()
     centres = defaultdict(list)
+    group_of = {}
+    tie_nets = {}
+    used = Counter()
+    kept_tied = []
+    for name, component in spares.items():
+        group = re.match(re.escape(pattern.rstrip("*")) + r".+?_\d+_", name)
+        group_of[name] = group.group(0) if group else None
+        if group and component["master"].startswith("TIELO"):
+            tie_nets[group.group(0)] = next((pins_of[name][p] for p in netlist.output_pins(name) if p in pins_of[name]),
+                                            None)
     for name, component in spares.items():
         master = component["master"]
         kinds[master] += 1
@@ -648,6 +731,20 @@ def spare_cells(layout):
             centres[match.group(1)].append((component["x"], component["y"]))
         else:
             problems.append(f"{name} names no region")
+
+        # used cells: any input off the group's own tie net
+        if used_flops is not None and not master.startswith("TIELO"):
+            tie_net = tie_nets.get(group_of[name])
+            inputs = {pin: pins_of[name].get(pin) for pin, direction in layout.masters[master]["pins"].items()
+                      if direction == "INPUT" and pin not in ("CLK", "VDD", "VSS")}
+            if tie_net is None:
+                problems.append(f"{name} has no tie cell in its group")
+            elif any(net not in (None, tie_net) for net in inputs.values()):
+                used[master] += 1
+                found, tied = used_spare(layout, netlist, name, inputs, tie_net, used_flops)
+                problems.extend(found)
+                kept_tied.extend(tied)
+                continue
         for pin, direction in layout.masters[master]["pins"].items():
             if pin in ("VDD", "VSS"):
                 continue
@@ -672,11 +769,28 @@ def spare_cells(layout):
                 problems.append(f"{name}/{pin} is not tied low")
     if not spares:
         problems.append(f"no cell matches {pattern}")
-    layout.record("spare cells", problems, f"{len(spares)} cells; "
-                  + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())) + "; "
-                  + ", ".join(f"{region} {count} around ({sum(x for x, _ in centres[region]) / count:.0f}, "
-                              f"{sum(y for _, y in centres[region]) / count:.0f})"
-                              for region, count in sorted(regions.items())))
+    figures = (f"{len(spares)} cells; "
+               + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())) + "; "
+               + ", ".join(f"{region} {count} around ({sum(x for x, _ in centres[region]) / count:.0f}, "
+                           f"{sum(y for _, y in centres[region]) / count:.0f})"
+                           for region, count in sorted(regions.items())))
+
+    # the list of used spare flops against the layout
+    if used_flops is not None:
+        for name in used_flops:
+            if name not in spares:
+                problems.append(f"{name} is listed as a used spare flop but is no spare cell")
+            elif not spares[name]["master"].startswith("SDF"):
+                problems.append(f"{name} is listed as a used spare flop but is a {spares[name]['master']}")
+            elif name not in pins_of or all(pins_of[name].get(p) == tie_nets.get(group_of[name])
+                                            for p in ("D", "SE", "SI")):
+                problems.append(f"{name} is listed as a used spare flop but is not connected")
+        figures += (f"; {sum(used.values())} used: "
+                    + ", ".join(f"{count} {master}" for master, count in sorted(used.items()))
+                    + f"; {len(used_flops)} listed flops")
+        if kept_tied:
+            figures += f"; tied low on used cells: {', '.join(kept_tied)}"
+    layout.record("spare cells", problems, figures)
 
 
 def routing_layers(layout):
@@ -717,10 +831,16 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan-def", default="build/layout/ccu_floorplan.def")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare flops that a metal-only change used, one a line; the used spare gates "
+                             "are found from their connections")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.settings)
+        used_flops = None
+        if args.used_spares:
+            used_flops = [line.strip() for line in open(args.used_spares) if line.strip()]
         lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
         lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef")
                 for flavor in word_list(settings["vt_flavors"])]
@@ -745,8 +865,8 @@ def main():
         keepouts(layout, design["die"])
         pin_sides(layout, width, height, notch)
         macros_placed(layout, width, height, notch)
-        scan_chains(layout)
-        spare_cells(layout)
+        scan_chains(layout, used_flops)
+        spare_cells(layout, used_flops)
         routing_layers(layout)
     except (CheckError, KeyError, AttributeError, OSError, ValueError, IndexError) as error:
         print(f"FAIL check_layout could not run: {type(error).__name__}: {error}")

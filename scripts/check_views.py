@@ -405,8 +405,10 @@ def main():
     # same build as the sign-off run
     report = json.load(open(report_path))
     recorded = report.get("inputs", {})
-    for name, path in (("constraints/ccu_func.sdc", "constraints/ccu_func.sdc"), ("build/backend/ccu_final.gds", gds),
-                       ("build/backend/ccu_final.def", args.layout)):
+    layout_name = os.path.normpath(args.layout)
+    gds_name = os.path.join(os.path.dirname(layout_name), f"{top}_final.gds")
+    for name, path in (("constraints/ccu_func.sdc", "constraints/ccu_func.sdc"), (gds_name, gds),
+                       (layout_name, args.layout)):
         if name not in recorded:
             fail(f"sign-off's report records no {name}")
         elif sha256(path) != recorded[name]:
