@@ -72,21 +72,21 @@ eco1-views-check:
 signoff-eco1: eco1-equiv eco1-handoff eco1-checks
 	$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu_eco1
 
-# the equivalence of the change, seen to fail on a copy whose last gate of main_bank selects the wrong way
+# the equivalence of the change, seen to fail on a copy whose pin buffer reads the main flop's QN
 ECO1_BAD_DIR = $(ECO1_DIR)/equiv-selftest
 
 eco1-equiv-selftest: eco1-synth eco1-layout
 	rm -rf $(ECO1_BAD_DIR)
 	mkdir -p $(ECO1_BAD_DIR)/synth
 	cp -r $(ECO1_SYNTH_DIR)/ccu.v $(ECO1_SYNTH_DIR)/stages $(ECO1_SYNTH_DIR)/settings.txt $(ECO1_BAD_DIR)/synth/
-	python3 tests/eco/swap_pins.py $(ECO1_BACKEND_DIR)/ccu_final.v $(ECO1_BAD_DIR)/ccu_swapped.v \
-	  driver:$$(awk '$$2 == "u_append.main_bank" {print $$1}' $(ECO1_BACKEND_DIR)/register_map.txt)/D A2 B2
-	$(eco1_make) equiv RTL="$(eco1_rtl)" SYNTH_DIR=$(ECO1_BAD_DIR)/synth NETLIST=$(ECO1_BAD_DIR)/ccu_swapped.v \
+	python3 tests/eco/swap_pins.py $(ECO1_BACKEND_DIR)/ccu_final.v $(ECO1_BAD_DIR)/ccu_inverted.v \
+	  'driver:disp_data[56]' A net:eco1_main_bank_n
+	$(eco1_make) equiv RTL="$(eco1_rtl)" SYNTH_DIR=$(ECO1_BAD_DIR)/synth NETLIST=$(ECO1_BAD_DIR)/ccu_inverted.v \
 	  EQUIV_REGISTER_MAP=$(ECO1_BACKEND_DIR)/register_map.txt >$(ECO1_BAD_DIR)/equiv.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' $(ECO1_BAD_DIR)/equiv.log; \
-	  if [ $$status -eq 0 ]; then echo "eco1-equiv-selftest: the swapped copy passed"; exit 1; fi; \
-	  grep -q 'NOT EQUIVALENT' $(ECO1_BAD_DIR)/equiv.log || { echo "eco1-equiv-selftest: no difference was shown"; exit 1; }; \
-	  echo "eco1-equiv-selftest: the swapped copy fails as it must"
+	  if [ $$status -eq 0 ]; then echo "eco1-equiv-selftest: the inverted copy passed"; exit 1; fi; \
+	  grep -q 'Verdict: NOT-EQUIVALENT' $(ECO1_BAD_DIR)/equiv.log || { echo "eco1-equiv-selftest: no difference was shown"; exit 1; }; \
+	  echo "eco1-equiv-selftest: the inverted copy fails as it must"
 
 # the nets that the change routed, over the outline and the SRAMs
 eco1-picture: eco1-layout
