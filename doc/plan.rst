@@ -501,7 +501,7 @@ only the supply grid, do not.
 Timing. disp_ready arrives 472 ps after the clock, and its path to
 ``u_append.out_main`` had 35.6 ps of slack at SS. The new branch adds about
 10 fF to the net of its input buffer (BUFx3), which slows that buffer and
-the gate after it. The slack falls to 20.9 ps (sign-off of ``ccu_eco1``).
+the gate after it. The slack falls to 22.4 ps (sign-off of ``ccu_eco1``).
 The new flops' D paths start at the same net and add the spare buffer, an
 inverter and the AO22: at SS they meet the clock with about 229 ps to spare,
 and at FF the spare buffer keeps hold at about 14.5 ps. ``disp_data[56]``

@@ -153,3 +153,21 @@ clocks. Area is standard-cell area without the six SRAMs.
      -
      - 0 in every draw; 322 of 367 windows of the L checked
      - 12,631
+   * - release 1.1 change on the released database, first wiring
+     - release 1.1 change, what failed first
+     - ECO stage's timing
+     - -54.3
+     -
+     - +1.1
+     - 0
+     - 0 markers
+     - 12,631
+   * - release 1.1 change, buffered disp_ready and scan links, whole sign-off of ``ccu_eco1`` with the record
+     - release 1.1 change; whole sign-off runs, release 1.1 level
+     - SIGNOFF PASS, views check passed
+     - +22.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,631

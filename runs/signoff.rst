@@ -334,3 +334,34 @@ that run and passed (run record Hand-off views read back):
    ff     input   hold        519     -2.0     -2.0     -2.0       0
    views check: PASS, 0 failures
 
+
+Release 1.1 level, ``ccu_eco1``
+-------------------------------
+
+``signoff run signoff/ccu_eco1.toml --record -j 8`` on the ECO layout of
+commit ``c1f1046`` (run record Release 1.1 change on the released layout)
+passed every check in 34 minutes and wrote the level's figures into
+runs/signoff.csv. The frozen check compares the layout with the released
+routed DEF and finds no change to ports, placement, base layers, clock
+tree, pins, pin order, outline, V7, M8, V8 or M9, and the goals hold the
+cells added, removed, moved and resized at 0. Its figures equal the
+released ones except setup, which is the released worst path with the new
+load on disp_ready's net.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 311 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  slack        36 of 36 items passed, 350 s
+   PASS  frozen       11 of 11 items passed, 378 s
+   PASS  drc          3 of 3 items passed, 1659 s
+   PASS  mutants      2 of 2 items passed, 1698 s
+   PASS  goals        7 of 7 items passed, 0 s
+           note: nets_rerouted = 50, with no bound
+   figures: ... cell_area_um2=12631 ... power_mw=60.587 period_ns=0.943 setup_slack_ns=0.022421 hold_slack_ns=0.007583 ...
+   SIGNOFF PASS ccu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make eco1-views-check`` then read the release 1.1 views, written from the
+ECO database, back against that run and passed: every compared port is
+2.0 ps pessimistic at SS and FF, except ``tile_req_ready`` (17.1 ps) and
+``tile_fill_valid`` (6.2 ps) at SS setup, as in release 1.0.1.

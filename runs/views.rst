@@ -364,3 +364,15 @@ Not checked
 - The black box is timed by the router's timer only, in the calibration and
   in the check. Another timer's model of the BUFx4 driver would move every
   port by the difference of the two drivers' delays, a few ps.
+
+Release 1.1 views
+-----------------
+
+``make eco1-handoff`` writes the views of release 1.1 from the ECO database
+with the same stages, and ``make eco1-views-check`` reads them back against
+the whole sign-off of ``ccu_eco1`` (run record Whole sign-off runs, Release
+1.1 level). It passed with the figures of release 1.0.1: every compared port
+2.0 ps pessimistic at SS and FF, ``tile_req_ready`` 17.1 ps and
+``tile_fill_valid`` 6.2 ps at SS setup, and mean arrivals of 233.9 ps (clk)
+and 67.0 ps (pclk) at SS, 144.3 and 40.6 ps at FF. ``disp_data[56]``, a
+constant in 1.0, now has arcs of its own, checked like every other port.

@@ -12,7 +12,10 @@ at SS.
 
 The routed design gives **SIGNOFF PASS** in the whole sign-off run of commit
 `1395a3a`, which recorded the figures below (runs/signoff.rst, Closure run).
-The RTL is frozen at `175a3c6`. Releases 1.0 and 1.0.1 are described under Releases.
+The RTL is frozen at `175a3c6`. Release 1.1 adds the constant bank in bit 56
+of the dispatch entry as a metal-only change on that layout, signed off as
+its own level `ccu_eco1` (SIGNOFF PASS in the run of commit `c1f1046`, see
+Release 1.1). Releases 1.0, 1.0.1 and 1.1 are described under Releases.
 
 ## Targets and results
 
@@ -51,6 +54,42 @@ four beats, so at m misses a cluster the rate cannot pass 1 / (1 + 4m), and
 0.8 is lost above 0.0625 misses a cluster. The sustained workload stays below
 that and its 0.9989 says little about the miss path.
 
+## Release 1.1
+
+Mesh launch reads from bit 56 of each dispatch entry the constant bank that
+culled its cluster (Quetta-CCU interface, Dispatch entry). The base layers
+of 1.0 are kept: `make eco1-layout` connects 32 spare cells of the released
+routed database in M1 to M7, and nothing else changes (Quetta-CCU
+specification, Release 1.1 change). The RTL, model, testbench and unit test
+of 1.1 are one patch, `eco/ccu_eco1.patch`, that `make eco-tree` applies to a
+copy of the frozen tree; the frozen tree still builds the released
+database. Its sign-off level is `ccu_eco1` with the same locked limits, a
+frozen table that starts from the released routed DEF, and goals of no cell
+added, removed, moved or resized.
+
+![nets of release 1.1](runs/ccu_eco1.png)
+
+The picture shows the nets that the change routed, with the used spare
+groups in orange and the SRAMs in grey.
+
+| target | specification | 1.0 (`ccu`) | 1.1 (`ccu_eco1`) | from |
+|---|---|---|---|---|
+| core clock at SS, both modes | 943 ps | +35.6 ps | +22.4 ps, the released worst path `disp_ready` to `u_append.out_main[35]` with the new load | sign-off slack |
+| hold at FF, both modes | 0 | +7.6 ps | +7.6 ps; new flops +14.5 ps, new scan links +43.8 ps or more | sign-off slack, ECO stage's timing |
+| cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | sign-off frozen and goals |
+| nets rerouted | | | 50 (47 with changed pins) | sign-off goals, ECO stage |
+| unchanged layers and views | ports, placement, base layers, clock tree, pins, outline, M8, M9 | | all unchanged, also V7 and V8 | sign-off frozen |
+| equivalence with the RTL | proved | placed netlist | ECO netlist with the patched RTL, in about a minute | `make eco1-equiv` |
+| scan | full scan, chains 0 to 14 within one flop | 983 or 984 | 984, chain 14 983; both new flops shifted through | scan shift simulation, layout check |
+| coverage | 90% of lines and branches | 99.1%, 97.5% | 99.1%, 97.5% | sign-off coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; seed 2 30 and 20 of 20; seed 3 29 of 30 and 19 of 20 | sign-off mutants, runs/mutants.rst |
+| power, sustained workload | | 60.6 mW (estimate) | 60.6 mW (estimate) | sign-off power |
+| timing views | within 5 ps of sign-off | views check passed | views check passed, every port 2.0 ps pessimistic but two | `make eco1-views-check` |
+
+Figures of 1.1 come from the sign-off run of `ccu_eco1` at commit `c1f1046`
+(runs/signoff.rst, Release 1.1 level) and the ECO stage's record
+(runs/eco1.rst).
+
 ## Status
 
 Closed: the specification (doc/), the reference model and rounding check,
@@ -61,6 +100,12 @@ with spare cells, clock tree, routing with no router marker, fill, GDS, the
 hand-off views, read back against sign-off by `make views-check` (every
 timed port 2 ps pessimistic at SS and FF, but two whose worst path sign-off's
 report by endpoint does not show; runs/views.rst), and the whole sign-off.
+Release 1.1: the patch with its directed bank-swap run and unit test (both
+seen to fail on the frozen RTL), the ECO stage, its equivalence (seen to
+fail on a copy whose pin reads the flop's complement), the scan shift and
+layout checks that take the used spare flops (seen to fail without them),
+the reset simulation, clock report and measurements on the ECO layout, the
+1.1 views and their check, and the whole sign-off of `ccu_eco1`.
 
 Open, each with its record:
 
@@ -79,6 +124,18 @@ Open, each with its record:
   range they were not compared. The shift mode has no model.
 - The 32- and 48-slot variants are tested in unit tests and model cases, not
   in the top testbench, which cannot override parameters.
+- Release 1.1: the level's testbench holds sign-off's largest number of
+  runs, 12, so `random +seed=1` runs only at the `ccu` level, on the frozen
+  RTL; no caught mutant of the three draws depends on it alone. No drawn
+  mutant fell in the new logic. Of ten made by hand, seven were caught; two
+  change bit 56 only while `disp_valid` is low, which the interface leaves
+  undefined, and one changes nothing at the ports (runs/mutants.rst).
+- Release 1.1: bit 56 cannot tell apart the frames on either side of a frame
+  that appends no entry (integration notes, Known limitations). The
+  equivalence of the ECO netlist needs the ECO's register map, and without
+  it ended with no answer (tools/README.rst, Equivalence). The layout check
+  lets a used spare gate keep an input tied where its other inputs still
+  change its output.
 
 ## Releases
 
@@ -100,23 +157,31 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants),
-the rounding check and the unit tests, the flow through placement with its
-gate checks, the layout check, equivalence of the placed netlist with the
-RTL, the early sign-off run on the placed DEF, and the reset and scan
-simulations. It takes about 10 minutes.
+It runs sign-off's function checks (lock, design, bench, coverage, mutants)
+at both levels, `ccu` and `ccu_eco1`, the rounding check and the unit tests,
+the flow through placement with its gate checks, the layout check,
+equivalence of the placed netlist with the RTL, the early sign-off run on
+the placed DEF, and the reset and scan simulations. It takes about 16
+minutes.
 
 `make signoff` rebuilds synthesis, layout, clock tree, routing, ECO, fill,
 GDS and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, and a stand-alone SDC for each mode and corner), runs the
 clock report, the layout measurements, the reset and scan simulations on
-the routed netlist, and the whole sign-off, which takes about an hour.
+the routed netlist, and the whole sign-off, which takes about an hour. It
+then does the same for release 1.1: the patched tree and its synthesis, the
+ECO stage on the released database, equivalence of the ECO netlist, the 1.1
+views (`make eco1-handoff`), the project's checks on the ECO layout
+(`make eco1-checks`) and the whole sign-off of `ccu_eco1`.
 `make signoff SIGNOFF_FLAGS=--release` is the release run, and
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
 the figures. `make views-check` reads the hand-off LEF, Liberty and
-per-corner SDC back as a black box against the last sign-off run. Other
+per-corner SDC back as a black box against the last sign-off run, and
+`make eco1-views-check` the 1.1 views against the last run of `ccu_eco1`. Other
 targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
-`make cases`, `make unit`, `make model` (Murphi models, outside CI).
+`make cases`, `make unit`, `make model` (Murphi models, outside CI),
+`make eco-tree`, `make eco-unit`, `make eco-selftest`,
+`make eco1-equiv-selftest`, `make eco1-layout-check` and `make eco1-picture`.
 
 ## Tools
 
@@ -138,5 +203,6 @@ OpenROAD, KLayout, Python 3 and rumur (for `make model`) are also used.
 | scripts/ | the layout check, measurements, clock report and layout picture |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, arithmetic, workload, protocol models, review, integration notes |
+| eco/ | release 1.1: the patch to the frozen tree, the level's design file and its make rules |
 | runs/ | the run table, run records and the sign-off figures |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
