@@ -165,8 +165,9 @@ its own runs, E5 by the function runs of the level ``ccu_eco1``.
        registers only. The released worst path keeps positive slack with
        the added load.
      - Setup at SS of the ECO run on ``disp_ready`` to the new flop and to
-       ``u_append.out_main``, before and after (ECO run record); sign-off
-       timing of ``ccu_eco1``.
+       ``u_append.out_main``, before and after (run record Release 1.1
+       change on the released layout); sign-off timing of ``ccu_eco1``:
+       +35.6 ps before, +22.4 ps after.
    * - E2
      - The scan shift trace rejects the used spare flops, because its spare
        check fails any spare flop whose D, SE or SI is not tied low or that
@@ -174,21 +175,24 @@ its own runs, E5 by the function runs of the level ``ccu_eco1``.
      - serious
      - The check is told which spare flops the ECO uses and traces them as
        chain flops.
-     - Scan shift simulation on the ECO netlist; the same check still fails
-       on a used spare that is not listed.
+     - Scan shift simulation on the ECO netlist, with the used spare flops
+       listed, passes; the same check fails on that netlist with none or one
+       of them listed, and on a small netlist in ``make scan-shift-selftest``.
    * - E3
      - ``disp_data[56]`` has no port buffer, and SDFHx1 has only QN.
      - minor
      - The pin is driven from a spare buffer, and the flop stores the bank
        inverted or drives an inverter.
-     - Sign-off electrical check of ``ccu_eco1``.
+     - Sign-off electrical check of ``ccu_eco1`` passes. The flop stores the
+       bank, and a spare inverter and buffer drive the pin.
    * - E4
      - Two flops in one chain break the chain balance (chains 0 to 14
        within one flop).
      - minor
      - One flop goes into each of two chains of the shorter length.
-     - Layout check's chain balance on the ECO database; scan shift
-       simulation.
+     - Layout check's chain balance on the ECO database (chains 0 to 13 of
+       984 flops, 14 of 983), seen to fail with both flops in one chain;
+       scan shift simulation.
    * - E5
      - The old bank reads free while up to two of its entries still wait
        in the output register and its skid entry. Mesh launch, reloading

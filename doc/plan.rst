@@ -472,6 +472,43 @@ both columns come from register outputs only. This keeps the new logic off
 the path from disp_ready into the output register, which is the released
 worst path.
 
+The gates, as built by the ECO stage (net names without their ``eco1_``
+prefix; ``_n`` marks a complement, and the register inputs are their QN):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - cell
+     - function
+   * - ``fire_n``, ``fire``
+     - NOR2, INV, NAND2, INV
+     - a survivor is written: ``stage_valid``, ``out_room`` and
+       ``stage_append``
+   * - ``both_valid``
+     - NOR2
+     - output register and skid entry both valid
+   * - ``load_after_pop``, ``hold_after_pop``, ``keep_after_pop``,
+       ``move_or_load``, ``main_next_ready``
+     - NOR2, NOR2, AO21 (B tied low), AO22, AO21
+     - ``main_bank`` for disp_ready high
+   * - ``load_idle``, ``keep_idle``, ``main_next_idle``
+     - NOR2, NOR2, AO21
+     - ``main_bank`` for disp_ready low
+   * - ``main_next``
+     - AO22, with ``ready_local`` (BUF) and ``ready_n`` (INV)
+     - the select on disp_ready, into the main flop's D
+   * - ``full_or_spare_n``, ``load_spare``, ``keep_spare``,
+       ``spare_next_idle``, ``spare_next``
+     - NAND2, NOR2, NOR2, AO21, AO22
+     - ``spare_bank``, held for disp_ready high
+   * - ``main_bank``, ``spare_bank``, ``bank``, ``valid``, ``append``
+     - INV
+     - the registers' true values
+   * - ``disp_data[56]``
+     - BUF
+     - from ``main_bank``
+
 Cells. The two groups nearest the centre of the output registers are used,
 ``spare_southeast_00`` for ``main_bank`` (38.3 um away, 62 um from the
 ``disp_data[56]`` pin) and ``spare_southeast_01`` for ``spare_bank``
