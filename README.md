@@ -161,8 +161,8 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants)
 at both levels, `ccu` and `ccu_eco1`, the rounding check and the unit tests,
 the flow through placement with its gate checks, the layout check,
 equivalence of the placed netlist with the RTL, the early sign-off run on
-the placed DEF, and the reset and scan simulations. It takes about 16
-minutes.
+the placed DEF, and the reset and scan simulations. It takes about 10
+minutes on a fresh clone.
 
 `make signoff` rebuilds synthesis, layout, clock tree, routing, ECO, fill,
 GDS and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
