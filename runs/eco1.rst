@@ -107,14 +107,19 @@ disp_ready enters through one spare buffer, which leaves one new pin on its
 net and gives the hold margin above.
 
 The first equivalence run compared a layout whose flops stored the bank
-inverted, with QN driving the pin and the logic. eqcheck ended without an
-answer after 15 minutes (no relation between the registers found, most
-of all for ``spare_bank``), and a second run with the reset named had none
+inverted, with QN driving the pin and the logic. The check ended without an
+answer after 15 minutes (no relation between the registers found, most of
+all for ``spare_bank``), and a second run with the reset named had none
 after 17 minutes. The flops now store the bank as synthesis does, and the
 equivalence job names them as the registers they implement
-(``register_map.txt`` of the stage); the proof then took one minute. The
-same job fails on a copy whose last AO22 of ``main_bank`` selects the wrong
-way round (``make eco1-equiv-selftest``).
+(``register_map.txt`` of the stage); the proof then took one minute.
+
+The check was seen to fail twice. A copy whose last AO22 of ``main_bank``
+selects the wrong way round ended with no answer (exit code 2) after 16
+minutes, which fails the target but shows no difference. A copy whose
+``disp_data[56]`` buffer reads the main flop's QN was refuted
+(``Verdict: NOT-EQUIVALENT (exit 1)``) in about seven minutes, and
+``make eco1-equiv-selftest`` demands that verdict.
 
 Checks on the ECO layout
 ------------------------
