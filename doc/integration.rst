@@ -9,6 +9,15 @@ in the whole sign-off run of commit 1395a3a, that is the routed layout, its
 hand-off views, the clock report, the scan shift simulation and the whole
 sign-off run, and each table names the report it was read from.
 
+Release 1.1 keeps that outline, those pins and that placement and changes
+only metal on M1 to M7 (Quetta-CCU specification, Release 1.1 change). Its
+views are written from the ECO layout by ``make eco1-handoff`` into
+``build/eco1/handoff``, in the same files and form as those of release 1.0,
+and its mean clock arrivals and skew differ from the tables below by
+0.2 ps at most. The worst path from ``disp_ready`` has 22.4 ps of slack at
+SS in place of 35.6 ps, and ``disp_data[56]``, constant in release 1.0, has
+arcs of its own in the 1.1 timing models.
+
 Outline
 -------
 
