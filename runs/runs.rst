@@ -171,3 +171,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631
+   * - release 1.1, make signoff with the release bars from a clean checkout, both levels, then both views checks
+     - whole sign-off runs, release 1.1 run
+     - SIGNOFF PASS at ``ccu`` and ``ccu_eco1``, views checks passed
+     - +35.6 and +22.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,631

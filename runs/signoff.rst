@@ -365,3 +365,38 @@ load on disp_ready's net.
 ECO database, back against that run and passed: every compared port is
 2.0 ps pessimistic at SS and FF, except ``tile_req_ready`` (17.1 ps) and
 ``tile_fill_valid`` (6.2 ps) at SS setup, as in release 1.0.1.
+
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--release"`` on a fresh clone of commit
+``ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab`` ran both levels in 85 minutes
+from an empty build folder. For ``ccu`` it rebuilt synthesis, layout, clock
+tree, routing, ECO, fill, GDS and the views to the released routed DEF
+(SHA-256 9fc7d255c2a9ab1b), passed the clock report, measurements, both
+reset simulations and the scan shift, and gave SIGNOFF PASS under the
+release bars with the recorded figures (setup +35.6 ps, hold +7.6 ps). It
+then built the patched tree and its synthesis, ran the ECO stage on the
+rebuilt database (its DEF equal to the one signed off before, SHA-256
+4c2e01807ff6a2df), proved the ECO netlist equal to the patched RTL, wrote the
+1.1 views, passed the clock report, measurements, reset simulations, scan
+shift and layout check on the ECO layout, and gave SIGNOFF PASS for
+``ccu_eco1`` under the release bars, its figures within the record
+(setup +22.4 ps, hold +7.6 ps).
+
+.. code-block:: text
+
+   SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   scan-shift build/eco1/backend/ccu_final.v with build/eco1/backend/used_spare_flops.txt: pass
+   PASS  frozen       11 of 11 items passed, 280 s
+   PASS  goals        7 of 7 items passed, 0 s
+           note: nets_rerouted = 50, with no bound
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ccu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the same clone, ``make views-check`` read the 1.0 views back against the
+``ccu`` run, and ``make eco1-views-check`` the 1.1 views against the
+``ccu_eco1`` run; both passed with 0 failures, every compared port 2.0 ps
+pessimistic at SS and FF but ``tile_req_ready`` (17.1 ps) and
+``tile_fill_valid`` (6.2 ps) at SS setup.

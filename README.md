@@ -14,8 +14,9 @@ The routed design gives **SIGNOFF PASS** in the whole sign-off run of commit
 `1395a3a`, which recorded the figures below (runs/signoff.rst, Closure run).
 The RTL is frozen at `175a3c6`. Release 1.1 adds the constant bank in bit 56
 of the dispatch entry as a metal-only change on that layout, signed off as
-its own level `ccu_eco1` (SIGNOFF PASS in the run of commit `c1f1046`, see
-Release 1.1). Releases 1.0, 1.0.1 and 1.1 are described under Releases.
+its own level `ccu_eco1` (SIGNOFF PASS in the run of commit `c1f1046` and
+in the release 1.1 run of both levels, see Release 1.1). Releases 1.0, 1.0.1
+and 1.1 are described under Releases.
 
 ## Targets and results
 
@@ -105,7 +106,8 @@ seen to fail on the frozen RTL), the ECO stage, its equivalence (seen to
 fail on a copy whose pin reads the flop's complement), the scan shift and
 layout checks that take the used spare flops (seen to fail without them),
 the reset simulation, clock report and measurements on the ECO layout, the
-1.1 views and their check, and the whole sign-off of `ccu_eco1`.
+1.1 views and their check, the whole sign-off of `ccu_eco1`, and the
+release 1.1 run of both levels from a clean checkout.
 
 Open, each with its record:
 
@@ -143,13 +145,17 @@ Open, each with its record:
 |---|---|---|---|
 | 1.0 | tag `v1.0`, `ba0e7be79466689aa4efffe3589ef9929191b6e6` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `d99328d4dd73205a9b20c2d32410df1583803bc0`: SIGNOFF PASS, 29 checks passed with lock, goals and record among them, in 38 minutes with the rebuild | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC (rebuilt by `make handoff`), the RTL at 16 draw slots with its reference model, the testbench, constraints, flow scripts, documents and run records |
 | 1.0.1 | tag `v1.0.1`, the commit that adds this row to `b294e191258dfa05c0c38706697879cc6e4944a6` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `b294e191258dfa05c0c38706697879cc6e4944a6`: SIGNOFF PASS, 29 checks passed, in 52 minutes with the rebuild; `make views-check` then passed | the same layout (routed DEF SHA-256 9fc7d255c2a9ab1b) with new timing views: each port's Liberty arcs moved to the block's own slack less 2 ps, the output arcs' load dependence derated, one stand-alone SDC for each mode and corner carrying the mean clock arrivals, the LEF's clocks USE CLOCK; the views' extraction and port timing now run as sign-off's |
+| 1.1 | tag `v1.1`, the commit that adds this row to `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab`: SIGNOFF PASS for `ccu` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b unchanged) and for `ccu_eco1` (30 checks, record included), the project's checks on both layouts passed, in 85 minutes with the rebuild; `make views-check` and `make eco1-views-check` then passed | bit 56 of the dispatch entry carries the constant bank, made on the 1.0 layout with 32 spare cells in metal (M1 to M7) alone; the patch to the frozen tree with its tests; the ECO stage and its own checks; the views of 1.1 (`make eco1-handoff`) |
 
 Each release run rebuilt everything from the checkout to the routed DEF that
 the closure run of `1395a3a` signed off, and compared its figures with
 runs/signoff.csv, which that run wrote; sign-off does not record in a
 release run. `v1.0` adds to the commit of its release run only this table,
 run records and one paragraph of the specification, and `v1.0.1` only this
-table and run records. What stays open is listed under Status.
+table and run records. The 1.1 run rebuilt both levels and compared each
+with its own rows of runs/signoff.csv; `v1.1` adds to the commit of its
+release run this row, run records, documentation and a comment in the ECO
+level's configuration. What stays open is listed under Status.
 
 ## Running
 
