@@ -26,6 +26,11 @@ read_rtl -top $top {*}$parameters -ignore_assertions {*}$env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# a tighter target for the core clock keeps the port delays of the constraints
+if {[info exists env(SYNTH_PERIOD_PS)] && $env(SYNTH_PERIOD_PS) ne ""} {
+    create_clock -name clk -period $env(SYNTH_PERIOD_PS) [get_ports clk]
+}
+
 # synthesis does not carry case analysis through logic, so the test-mode bypass of the reset
 # synchronizers would count as a path from the reset pins in the functional mode
 set_false_path -from [get_ports {rst_n presetn}]

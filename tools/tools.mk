@@ -31,8 +31,12 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT, \
 # DFFHQx4 and the flops with asynchronous controls have no scan twin
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFASRHQN* SDF*
 
+# a level may build for a tighter core clock than its constraints give; empty takes theirs
+SYNTH_PERIOD_PS ?=
+
 synth_settings = SYNTH_TOP=ccu SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS)
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_PERIOD_PS="$(SYNTH_PERIOD_PS)"
 
 # a constraint that synthesis could not apply only warns there, so it stops the build here
 define synth_run
@@ -40,13 +44,16 @@ define synth_run
 	! grep -h 'SDC-00[2-3]' $(2)/synth.log
 endef
 
-# a changed slot count or cell list is a new synthesis, although no file changed
+# a changed slot count, cell list or level setting is a new synthesis, although no file changed
+synth_record = DRAW_SLOTS=$(DRAW_SLOTS) SYNTH_VTS=$(SYNTH_VTS)$(if $(LEVEL_SETTINGS), \
+	$(LEVEL_SETTINGS)=$(firstword $(shell sha256sum $(LEVEL_SETTINGS))))
+
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "DRAW_SLOTS=$(DRAW_SLOTS) SYNTH_VTS=$(SYNTH_VTS)" | cmp -s - $@ || \
-	  echo "DRAW_SLOTS=$(DRAW_SLOTS) SYNTH_VTS=$(SYNTH_VTS)" >$@
+	@echo "$(synth_record)" | cmp -s - $@ || echo "$(synth_record)" >$@
 
-$(SYNTH_DIR)/ccu.v: $(RTL) $(SDC_FUNC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk $(SYNTH_DIR)/settings.txt
+$(SYNTH_DIR)/ccu.v: $(RTL) $(SDC_FUNC) $(SDC_COMMON) $(LEVEL_SETTINGS) tools/synth.tcl tools/tools.mk \
+	$(SYNTH_DIR)/settings.txt
 	rm -rf $(SYNTH_DIR)/stages
 	$(call synth_run,SYNTH_OUT=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_PARAMETERS=DRAW_SLOTS=$(DRAW_SLOTS),$(SYNTH_DIR))
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
