@@ -1,11 +1,20 @@
 DRAW_SLOTS ?= 16
 
-RTL = rtl/ccu_pkg.sv $(filter-out rtl/ccu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC = constraints/ccu_func.sdc
-SDC_SHIFT = constraints/ccu_shift.sdc
-SDC_COMMON = constraints/ccu_common.sdc
+# A level other than release 1.0 brings a settings file of its own (clock,
+# constraint files, synthesis target and cells, build folder). Without one,
+# every variable below gives release 1.0.
+LEVEL_SETTINGS ?=
+ifneq ($(LEVEL_SETTINGS),)
+include $(LEVEL_SETTINGS)
+endif
 
-BUILD_DIR = build
+RTL ?= rtl/ccu_pkg.sv $(filter-out rtl/ccu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC ?= constraints/ccu_func.sdc
+SDC_SHIFT ?= constraints/ccu_shift.sdc
+# every file that the constraints of the level source
+SDC_COMMON ?= constraints/ccu_common.sdc
+
+BUILD_DIR ?= build
 SYNTH_DIR = $(BUILD_DIR)/synth
 SIZES_DIR = $(SYNTH_DIR)/sizes
 SIZE_SLOTS = 16 32 48
@@ -102,6 +111,7 @@ views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --signoff $(VIEWS_SIGNOFF_DIR) \
 	  --layout $(BACKEND_DIR)/ccu_final.def --targets $(BACKEND_DIR)/views --out $(VIEWS_CHECK_DIR) --run "$(PNR_RUN)" \
+	  --sdc $(SDC_FUNC) \
 	  >$(VIEWS_CHECK_DIR)/views_check.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
 

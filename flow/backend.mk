@@ -1,16 +1,20 @@
 BACKEND_DIR ?= $(BUILD_DIR)/backend
 KLAYOUT ?= klayout
 PYTHON ?= python3
-backend_env = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) BACKEND_DIR=$(BACKEND_DIR) KLAYOUT=$(KLAYOUT)
+# the level's constraint file of each mode, as MODE=FILE
+view_modes = func=$(SDC_FUNC) shift=$(SDC_SHIFT)
+backend_env = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) BACKEND_DIR=$(BACKEND_DIR) KLAYOUT=$(KLAYOUT) \
+	VIEW_MODES="$(view_modes)"
 backend_common = flow/settings.tcl $(LAYOUT_SDC) $(SDC_COMMON)
 
 # A stage takes its name, script, inputs, output, extra environment, extra version command and,
 # where it is not a router script, its own command.
 # As in the placement flow, a stage runs again only when the content of its
-# inputs, the router's version included, differs from what it last ran on.
+# inputs, the router's version and the level's settings included, differs
+# from what it last ran on.
 define backend_stage
 	@mkdir -p $(BACKEND_DIR)
-	@sum=$$({ $(PNR_VERSION); $(6) cat $(3); } | sha256sum | cut -c1-64); \
+	@sum=$$({ $(PNR_VERSION); $(6) cat $(3) $(LEVEL_SETTINGS); } | sha256sum | cut -c1-64); \
 	if [ -f $(BACKEND_DIR)/$(1).sum ] && [ "$$(cat $(BACKEND_DIR)/$(1).sum)" = "$$sum" ] && [ -f $(4) ]; then \
 	  echo "backend: $(1) is up to date"; \
 	else \
@@ -27,7 +31,7 @@ endef
 .PHONY: cts route eco finish views clock-report measure
 
 cts: layout-place
-	$(call backend_stage,cts,cts,$(LAYOUT_DIR)/ccu_placed.def $(backend_common) flow/cts.tcl flow/scan_reorder.tcl,$(BACKEND_DIR)/ccu_cts.odb)
+	$(call backend_stage,cts,cts,$(LAYOUT_DIR)/ccu_placed.def $(backend_common) flow/cts.tcl flow/scan_reorder.tcl flow/vt_share.tcl,$(BACKEND_DIR)/ccu_cts.odb)
 
 route: cts
 	$(call backend_stage,route,route,$(BACKEND_DIR)/ccu_cts.odb $(backend_common) flow/route.tcl,$(BACKEND_DIR)/ccu_routed.odb)
@@ -63,7 +67,7 @@ views-only:
 
 clock-report: finish
 	$(PYTHON) scripts/clock_report.py --layout $(BACKEND_DIR)/ccu_final.def --run "$(PNR_RUN)" \
-	  --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT) --work $(BACKEND_DIR)/clock >$(BACKEND_DIR)/clock_report.txt; \
+	  $(addprefix --mode ,$(view_modes)) --work $(BACKEND_DIR)/clock >$(BACKEND_DIR)/clock_report.txt; \
 	  status=$$?; cat $(BACKEND_DIR)/clock_report.txt; exit $$status
 
 measure: finish

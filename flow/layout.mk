@@ -6,11 +6,12 @@ LAYOUT_SDC ?= $(SDC_FUNC)
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
 
 # A stage runs again only when the content of its inputs, the router's version
-# included, differs from what it last ran on. File dates are not trusted,
-# because a fresh checkout or a rebuilt netlist can change them alone.
+# and the level's settings included, differs from what it last ran on. File
+# dates are not trusted, because a fresh checkout or a rebuilt netlist can
+# change them alone.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
-	@sum=$$({ $(PNR_VERSION); cat $(2); } | sha256sum | cut -c1-64); \
+	@sum=$$({ $(PNR_VERSION); cat $(2) $(LEVEL_SETTINGS); } | sha256sum | cut -c1-64); \
 	if [ -f $(LAYOUT_DIR)/$(1).sum ] && [ "$$(cat $(LAYOUT_DIR)/$(1).sum)" = "$$sum" ] && [ -f $(3) ]; then \
 	  echo "layout: $(1) is up to date"; \
 	else \
@@ -40,7 +41,7 @@ layout-pdn: layout-scan
 	$(call layout_stage,pdn,$(LAYOUT_DIR)/ccu_scan.odb $(layout_common) flow/pdn.tcl,$(LAYOUT_DIR)/ccu_pdn.odb)
 
 layout-place: layout-pdn
-	$(call layout_stage,place,$(LAYOUT_DIR)/ccu_pdn.odb $(layout_common) $(LAYOUT_SDC) $(SDC_COMMON) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/spares.tcl,$(LAYOUT_DIR)/ccu_placed.def)
+	$(call layout_stage,place,$(LAYOUT_DIR)/ccu_pdn.odb $(layout_common) $(LAYOUT_SDC) $(SDC_COMMON) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/spares.tcl flow/vt_share.tcl,$(LAYOUT_DIR)/ccu_placed.def)
 
 layout-check: layout-place
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan-def $(LAYOUT_DIR)/ccu_floorplan.def \

@@ -157,10 +157,13 @@ proc handoff_lines {path arrivals} {
   return $result
 }
 
-foreach source_file [glob constraints/${design_top}_*.sdc] {
-  set mode [regsub {^.*_(\w+)\.sdc$} $source_file {\1}]
-  if {$mode eq "common"} {
-    continue
+# Each level names its own file for each mode, as MODE=FILE.
+if {![info exists ::env(VIEW_MODES)] || [llength $::env(VIEW_MODES)] == 0} {
+  error "views timing: no constraint files are named in VIEW_MODES"
+}
+foreach entry $::env(VIEW_MODES) {
+  if {![regexp {^(\w+)=(\S+)$} $entry -> mode source_file] || ![file isfile $source_file]} {
+    error "views timing: no mode and constraint file in '$entry'"
   }
   set lines [handoff_lines $source_file $arrivals]
   set output [open $view_dir/${design_top}_${mode}_$corner.sdc w]

@@ -383,6 +383,7 @@ def main():
     parser.add_argument("--run", required=True, help="command that runs a Tcl script of the router in batch")
     parser.add_argument("--script", default="scripts/check_views.tcl")
     parser.add_argument("--top", default="ccu")
+    parser.add_argument("--sdc", default="constraints/ccu_func.sdc", help="the level's functional constraints")
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -407,7 +408,7 @@ def main():
     recorded = report.get("inputs", {})
     layout_name = os.path.normpath(args.layout)
     gds_name = os.path.join(os.path.dirname(layout_name), f"{top}_final.gds")
-    for name, path in (("constraints/ccu_func.sdc", "constraints/ccu_func.sdc"), (gds_name, gds),
+    for name, path in ((os.path.normpath(args.sdc), args.sdc), (gds_name, gds),
                        (layout_name, args.layout)):
         if name not in recorded:
             fail(f"sign-off's report records no {name}")
