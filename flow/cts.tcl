@@ -251,18 +251,6 @@ check_placement
 
 # results
 estimate_parasitics -placement
-set slvt_cells 0
-set logic_cells 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
-    continue
-  }
-  incr logic_cells
-  if {[string match *_SL $name]} {
-    incr slvt_cells
-  }
-}
 
 # scan enable tree
 set scan_nets [list [[$block findBTerm $scan_enable_port] getNet]]
@@ -309,7 +297,8 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_design_area
-puts [format "cts: %d cells, %.1f %% of them SLVT" $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
+source flow/vt_share.tcl
+report_vt_share cts
 puts "cts: $scan_enable_port reaches $scan_loads pins through $scan_buffers buffers and inverters, at most $scan_fanout loads a net"
 
 write_db $backend_dir/ccu_cts.odb

@@ -39,19 +39,8 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -d
 report_design_area
 
 # threshold voltage mix
-set logic_cells 0
-set slvt_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr logic_cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt_cells
-  }
-}
-puts [format "place: %d cells, %.1f %% of them SLVT" $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
+source flow/vt_share.tcl
+report_vt_share place
 
 source flow/place_checks.tcl
 

@@ -74,6 +74,11 @@ set spare_group {
 # every corner. The tree stage builds to it and the clock report judges it.
 set clock_slew_limit 50
 
+# threshold voltage
+# The placement and tree stages stop when more cells than this share, in
+# percent, are SLVT, so that the routed layout is not the first to show it.
+set slvt_share_limit 35.0
+
 # placement
 set place_density 0.62
 set region_density_limit 0.70
