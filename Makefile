@@ -31,6 +31,7 @@ sizes: $(SIZES_DIR)/sizes.txt
 
 -include flow/backend.mk
 -include flow/eco1.mk
+-include flow/grade.mk
 include tests/tests.mk
 include eco/eco.mk
 
@@ -57,8 +58,8 @@ model:
 	bash model/murphi/run.sh
 
 # continuous integration: function, also of the ECO level, rounding, layout through placement, equivalence,
-# early sign-off
-ci: ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft
+# early sign-off, and the speed grade's lock, design and flow through placement
+ci: ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
@@ -115,12 +116,14 @@ views-check:
 	  >$(VIEWS_CHECK_DIR)/views_check.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
 
-# the whole sign-off of both levels: release 1.0's layout, then the change of release 1.1 on it
+# the whole sign-off of every level: release 1.0's layout, the change of release 1.1 on it, and the
+# speed grade of release 1.2
 .PHONY: signoff-ccu
 
 signoff:
 	$(MAKE) --no-print-directory signoff-ccu
 	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-1150
 
 # the whole sign-off on the routed layout, with the project's own checks
 signoff-ccu: handoff
