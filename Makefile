@@ -133,3 +133,30 @@ signoff-ccu: handoff
 	$(MAKE) x-reset NETLIST=$(BACKEND_DIR)/ccu_final.v
 	$(MAKE) scan-shift NETLIST=$(BACKEND_DIR)/ccu_final.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu
+
+# the hand-off views and routed layouts of releases 1.0 and 1.1, against their record from the last 1.1 build
+RELEASED_RECORD = runs/released_views.sha256
+RELEASED_SELFTEST_DIR = $(BUILD_DIR)/released-selftest
+
+.PHONY: released-check released-check-selftest
+
+released-check:
+	python3 scripts/view_checksums.py --check $(RELEASED_RECORD)
+
+# seen to pass on copies whose GDS and SPEF dates differ, and to fail on a copy with one LEF line more
+released-check-selftest:
+	rm -rf $(RELEASED_SELFTEST_DIR)
+	mkdir -p $(RELEASED_SELFTEST_DIR)/dated $(RELEASED_SELFTEST_DIR)/edited
+	for copy in dated edited; do \
+	  sed -n 's/^[0-9a-f]*  //p' $(RELEASED_RECORD) | while read -r file; do \
+	    mkdir -p $(RELEASED_SELFTEST_DIR)/$$copy/$$(dirname $$file) && cp $$file $(RELEASED_SELFTEST_DIR)/$$copy/$$file || exit 1; \
+	  done || exit 1; \
+	done
+	python3 tests/views/redate.py $(RELEASED_SELFTEST_DIR)/dated/$(BUILD_DIR)/handoff/ccu_final.gds \
+	  $(RELEASED_SELFTEST_DIR)/dated/$(BUILD_DIR)/handoff/ccu_ss.spef
+	! cmp -s $(BUILD_DIR)/handoff/ccu_final.gds $(RELEASED_SELFTEST_DIR)/dated/$(BUILD_DIR)/handoff/ccu_final.gds
+	python3 scripts/view_checksums.py --check $(RELEASED_RECORD) --root $(RELEASED_SELFTEST_DIR)/dated
+	echo "PROPERTY generated 1 ;" >>$(RELEASED_SELFTEST_DIR)/edited/$(BUILD_DIR)/eco1/handoff/ccu.lef
+	! python3 scripts/view_checksums.py --check $(RELEASED_RECORD) --root $(RELEASED_SELFTEST_DIR)/edited \
+	  >$(RELEASED_SELFTEST_DIR)/edited.txt
+	grep '^FAIL views: .*eco1/handoff/ccu.lef' $(RELEASED_SELFTEST_DIR)/edited.txt
