@@ -13,3 +13,10 @@ SDC_COMMON = constraints/ccu_common.sdc constraints/ccu_shift.sdc
 # timing asks for it.
 SYNTH_PERIOD_PS = 870
 SYNTH_VTS = LVT
+
+# After detailed routing the flow's extraction left 0.4 ps of hold at FF on
+# scan_in[0] and 2.4 to 5.9 ps on descriptor inputs, below the 5 ps that the
+# tree and route stages aim for, and sign-off's extraction read those inputs
+# about 2 ps worse still. The ECO stage on the routed database therefore
+# repairs hold to 5 + 2 ps.
+export ECO_HOLD_MARGIN = 7
