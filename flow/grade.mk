@@ -10,7 +10,7 @@ GRADE_HANDOFF_DIR = $(GRADE_DIR)/handoff
 # settings, on the patched RTL of release 1.1.
 grade_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(GRADE_SETTINGS) RTL="$(eco1_rtl)"
 
-.PHONY: level-check grade-synth grade-place grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks \
+.PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks \
 	grade-views-check grade-lef-check grade-lef-selftest grade-picture grade-early signoff-1150 ci-grade
 
 # the period of the level's settings is the one its functional constraints give clk
@@ -29,6 +29,9 @@ grade-place: grade-synth
 
 grade-layout: grade-synth
 	$(grade_make) finish
+
+grade-kinds: grade-place
+	$(grade_make) layout-kinds
 
 grade-equiv-placed: grade-place
 	$(grade_make) equiv NETLIST=$(GRADE_LAYOUT_DIR)/ccu_placed.v

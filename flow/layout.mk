@@ -27,7 +27,7 @@ endef
 
 layout_common = flow/settings.tcl flow/libraries.tcl
 
-.PHONY: layout layout-floorplan layout-scan layout-pdn layout-place layout-check layout-picture
+.PHONY: layout layout-floorplan layout-scan layout-pdn layout-place layout-check layout-picture layout-kinds
 
 layout: layout-place
 
@@ -51,3 +51,8 @@ layout-picture: layout-place
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen openroad -python -exit scripts/layout_picture.py $(LAYOUT_DIR)/ccu_placed.def \
 	  runs/ccu_placed.png >$(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# setup endpoints that fail after global placement, before any repair, by kind
+layout-kinds: layout-place
+	$(layout_env) $(PNR_RUN) flow/endpoint_kinds.tcl >$(LAYOUT_DIR)/kinds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/kinds.log; exit 1; }
+	grep '^kinds:' $(LAYOUT_DIR)/kinds.log
