@@ -55,9 +55,11 @@ grade-checks: grade-layout
 grade-views-check:
 	$(grade_make) views-check VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_1150
 
+# the routed layout, in 64 colours to keep the committed file small
 grade-picture: grade-layout
 	QT_QPA_PLATFORM=offscreen openroad -python -exit scripts/layout_picture.py $(GRADE_BACKEND_DIR)/ccu_final.def \
-	  runs/ccu_1150.png >$(GRADE_BACKEND_DIR)/picture.log 2>&1 || { tail -20 $(GRADE_BACKEND_DIR)/picture.log; exit 1; }
+	  $(GRADE_BACKEND_DIR)/picture.png >$(GRADE_BACKEND_DIR)/picture.log 2>&1 || { tail -20 $(GRADE_BACKEND_DIR)/picture.log; exit 1; }
+	convert $(GRADE_BACKEND_DIR)/picture.png -colors 64 PNG8:runs/ccu_1150.png
 
 # the whole sign-off of the grade, with the project's own checks
 signoff-1150: grade-equiv grade-handoff grade-checks
