@@ -210,3 +210,106 @@ its own runs, E5 by the function runs of the level ``ccu_eco1``.
        bank bits through pops, moves and writes. Both fail on the frozen
        RTL. The function checks of ``ccu_eco1`` pass (run record Mutant
        draws, Release 1.1).
+
+Release 1.2
+-----------
+
+Rows G1 to G7 come from the review of the release 1.2 plan, a speed grade
+at 870 ps that lays release 1.1's RTL out anew on the same outline and pins
+as the level ``ccu_1150`` (Quetta-CCU specification, Release 1.2 speed
+grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The hand-off SDC writer took ``constraints/ccu_*.sdc`` by glob and
+       named each output after its mode, and the views check required
+       sign-off to have read ``constraints/ccu_func.sdc``. A grade's
+       constraint file beside release 1.0's would write the same
+       ``ccu_func_<corner>.sdc`` in the 1.0 and 1.1 view stages, and a
+       period held in a variable would ship 943 ps or fail the read-back.
+     - serious
+     - Each level names its own constraint files, with literal numbers: the
+       grade's settings file names ``constraints/ccu_1150_func.sdc`` and
+       ``constraints/ccu_1150_shift.sdc``. The view stages, the SDC writer,
+       the clock report and the views check take the files from the level.
+     - The grade's hand-off ``func`` SDC at SS has a period of 870 ps and
+       budgets of 348, 304.5 and 435 ps, and ``make grade-views-check``
+       passes at 5 ps. The 1.0 and 1.1 views and routed DEFs, rebuilt with
+       the changed scripts, equal all 24 sums recorded from a build of
+       ``d7227cb`` (``make released-check``).
+   * - G2
+     - Layout and back-end stages rerun only when the sum of their listed
+       files changes, and synthesis records only ``DRAW_SLOTS`` and the Vt
+       set. Tightening the grade's synthesis target from 870 to 840 ps
+       leaves every stage up to date.
+     - serious
+     - The grade's settings file is in the sum of every layout and back-end
+       stage and in the synthesis record. Without a settings file the sums
+       and the record are release 1.0's.
+     - Editing the synthesis target in the settings file from 870 to 840 ps
+       synthesized the grade again and reran every grade stage, while every
+       release 1.0 and 1.1 stage stayed up to date (run record Release 1.2
+       speed grade).
+   * - G3
+     - Synthesis at 943 ps gave 18.2% SLVT, and the cap is checked only on
+       the routed layout. At 870 ps the share could pass 35% unseen, and
+       ``disp_ready`` to ``u_append.out_main`` already runs through SLVT
+       cells at about 0 ps.
+     - serious
+     - Synthesis maps to LVT alone, setup repair in the layout swaps SLVT
+       in on failing paths, and the placement and tree stages stop above
+       35% of cells. The structural change of the ``disp_ready`` path is
+       made only if the grade's own paths need it.
+     - The stages report 12.1% SLVT placed, 17.4% after the tree, and
+       scripts/measure.py 17.1% routed, with the share of each unit. The
+       grade's ``disp_ready`` path, built for 870 ps, did not fail at the
+       trial placement and has +53.1 ps in sign-off at SS, so the structural
+       change was not made.
+   * - G4
+     - The locked cases are release 1.0's, and the grade's bench uses cases
+       that the patched model generates, which was not locked.
+     - minor
+     - The reference model is locked too.
+     - ``signoff lock`` passes on 50 locked files. The grade's bench runs
+       on the cases that the locked model and patch generate in the patched
+       tree, and passes in sign-off of ``ccu_1150``.
+   * - G5
+     - The constant-bank registers to ``u_camera_sub`` had +38.1 ps at 943
+       ps and fall about 35 ps short at 870 ps.
+     - minor
+     - The plan names the lever for each path kind: bank registers placed
+       against the camera subtraction, with the bank select ahead of the
+       long wire.
+     - At the trial placement, before repair, four endpoints of the camera
+       subtraction fail, the worst from a constant bank by 5.4 ps. Setup
+       repair closes them, and sign-off gives the bank paths +33.8 ps at
+       SS, so the placement lever was not needed.
+   * - G6
+     - The drop-in check may miss the supply straps on which the level
+       above lands its vias.
+     - minor
+     - The grade's frozen table keeps M8, V8 and M9 too.
+     - Sign-off's frozen check of ``ccu_1150`` passes against the release
+       1.1 routed DEF: ports, pins, pin order, outline, M8, V8 and M9
+       unchanged. ``make grade-lef-check`` finds the same size, pins and
+       straps in the grade's abstract, and fails on four edited copies.
+   * - G7
+     - The SRAM power estimates are for 943 ps, and the integration notes
+       give supply figures for release 1.0 only.
+     - minor
+     - The grade's limits scale the SRAM figures to 3.25 and 2.17 mW, and
+       the integration notes restate the supply figures for the grade.
+     - Sign-off of ``ccu_1150`` with 3.25 and 2.17 mW for the SRAMs: 64.8
+       mW on the sustained workload (60.6 mW for release 1.0), static drop
+       0.75% on ``VDD`` and 0.77% on ``VSS`` against the 2% limit, both
+       estimates. The integration notes give the figures and the share
+       left to the level above (Quetta-CCU integration, Speed grade
+       1.15 GHz).

@@ -18,6 +18,10 @@ and its mean clock arrivals and skew differ from the tables below by
 SS in place of 35.6 ps, and ``disp_data[56]``, constant in release 1.0, has
 arcs of its own in the 1.1 timing models.
 
+Release 1.2 is a speed grade of release 1.1 at 1.15 GHz on the same
+outline, pins and supply straps, laid out anew. Its own figures stand in
+Speed grade 1.15 GHz, below.
+
 Outline
 -------
 
@@ -542,6 +546,113 @@ two-input mux, so an AO22 with a spare inverter on its select makes one.
 
 The layout check and the scan trace list the spares and fail where an input
 is not tied off or a spare flop is on a chain.
+
+Speed grade 1.15 GHz
+--------------------
+
+Release 1.2 (``ccu_1150``) is the same block for a core clock of 870 ps at
+SS, laid out anew on release 1.1's outline (Quetta-CCU specification,
+Release 1.2 speed grade). It drops into the place of release 1.1 unchanged:
+its abstract has the same size, the same 745 pins on the same layers and
+shapes, and the same nine ``VDD`` and nine ``VSS`` straps on M9, and differs
+only in its obstructions (``make grade-lef-check``). Sign-off of the grade
+holds its ports, pin shapes, pin order, outline and its M8, V8 and M9 to the
+release 1.1 layout. Its views are written by ``make grade-handoff`` into
+``build/ccu_1150/handoff``, in the files and form of release 1.0.
+
+The level above closes its side of each interface at 1.15 GHz with the same
+fractions of the period as at 1.06 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside budget at 870 ps
+     - at 943 ps
+   * - descriptors, ``desc_ready``
+     - 348 ps
+     - 377 ps
+   * - tile request and fill
+     - 304.5 ps
+     - 330 ps
+   * - dispatch, ``disp_ready``
+     - 435 ps
+     - 472 ps
+   * - scan and test pins, func
+     - 435 ps
+     - 471.5 ps
+   * - APB (200 MHz)
+     - 2.5 ns
+     - 2.5 ns
+   * - every port, shift (100 MHz)
+     - 4 ns
+     - 4 ns
+
+The grade's clock tree is its own (clock report of the grade's routed
+layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - all registers, min / mean / max
+     - skew
+     - mean arrival at the port registers, as the hand-off SDC carries it
+   * - ``clk``
+     - SS
+     - 251.3 / 262.3 / 274.3 ps
+     - 23.0 ps
+     - 238.2 ps
+   * - ``clk``
+     - FF
+     - 154.8 / 163.4 / 173.2 ps
+     - 18.3 ps
+     - 147.0 ps
+   * - ``pclk``
+     - SS
+     - 65.8 / 67.4 / 68.2 ps
+     - 2.4 ps
+     - 60.6 ps
+   * - ``pclk``
+     - FF
+     - 40.4 / 42.0 / 43.1 ps
+     - 2.7 ps
+     - 37.6 ps
+
+Supplies. The straps and their connection are those of release 1.0
+(Supplies). Power rises with the clock and with the grade's SLVT cells, and
+the SRAM figures of the specification scale with the access rate, to 3.25
+mW for each 256x128 and 2.17 mW for each 256x64 macro. The static IR drop at
+TT on the sustained workload, each rail held ideal at its M9 straps (sign-off
+power and ir checks of ``ccu_1150``), is
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+     - left for the level above
+     - release 1.0
+   * - ``VDD``
+     - 5.23 mV, 0.75%
+     - ``u_tile_bank1.u_macro`` at (173.512, 90.288)
+     - 8.77 mV, 1.25%
+     - 4.83 mV, 0.69%
+   * - ``VSS``
+     - 5.37 mV, 0.77%
+     - ``u_tile_bank2_u_macro_clock_buffer`` at (125.280, 60.480)
+     - 8.63 mV, 1.23%
+     - 4.34 mV, 0.62%
+
+The grade draws 64.8 mW on the sustained workload, 34.6 mW of it in the
+SRAMs, against 60.6 mW and 32.0 mW for release 1.0 at 943 ps (sign-off
+power check). The level above must keep its own drop to each rail within
+the share left above.
+
+All of these figures rest on the SRAMs' typical-only models and are
+estimates.
 
 Known limitations
 -----------------

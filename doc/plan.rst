@@ -548,6 +548,179 @@ two buffers and about 140 um of wire each, hold at FF with more than 40 ps
 in both modes, and shift at 10 ns. Figures without a source are the ECO
 stage's own timing, with extraction from the routed wires.
 
+Release 1.2 speed grade
+-----------------------
+
+Release 1.2 is a speed grade of release 1.1 for a core clock of 1.15 GHz,
+870 ps at SS, 0.63 V, 100 C with OCV, and hold at FF. Its function is
+release 1.1's: the RTL is the frozen tree with the release 1.1 patch, and
+bit 56 of the dispatch entry is ordinary synthesized logic. It is laid out
+anew, with new base layers, on the outline, pins and supply grid of release
+1.1, so that it drops into the same place in the cluster. It is the level
+``ccu_1150``, with its own settings file (``flow/ccu_1150.mk``), constraint
+files and build folder, through the same flow scripts as release 1.0.
+
+Budgets. Every interface keeps its fraction of the core period, and
+uncertainty, derates and setup are as at 943 ps, so (870 - 28 - 10 - 20) /
+1.05 leaves about 773 ps for clock-to-Q and logic between registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside the block
+     - inside, before uncertainty and derate
+   * - descriptor in, ``desc_ready`` out (40%)
+     - 348 ps
+     - 522 ps
+   * - tile request and fill (35%)
+     - 304.5 ps
+     - 565.5 ps
+   * - dispatch out, ``disp_ready`` in (50%)
+     - 435 ps
+     - 435 ps
+   * - scan and test pins, func (50%)
+     - 435 ps
+     - 435 ps
+   * - APB
+     - 2.5 ns
+     - 2.5 ns
+
+Scan shift keeps 10 ns on both clocks with 4 ns at each side, so the
+grade's shift constraints are release 1.0's.
+
+Paths at 870 ps. Synthesis of the patched RTL at 870 ps in LVT alone gives
+77,276 cells (14,845 flops), and its own estimate misses the clock by 64
+ps. After global placement, before any repair, 140 setup endpoints fail
+(WNS -52.5 ps, TNS -2,102 ps, placement parasitics, ideal clocks; run record
+Release 1.2 speed grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - failing endpoints
+     - worst
+     - lever
+   * - multiplies and adds of the projection
+     - 57
+     - -52.5 ps
+     - SLVT swap and sizing on the failing paths
+   * - multiplies and adds of the view transform
+     - 45
+     - -28.9 ps
+     - as above
+   * - multiplies and adds of the cone test
+     - 19
+     - -33.0 ps
+     - as above
+   * - tile tags, skid register
+     - 12
+     - -20.7 ps
+     - as above
+   * - camera subtraction, the worst from a constant bank
+     - 4
+     - -5.4 ps
+     - as above; the bank registers placed against the camera subtraction,
+       with the bank select ahead of the long wire, if that does not close
+   * - depth test result register
+     - 3
+     - -18.1 ps
+     - as above
+
+No port path and no SRAM path fails, and ``disp_ready`` to
+``u_append.out_main`` is not among the failing ends, because synthesis and
+placement for 870 ps build that path anew. The swap and sizing of the
+placement stage's setup repair close every class, so neither the
+structural change of the ``disp_ready`` path (entry registers and their
+enables beside the dispatch pins, a strong or duplicated ``disp_ready``
+tree, the select at the last gate) nor the placement of the bank registers
+was made. Either change is the next lever where a later change eats the
+slack that sign-off gives these paths at SS (whole sign-off run of the grade,
+run record Release 1.2 speed grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 943 ps, release 1.0 (release run of 1.1)
+     - 870 ps, the grade
+   * - worst setup path of the level
+     - +35.6 ps, ``disp_ready`` to ``u_append.out_main``
+     - +21.4 ps, in the cone test (``u_dd``)
+   * - cone test
+     - +38.5 ps
+     - +21.4 ps
+   * - view transform
+     - +39.6 ps
+     - +25.2 ps
+   * - projection
+     - +39.8 ps
+     - +28.8 ps
+   * - constant banks to camera subtraction
+     - +38.1 ps
+     - +33.8 ps
+   * - tile tags
+     - +46.5 ps
+     - +48.8 ps
+   * - tile-bank read to the depth test
+     - +81.1 ps
+     - +49.9 ps
+   * - ``disp_ready`` to ``u_append.out_main``
+     - +35.6 ps
+     - +53.1 ps
+
+Vt. Synthesis maps to LVT alone. SLVT comes in only where setup repair in
+the placement, tree and route stages swaps a cell, and the placement and
+tree stages stop when more than 35% of the cells are SLVT, counted as the
+routed layout is measured (cells, without macros, taps, fill and decap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed
+     - after the tree
+   * - camera subtraction
+     - 24.0%
+     - 27.5%
+   * - view transform
+     - 12.3%
+     - 16.6%
+   * - tile tags
+     - 12.5%
+     - 15.9%
+   * - cone test
+     - 12.2%
+     - 14.1%
+   * - projection
+     - 11.0%
+     - 13.4%
+   * - rectangle
+     - 10.3%
+     - 10.9%
+   * - registers
+     - 6.8%
+     - 8.2%
+   * - depth test
+     - 3.4%
+     - 6.0%
+   * - repair, tree and port cells at the top
+     - 20.8%
+     - 38.2%
+   * - all cells
+     - 12.1%
+     - 17.4%
+
+Layout. The floorplan, macro places and orientations, pins, power grid,
+spare groups, scan chains and clock tree come from release 1.0's scripts and
+settings unchanged, so the outline, the pin shapes and order, and the M8 and
+M9 grid equal release 1.1's. Hold is repaired at FF to 5 ps in the tree and
+route stages as in release 1.0. Detailed routing left four descriptor inputs
+and ``scan_in[0]`` below that by the flow's extraction, and sign-off reads
+those inputs about 2 ps worse, so the grade's ECO stage repairs hold to 7 ps
+on the routed database.
+
 Verification
 ------------
 

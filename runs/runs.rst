@@ -180,3 +180,39 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631
+   * - release 1.2 trial: synthesis at 870 ps in LVT, placement with repair
+     - Release 1.2 speed grade, Trial
+     - placement
+     - +21.9 (before repair -52.5)
+     - 0 (before repair -2,102.3)
+     - not run
+     - not run
+     - not run
+     - 12,386
+   * - release 1.2, first layout, ECO hold margin 0; sign-off timing and frozen checks
+     - Release 1.2 speed grade, What failed first
+     - sign-off timing and frozen only
+     - +21.4
+     - 0
+     - +0.2
+     - 0
+     - 0 router markers
+     - not measured; the final less 4 hold buffers
+   * - release 1.2, ECO hold margin 7 ps, whole sign-off of ``ccu_1150`` with the record
+     - Release 1.2 speed grade, Final layout; whole sign-off runs, Release 1.2 level
+     - SIGNOFF PASS, views check passed
+     - +21.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 13,004
+   * - release 1.2, synthesis target 840 ps in the settings file
+     - Release 1.2 speed grade, Settings file in the sums
+     - tree stage, stopped in the scan reorder
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not measured

@@ -400,3 +400,98 @@ In the same clone, ``make views-check`` read the 1.0 views back against the
 ``ccu_eco1`` run; both passed with 0 failures, every compared port 2.0 ps
 pessimistic at SS and FF but ``tile_req_ready`` (17.1 ps) and
 ``tile_fill_valid`` (6.2 ps) at SS setup.
+
+Release 1.2 level, ``ccu_1150``
+-------------------------------
+
+``make signoff-1150 SIGNOFF_FLAGS="--record -j 8"`` at commit ``81a32ec``
+ran the grade's equivalence, views and own checks, then sign-off of the
+grade's final layout (run record Release 1.2 speed grade), which passed
+every check in 41 minutes and wrote the level's figures into
+runs/signoff.csv. The frozen check compares the layout with the release 1.1
+routed DEF and finds the ports, pins, pin order, outline, M8, V8 and M9
+unchanged.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 217 s
+   PASS  bench        16 of 16 items passed, 242 s
+   PASS  frozen       7 of 7 items passed, 274 s
+   PASS  slack        36 of 36 items passed, 338 s
+   PASS  power        4 of 4 items passed, 1117 s
+   PASS  ir           2 of 2 items passed, 1399 s
+   PASS  mutants      2 of 2 items passed, 1730 s
+   PASS  drc          3 of 3 items passed, 1732 s
+   PASS  clocks       16 of 16 items passed, 2446 s
+   figures: ... synth_cells=77270 ... cell_area_um2=13003 wire_length_um=4.5771e+05 power_mw=64.806 period_ns=0.87 setup_slack_ns=0.021356 hold_slack_ns=0.007054 ...
+   SIGNOFF PASS ccu_1150: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The five worst setup and hold endpoints of each mode and corner, from the
+run's timing tables (slack in ps, endpoint and startpoint). In ``shift``
+the clocks run at 10 ns, so setup is wide and hold equals ``func``'s.
+
+.. code-block:: text
+
+   func  SS setup     21.4  u_datapath.u_cone.u_dd.sum_q[11]/D <- u_datapath.u_cone.u_dd_xy.y[18]/QN
+   func  SS setup     22.2  u_datapath.u_cone.u_dd.sum_q[10]/D <- u_datapath.u_cone.u_dd_xy.y[18]/QN
+   func  SS setup     23.7  u_datapath.u_cone.u_s.sum_q[15]/D <- u_datapath.u_cone.u_kd_xy.y[15]/QN
+   func  SS setup     24.5  u_datapath.u_cone.u_rw.sum_q[15]/D <- u_datapath.u_cone.u_r_delay.g_stage[4].value[15]/QN
+   func  SS setup     25.2  u_datapath.u_view.g_row[2].u_partial.sum_q[13]/D <- u_datapath.u_view.g_row[2].g_column[1].u_product.y[11]/QN
+   func  SS hold      21.4  u_regs.g_bank[1].g_camera[1].value[30]/SI <- u_regs.g_bank[1].g_camera[1].value[26]/QN
+   func  SS hold      21.8  u_regs.g_bank[0].g_camera[0].value[24]/SI <- u_regs.g_bank[0].g_camera[0].value[26]/QN
+   func  SS hold      22.1  u_regs.g_bank[0].g_camera[1].value[29]/SI <- u_regs.g_bank[0].g_camera[1].value[28]/QN
+   func  SS hold      22.1  u_datapath.u_cone.u_dd.y[5]/SI <- u_datapath.u_cone.u_dd.y[4]/QN
+   func  SS hold      22.2  u_datapath.u_cone.u_kd_xy.y[14]/SI <- u_datapath.u_cone.u_kd_xy.y[18]/QN
+   func  TT setup    143.5  u_rst_sync.stage1/D <- rst_n
+   func  TT setup    160.0  u_append.out_main[47]/D <- disp_ready
+   func  TT setup    163.7  u_append.out_main[43]/D <- disp_ready
+   func  TT setup    163.9  u_append.out_main[53]/D <- disp_ready
+   func  TT setup    164.1  u_append.out_main[41]/D <- disp_ready
+   func  TT hold      12.0  u_regs.g_bank[1].g_camera[1].value[30]/SI <- u_regs.g_bank[1].g_camera[1].value[26]/QN
+   func  TT hold      12.3  u_regs.g_bank[0].g_camera[0].value[24]/SI <- u_regs.g_bank[0].g_camera[0].value[26]/QN
+   func  TT hold      12.4  u_datapath.u_cone.u_kd_xy.y[14]/SI <- u_datapath.u_cone.u_kd_xy.y[18]/QN
+   func  TT hold      12.5  u_regs.g_bank[0].g_camera[1].value[29]/SI <- u_regs.g_bank[0].g_camera[1].value[28]/QN
+   func  TT hold      12.5  u_datapath.u_project.g_axis[0].u_cs.y[10]/SI <- u_datapath.u_project.g_axis[0].u_cs.y[6]/QN
+   func  FF setup    203.1  u_rst_sync.stage1/D <- rst_n
+   func  FF setup    216.1  u_append.out_main[47]/D <- disp_ready
+   func  FF setup    218.8  u_append.out_main[53]/D <- disp_ready
+   func  FF setup    218.8  u_append.out_main[43]/D <- disp_ready
+   func  FF setup    219.0  u_append.out_main[41]/D <- disp_ready
+   func  FF hold       7.1  u_regs.g_bank[1].g_camera[1].value[30]/SI <- u_regs.g_bank[1].g_camera[1].value[26]/QN
+   func  FF hold       7.1  u_datapath.u_cone.u_kd_xy.y[14]/SI <- u_datapath.u_cone.u_kd_xy.y[18]/QN
+   func  FF hold       7.3  u_regs.g_bank[0].g_camera[0].value[24]/SI <- u_regs.g_bank[0].g_camera[0].value[26]/QN
+   func  FF hold       7.5  u_regs.g_bank[0].g_camera[1].value[29]/SI <- u_regs.g_bank[0].g_camera[1].value[28]/QN
+   func  FF hold       7.7  u_datapath.g_meta[31].meta[24]/SI <- scan_in[3]
+   shift SS setup   4733.7  u_tile_tags.ref_count[342]/D <- rst_n
+   shift SS setup   4739.6  u_tile_tags.ref_count[341]/D <- rst_n
+   shift SS setup   4745.0  u_tile_tags.ref_count[343]/D <- rst_n
+   shift SS setup   4745.0  u_tile_tags.ref_count[349]/D <- rst_n
+   shift SS setup   4745.1  u_tile_tags.ref_count[346]/D <- rst_n
+   shift SS hold      21.4  u_regs.g_bank[1].g_camera[1].value[30]/SI <- u_regs.g_bank[1].g_camera[1].value[26]/QN
+   shift SS hold      21.8  u_regs.g_bank[0].g_camera[0].value[24]/SI <- u_regs.g_bank[0].g_camera[0].value[26]/QN
+   shift SS hold      22.1  u_regs.g_bank[0].g_camera[1].value[29]/SI <- u_regs.g_bank[0].g_camera[1].value[28]/QN
+   shift SS hold      22.1  u_datapath.u_cone.u_dd.y[5]/SI <- u_datapath.u_cone.u_dd.y[4]/QN
+   shift SS hold      22.2  u_datapath.u_cone.u_kd_xy.y[14]/SI <- u_datapath.u_cone.u_kd_xy.y[18]/QN
+   shift TT setup   5114.7  u_tile_tags.ref_count[342]/D <- rst_n
+   shift TT setup   5117.1  u_tile_tags.ref_count[89]/D <- rst_n
+   shift TT setup   5117.8  u_tile_tags.ref_count[86]/D <- rst_n
+   shift TT setup   5118.0  u_tile_tags.ref_count[341]/D <- rst_n
+   shift TT setup   5119.4  u_tile_tags.ref_count[84]/D <- rst_n
+   shift TT hold      12.0  u_regs.g_bank[1].g_camera[1].value[30]/SI <- u_regs.g_bank[1].g_camera[1].value[26]/QN
+   shift TT hold      12.3  u_regs.g_bank[0].g_camera[0].value[24]/SI <- u_regs.g_bank[0].g_camera[0].value[26]/QN
+   shift TT hold      12.4  u_datapath.u_cone.u_kd_xy.y[14]/SI <- u_datapath.u_cone.u_kd_xy.y[18]/QN
+   shift TT hold      12.5  u_regs.g_bank[0].g_camera[1].value[29]/SI <- u_regs.g_bank[0].g_camera[1].value[28]/QN
+   shift TT hold      12.5  u_datapath.u_project.g_axis[0].u_cs.y[10]/SI <- u_datapath.u_project.g_axis[0].u_cs.y[6]/QN
+   shift FF setup   5314.8  u_tile_tags.ref_count[89]/D <- rst_n
+   shift FF setup   5315.5  u_tile_tags.ref_count[86]/D <- rst_n
+   shift FF setup   5317.0  u_tile_tags.ref_count[84]/D <- rst_n
+   shift FF setup   5324.1  u_tile_tags.ref_count[85]/D <- rst_n
+   shift FF setup   5327.1  u_tile_tags.ref_count[83]/D <- rst_n
+   shift FF hold       7.1  u_regs.g_bank[1].g_camera[1].value[30]/SI <- u_regs.g_bank[1].g_camera[1].value[26]/QN
+   shift FF hold       7.1  u_datapath.u_cone.u_kd_xy.y[14]/SI <- u_datapath.u_cone.u_kd_xy.y[18]/QN
+   shift FF hold       7.3  u_regs.g_bank[0].g_camera[0].value[24]/SI <- u_regs.g_bank[0].g_camera[0].value[26]/QN
+   shift FF hold       7.5  u_regs.g_bank[0].g_camera[1].value[29]/SI <- u_regs.g_bank[0].g_camera[1].value[28]/QN
+   shift FF hold       7.7  u_datapath.g_meta[31].meta[24]/SI <- scan_in[3]
+
+``make grade-views-check`` then read the grade's views back against that
+run and passed, with every compared port 2.0 ps pessimistic at SS and FF.
