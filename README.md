@@ -15,8 +15,11 @@ The routed design gives **SIGNOFF PASS** in the whole sign-off run of commit
 The RTL is frozen at `175a3c6`. Release 1.1 adds the constant bank in bit 56
 of the dispatch entry as a metal-only change on that layout, signed off as
 its own level `ccu_eco1` (SIGNOFF PASS in the run of commit `c1f1046` and
-in the release 1.1 run of both levels, see Release 1.1). Releases 1.0, 1.0.1
-and 1.1 are described under Releases.
+in the release 1.1 run of both levels, see Release 1.1). Release 1.2 is a
+speed grade of release 1.1 at 870 ps (1.15 GHz), laid out anew on the same
+outline and pins and signed off as the level `ccu_1150` (SIGNOFF PASS in the
+run of commit `81a32ec`, see Release 1.2). Releases 1.0, 1.0.1 and 1.1 are
+described under Releases.
 
 ## Targets and results
 
@@ -91,6 +94,47 @@ Figures of 1.1 come from the sign-off run of `ccu_eco1` at commit `c1f1046`
 (runs/signoff.rst, Release 1.1 level) and the ECO stage's record
 (runs/eco1.rst).
 
+## Release 1.2
+
+Release 1.2 is a speed grade of release 1.1 for a core clock of 1.15 GHz,
+870 ps at SS, that drops into the same place in the cluster. It is release
+1.1's RTL (the frozen tree with the patch) laid out anew through the same
+flow scripts, under its own settings file `flow/ccu_1150.mk`, constraint
+files and build folder, on the outline, pins and supply grid of release 1.1
+(Quetta-CCU specification, Release 1.2 speed grade). Its sign-off level is
+`ccu_1150`, whose frozen table holds the ports, pins, pin order, outline
+and M8 to M9 of the release 1.1 layout. Every interface keeps its fraction
+of the period: 348 ps for descriptors, 304.5 ps for tiles and 435 ps for
+dispatch.
+
+![routed layout of the speed grade](runs/ccu_1150.png)
+
+| target | specification | 1.0 (`ccu`, 943 ps) | 1.1 (`ccu_eco1`, 943 ps) | 1.2 (`ccu_1150`, 870 ps) | from |
+|---|---|---|---|---|---|
+| core clock at SS, both modes | the level's period | +35.6 ps | +22.4 ps | +21.4 ps | sign-off slack |
+| hold at FF, both modes | 0 | +7.6 ps | +7.6 ps | +7.1 ps | sign-off slack |
+| hit throughput | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | bench run test=all_hits |
+| sustained throughput | 0.8 cluster a cycle | 0.9989 | 0.9989 | 0.9989 | bench run test=workload |
+| cells, locked at 100,000 | | 84,916 routed | 84,916 routed | 88,961 routed, 77,270 synthesized | scripts/measure.py, sign-off size |
+| SLVT share | at most 35% of cells | 15.2% | 15.2% | 12.1% placed, 17.4% after the tree, 17.1% routed | flow stages, scripts/measure.py |
+| hold buffers | | 3,344 | 3,344 | 2,916 | routed DEF |
+| utilization over the L, routed | | 57.42% | 57.42% | 58.58% | scripts/measure.py |
+| clock skew and latency, `clk` at SS | | 23.4 ps, 244.6 to 268.0 ps | | 23.0 ps, 251.3 to 274.3 ps | scripts/clock_report.py |
+| clock-network slew, every pin, SS, TT, FF, both modes | 50 ps | 47.0 ps | | 45.8 ps, at SS | scripts/clock_report.py |
+| outline, pins, supply straps | those of 1.1 | | | unchanged, also M8, V8, M9 | sign-off frozen, `make grade-lef-check` |
+| static IR drop | 2% per rail | 0.69% `VDD`, 0.62% `VSS` (estimate) | | 0.75% `VDD`, 0.77% `VSS` (estimate) | sign-off ir |
+| power, sustained workload | | 60.6 mW (estimate) | 60.6 mW (estimate) | 64.8 mW, 34.6 mW of it in the SRAMs (estimate) | sign-off power |
+| equivalence with the RTL | proved | placed netlist | ECO netlist | placed and final netlists, with the patched RTL | `make grade-equiv-placed grade-equiv` |
+| scan | full scan, chains 0 to 14 within one flop | 983 or 984 | 984, chain 14 983 | 984, chain 14 983; 86 on `pclk` | scan shift simulation, layout check |
+| coverage | 90% of lines and branches | 99.1%, 97.5% | 99.1%, 97.5% | 99.1%, 97.5% | sign-off coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| timing views | within 5 ps of sign-off | views check passed | views check passed | views check passed, every port 2.0 ps pessimistic | `make grade-views-check` |
+
+Figures of 1.2 come from the whole sign-off run of `ccu_1150` at commit
+`81a32ec` (runs/signoff.rst, Release 1.2 level) and the grade's record
+(runs/grade.rst). Power and IR drop rest on the SRAMs' typical-only models,
+scaled to 3.25 and 2.17 mW for the faster clock, and are estimates.
+
 ## Status
 
 Closed: the specification (doc/), the reference model and rounding check,
@@ -108,6 +152,16 @@ layout checks that take the used spare flops (seen to fail without them),
 the reset simulation, clock report and measurements on the ECO layout, the
 1.1 views and their check, the whole sign-off of `ccu_eco1`, and the
 release 1.1 run of both levels from a clean checkout.
+
+Release 1.2: the grade's settings file, constraints, design file and
+sign-off configuration; the shared stages that take each level's
+constraint files and settings (the 1.0 and 1.1 views and routed DEFs,
+rebuilt with them, equal the sums recorded from a build of `d7227cb`); the
+SLVT limit at the placement and tree stages; the trial, the grade's layout
+with its hold repair in the ECO stage, its equivalence (placed and final
+netlists), views, views check and own checks; the LEF comparison with 1.1
+(seen to fail on four edited copies); and the whole sign-off of
+`ccu_1150`.
 
 Open, each with its record:
 
@@ -139,6 +193,21 @@ Open, each with its record:
   lets a used spare gate keep an input tied where its other inputs still
   change its output.
 
+- Release 1.2: the grade's bench is `ccu_eco1`'s twelve runs, so
+  `random +seed=1` runs only at the `ccu` level. The mutant that survives is
+  the one of releases 1.0 and 1.1 (a clock gate's clock inverted). The grade
+  was laid out once. The levers that the plan held for `disp_ready` to
+  `u_append.out_main` (entry registers and enables at the dispatch pins,
+  a strong `disp_ready` tree, the select at the last gate) and for the
+  constant banks to the camera subtraction (their placement) were not
+  made, because both paths meet 870 ps with +53.1 and +33.8 ps
+  (runs/grade.rst). The ECO stage's hold margin of 7 ps rests on the 2 ps
+  by which sign-off read four descriptor inputs below the flow's
+  extraction on this layout; it was not derived for other layouts. A
+  build with the synthesis target at 840 ps stopped in the tree stage's
+  scan reorder ("the chain forks or breaks after 984 flops"), not
+  investigated.
+
 ## Releases
 
 | release | commit | release run | contents |
@@ -167,8 +236,11 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants)
 at both levels, `ccu` and `ccu_eco1`, the rounding check and the unit tests,
 the flow through placement with its gate checks, the layout check,
 equivalence of the placed netlist with the RTL, the early sign-off run on
-the placed DEF, and the reset and scan simulations. It takes about 10
-minutes on a fresh clone.
+the placed DEF, and the reset and scan simulations. For the speed grade
+`ccu_1150` it runs sign-off's lock and design checks, the grade's synthesis
+and placement, the layout check, equivalence of its placed netlist with the
+patched RTL and the early sign-off run on its placed DEF. It takes about
+15 minutes on a fresh clone.
 
 `make signoff` rebuilds synthesis, layout, clock tree, routing, ECO, fill,
 GDS and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
@@ -178,15 +250,24 @@ the routed netlist, and the whole sign-off, which takes about an hour. It
 then does the same for release 1.1: the patched tree and its synthesis, the
 ECO stage on the released database, equivalence of the ECO netlist, the 1.1
 views (`make eco1-handoff`), the project's checks on the ECO layout
-(`make eco1-checks`) and the whole sign-off of `ccu_eco1`.
+(`make eco1-checks`) and the whole sign-off of `ccu_eco1`. Last comes the
+speed grade: its synthesis and flow under `flow/ccu_1150.mk`, equivalence
+of its final netlist, its views (`make grade-handoff`), its own checks
+(`make grade-checks`: clock report, measurements, reset and scan
+simulations, layout check) and the whole sign-off of `ccu_1150`.
 `make signoff SIGNOFF_FLAGS=--release` is the release run, and
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
 the figures. `make views-check` reads the hand-off LEF, Liberty and
 per-corner SDC back as a black box against the last sign-off run, and
-`make eco1-views-check` the 1.1 views against the last run of `ccu_eco1`. Other
+`make eco1-views-check` the 1.1 views against the last run of `ccu_eco1`,
+and `make grade-views-check` the grade's against the last run of
+`ccu_1150`. `make grade-lef-check` compares the grade's abstract with
+1.1's, and `make released-check` the 1.0 and 1.1 views and routed DEFs with
+the sums in runs/released_views.sha256. Other
 targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
 `make cases`, `make unit`, `make model` (Murphi models, outside CI),
-`make eco-tree`, `make eco-unit`, `make eco-selftest`,
+`make eco-tree`, `make eco-unit`, `make eco-selftest`, `make grade-kinds`,
+`make grade-picture`, `make grade-lef-selftest`, `make released-check-selftest`,
 `make eco1-equiv-selftest`, `make eco1-layout-check` and `make eco1-picture`.
 
 ## Tools
@@ -194,7 +275,8 @@ targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
 `signoff` (version 1.6d) is the project's sign-off and a required tool. The
 synthesis, place-and-route, simulation and equivalence tools, their
 versions and the step each runs are in tools/README.rst. Verilator,
-OpenROAD, KLayout, Python 3 and rumur (for `make model`) are also used.
+OpenROAD, KLayout, Python 3, rumur (for `make model`) and ImageMagick (for
+the speed grade's picture) are also used.
 
 ## Layout of the repository
 
@@ -204,11 +286,11 @@ OpenROAD, KLayout, Python 3 and rumur (for `make model`) are also used.
 | tb/ | the top-level testbench and the SRAM and clock-gate models |
 | model/ | the reference model, case generator, rounding check and Murphi models |
 | tests/ | cases from the model, unit tests, scan and reset simulations |
-| constraints/ | SDC for the modes `func` and `shift` |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts |
+| constraints/ | SDC for the modes `func` and `shift`, of release 1.0 and of the speed grade |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts; the speed grade's settings (`ccu_1150.mk`) and rules |
 | scripts/ | the layout check, measurements, clock report and layout picture |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, arithmetic, workload, protocol models, review, integration notes |
-| eco/ | release 1.1: the patch to the frozen tree, the level's design file and its make rules |
+| eco/ | release 1.1: the patch to the frozen tree, the level's design file and its make rules; the speed grade's design file |
 | runs/ | the run table, run records and the sign-off figures |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
