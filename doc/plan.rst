@@ -719,7 +719,9 @@ M9 grid equal release 1.1's. Hold is repaired at FF to 5 ps in the tree and
 route stages as in release 1.0. Detailed routing left four descriptor inputs
 and ``scan_in[0]`` below that by the flow's extraction, and sign-off reads
 those inputs about 2 ps worse, so the grade's ECO stage repairs hold to 7 ps
-on the routed database.
+on the routed database. The routed layout holds 2,916 hold buffers against
+release 1.0's 3,344, and sign-off gives +7.1 ps of hold at FF in both modes,
+scan hops included.
 
 Verification
 ------------
