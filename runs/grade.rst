@@ -16,8 +16,9 @@ Trial
 Synthesis of the patched RTL at 870 ps with LVT cells alone, then the
 floorplan, scan swap, grid and placement with timing repair. The trial ran
 with the grade's constraints given on make's command line, before the
-settings file existed; ``make grade-place`` at commit ``12ed089`` gave the
-same placed and, further on, the same routed DEF.
+settings file existed. ``make grade-layout`` with the settings file as
+commit ``12ed089`` holds it gave the same placed and routed DEF (SHA-256
+``eb3b8db36ffbdc3b``).
 
 .. code-block:: text
 
