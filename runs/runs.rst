@@ -216,3 +216,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - not reached
      - not reached
      - not measured
+   * - release 1.2, make signoff with the release bars from a clean checkout, all three levels, then the views checks, the LEF comparison and the released views
+     - whole sign-off runs, Release 1.2 run
+     - SIGNOFF PASS at ``ccu``, ``ccu_eco1`` and ``ccu_1150``, checks passed
+     - +35.6, +22.4 and +21.4
+     - 0
+     - +7.6, +7.6 and +7.1
+     - 0
+     - 0
+     - 12,631, 12,631 and 13,004

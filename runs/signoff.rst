@@ -495,3 +495,36 @@ the clocks run at 10 ns, so setup is wide and hold equals ``func``'s.
 
 ``make grade-views-check`` then read the grade's views back against that
 run and passed, with every compared port 2.0 ps pessimistic at SS and FF.
+
+Release 1.2 run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout of
+``24d9703`` rebuilt every level from the checkout and signed off all three
+in 153 minutes. The routed DEFs of releases 1.0 and 1.1 came out with
+SHA-256 ``9fc7d255c2a9ab1b`` and ``4c2e01807ff6a2df``, and the grade's with
+``a217f2e0d821343d``, the layout of its whole sign-off run. The project's
+checks on each layout passed before its sign-off (clock report,
+measurements, reset and scan simulations, equivalence of the ECO and of the
+grade's final netlist, layout checks). The lock check is not applicable in
+the clone, which has no locked files beside it; ``signoff lock`` passes in
+the working checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=77270 ... cell_area_um2=13003 ... power_mw=64.806 period_ns=0.87 setup_slack_ns=0.021356 hold_slack_ns=0.007054 ...
+   SIGNOFF PASS ccu_1150: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+In that clone, ``make released-check views-check eco1-views-check
+grade-views-check grade-lef-check`` then passed:
+
+.. code-block:: text
+
+   views: 24 of 24 files as recorded in runs/released_views.sha256
+   views check: PASS, 0 failures
+   views check: PASS, 0 failures
+   views check: PASS, 0 failures
+   lef: build/ccu_1150/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef

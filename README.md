@@ -18,8 +18,9 @@ its own level `ccu_eco1` (SIGNOFF PASS in the run of commit `c1f1046` and
 in the release 1.1 run of both levels, see Release 1.1). Release 1.2 is a
 speed grade of release 1.1 at 870 ps (1.15 GHz), laid out anew on the same
 outline and pins and signed off as the level `ccu_1150` (SIGNOFF PASS in the
-run of commit `81a32ec`, see Release 1.2). Releases 1.0, 1.0.1 and 1.1 are
-described under Releases.
+run of commit `81a32ec` and in the release 1.2 run of all three levels, see
+Release 1.2). Releases 1.0, 1.0.1, 1.1 and 1.2
+are described under Releases.
 
 ## Targets and results
 
@@ -215,6 +216,7 @@ Open, each with its record:
 | 1.0 | tag `v1.0`, `ba0e7be79466689aa4efffe3589ef9929191b6e6` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `d99328d4dd73205a9b20c2d32410df1583803bc0`: SIGNOFF PASS, 29 checks passed with lock, goals and record among them, in 38 minutes with the rebuild | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC (rebuilt by `make handoff`), the RTL at 16 draw slots with its reference model, the testbench, constraints, flow scripts, documents and run records |
 | 1.0.1 | tag `v1.0.1`, the commit that adds this row to `b294e191258dfa05c0c38706697879cc6e4944a6` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `b294e191258dfa05c0c38706697879cc6e4944a6`: SIGNOFF PASS, 29 checks passed, in 52 minutes with the rebuild; `make views-check` then passed | the same layout (routed DEF SHA-256 9fc7d255c2a9ab1b) with new timing views: each port's Liberty arcs moved to the block's own slack less 2 ps, the output arcs' load dependence derated, one stand-alone SDC for each mode and corner carrying the mean clock arrivals, the LEF's clocks USE CLOCK; the views' extraction and port timing now run as sign-off's |
 | 1.1 | tag `v1.1`, the commit that adds this row to `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab`: SIGNOFF PASS for `ccu` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b unchanged) and for `ccu_eco1` (30 checks, record included), the project's checks on both layouts passed, in 85 minutes with the rebuild; `make views-check` and `make eco1-views-check` then passed | bit 56 of the dispatch entry carries the constant bank, made on the 1.0 layout with 32 spare cells in metal (M1 to M7) alone; the patch to the frozen tree with its tests; the ECO stage and its own checks; the views of 1.1 (`make eco1-handoff`) |
+| 1.2 | tag `v1.2`, the commit that adds this row to `24d970364d892a7e8ae47998f359b7888c05d2bb` | `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of `24d970364d892a7e8ae47998f359b7888c05d2bb`: SIGNOFF PASS for `ccu` (28 checks, routed DEF SHA-256 9fc7d255c2a9ab1b), `ccu_eco1` (29 checks, ECO DEF 4c2e01807ff6a2df) and `ccu_1150` (29 checks, routed DEF a217f2e0d821343d), the project's checks on all three layouts passed, in 153 minutes with the rebuild; `make released-check views-check eco1-views-check grade-views-check grade-lef-check` then passed (the 1.0 and 1.1 views and DEFs equal all 24 recorded sums) | the 1.15 GHz speed grade `ccu_1150`: release 1.1's RTL laid out anew at 870 ps on the same outline, pins and supply grid, with its settings file, constraints, sign-off level, views and their check, the LEF comparison with 1.1; the shared stages that take each level's constraint files and settings |
 
 Each release run rebuilt everything from the checkout to the routed DEF that
 the closure run of `1395a3a` signed off, and compared its figures with
@@ -224,7 +226,12 @@ run records and one paragraph of the specification, and `v1.0.1` only this
 table and run records. The 1.1 run rebuilt both levels and compared each
 with its own rows of runs/signoff.csv; `v1.1` adds to the commit of its
 release run this row, run records, documentation and a comment in the ECO
-level's configuration. What stays open is listed under Status.
+level's configuration. The 1.2 run rebuilt all three levels from the
+checkout and compared each with its own rows of runs/signoff.csv; the
+lock check is not applicable in a clone that has no locked files beside
+it, and passes in the working checkout. `v1.2` adds to the commit of its
+release run this row, run records and documentation. What stays open is
+listed under Status.
 
 ## Running
 
