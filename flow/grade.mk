@@ -95,3 +95,15 @@ grade-lef-selftest:
 	$(call lef_must_fail,supply_strap,0$(comma)/^ *RECT .* 121.58 ;$$/{//d},FAIL lef: pin VDD: shapes differ)
 	$(call lef_must_fail,size,s/^  SIZE .*/  SIZE 184.032 BY 245.376 ;/,FAIL lef: SIZE)
 	$(call lef_must_fail,pin_gone,/^  PIN scan_en$$/$(comma)/^  END scan_en$$/d,FAIL lef: pin scan_en is missing)
+
+# The grade built for an 840 ps synthesis target through the tree stage, in a folder of its own. Its
+# placement once put a clock inverter into a scan link, on which the tree stage's scan reorder stopped.
+GRADE_840_SETTINGS = $(BUILD_DIR)/ccu_1150_840.mk
+
+.PHONY: grade-840-cts
+
+grade-840-cts: eco-tree
+	sed -e 's|^BUILD_DIR = .*|BUILD_DIR = $(BUILD_DIR)/ccu_1150_840|' -e 's|^SYNTH_PERIOD_PS = .*|SYNTH_PERIOD_PS = 840|' \
+	  $(GRADE_SETTINGS) >$(GRADE_840_SETTINGS)
+	$(MAKE) --no-print-directory LEVEL_SETTINGS=$(GRADE_840_SETTINGS) RTL="$(eco1_rtl)" cts
+	grep '^scan reorder:' $(BUILD_DIR)/ccu_1150_840/backend/cts.log

@@ -5,9 +5,13 @@
 # serpentine inside each leaf. The chains are then cut again, 15 on clk of
 # equal length within one flop and one on pclk.
 
-# The flops whose SI a net reaches, and whether it reaches a port. Repair
-# may have put buffers or inverter pairs into the old links.
+# Repair may have put buffers or inverter pairs into the old links, and it
+# rebuffers with the kit's clock inverters (CKINVDC) as well as INV cells.
+set repeater_cells {^(BUF|HB|INV|CKINV)}
+
+# The flops whose SI a net reaches, and whether it reaches a port.
 proc scan_loads {net} {
+  global repeater_cells
   set flops {}
   set port 0
   set nets [list $net]
@@ -25,7 +29,7 @@ proc scan_loads {net} {
       set cell [[$inst getMaster] getName]
       if {[[$term getMTerm] getName] eq "SI" && [string match SDF* $cell]} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+      } elseif {[regexp $repeater_cells $cell]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -88,9 +92,10 @@ proc order_by_leaf {flops band} {
 # The old scan path is taken off every SI pin. A buffer or inverter that
 # served only the old path is removed once it drives nothing.
 proc drop_dead_buffers {net} {
+  global repeater_cells
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set driver [[lindex [$net getITerms] 0] getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp $repeater_cells [[$driver getMaster] getName]]} {
       return
     }
     set next [[$driver findITerm A] getNet]

@@ -530,7 +530,7 @@ class Netlist:
         return {p for p, d in pins.items() if d == "OUTPUT"}
 
     def is_repeater(self, component):
-        return re.match(r"(BUF|INV|HB)", self.master(component)) is not None
+        return re.match(r"(BUF|INV|CKINV|HB)", self.master(component)) is not None
 
     def reached(self, net):
         """Loads and ports a net reaches through buffers and inverters."""
