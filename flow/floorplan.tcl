@@ -33,19 +33,30 @@ puts [format "floorplan: netlist cell area after scan %.1f um2, sizing area %.1f
 # L outline
 # The core is the die inset by the margin on every edge. Its area is then
 # a W^2 + b W + c = 0 with the notch taken off, solved here for the width W.
-set core_target [expr {($used_cell_area + $macro_area) / $target_utilization}]
 set margin $die_margin
-set a [expr {$aspect_ratio * (1.0 - $notch_fraction * $notch_fraction)}]
-set b [expr {-2.0 * $margin * (1.0 + $aspect_ratio)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set height [expr {$aspect_ratio * $width}]
-
-# The notch corner and both outer edges land on whole rows and sites.
 set row_pair [expr {2 * $row_height}]
 set site_pair [expr {2 * $site_width}]
-set height [expr {round($height / $row_pair) * $row_pair}]
-set width [expr {round($width / $site_pair) * $site_pair}]
+if {$die_width > 0} {
+  # A given box must put the notch corner on a site and row pair as well.
+  set width $die_width
+  set height $die_height
+  foreach {size step} [list $width [expr {2 * $site_pair}] $height [expr {2 * $row_pair}]] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "floorplan: the box side $size um is not a multiple of $step um"
+    }
+  }
+} else {
+  set core_target [expr {($used_cell_area + $macro_area) / $target_utilization}]
+  set a [expr {$aspect_ratio * (1.0 - $notch_fraction * $notch_fraction)}]
+  set b [expr {-2.0 * $margin * (1.0 + $aspect_ratio)}]
+  set c [expr {4.0 * $margin * $margin - $core_target}]
+  set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+  set height [expr {$aspect_ratio * $width}]
+
+  # The notch corner and both outer edges land on whole rows and sites.
+  set height [expr {round($height / $row_pair) * $row_pair}]
+  set width [expr {round($width / $site_pair) * $site_pair}]
+}
 set notch_x [expr {$width * (1.0 - $notch_fraction)}]
 set notch_y [expr {$height * (1.0 - $notch_fraction)}]
 set die_polygon [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
@@ -110,7 +121,11 @@ set inflight_west_ram [macro_of "[lindex $inflight_instances 0]*"]
 set inflight_east_ram [macro_of "[lindex $inflight_instances 1]*"]
 lassign [size_of $inflight_east_ram] ram_width ram_height
 set inflight_east [expr {round(($notch_x - $inflight_east_rows - $ram_width) / $track_step_x) * $track_step_x}]
-set inflight_west [expr {$inflight_east - $inflight_channel - $ram_width}]
+if {$inflight_west_flush} {
+  set inflight_west $core_llx
+} else {
+  set inflight_west [expr {$inflight_east - $inflight_channel - $ram_width}]
+}
 place_sram [$inflight_west_ram getName] $inflight_west $core_lly MY
 place_sram [$inflight_east_ram getName] $inflight_east $core_lly MY
 
@@ -142,8 +157,12 @@ foreach inst [macros] {
   }
   create_blockage -soft -region [list $hx0 $y0 [expr {$hx0 + $hold_reserve_width}] $y1]
 }
-create_blockage -soft -region [list [expr {$inflight_west + $ram_width + $macro_halo + $hold_reserve_width}] $core_lly \
-  [expr {$inflight_east - $macro_halo}] [expr {$core_lly + $ram_height}]]
+# A channel between the in-flight pair that is wide enough for rows is left
+# to the placer.
+if {$inflight_east - $inflight_west - $ram_width - 2 * $macro_halo < $macro_min_rows} {
+  create_blockage -soft -region [list [expr {$inflight_west + $ram_width + $macro_halo + $hold_reserve_width}] $core_lly \
+    [expr {$inflight_east - $macro_halo}] [expr {$core_lly + $ram_height}]]
+}
 create_blockage -soft -region [list [expr {$bank_west + $bank_width + $macro_halo + $hold_reserve_width}] $bank_lower \
   [expr {$bank_east - $macro_halo - $hold_reserve_width}] [expr {$bank_upper + $bank_height}]]
 

@@ -26,6 +26,11 @@ set sizing_cell_area 11353.8
 set die_margin 2.16
 set notch_fraction 0.5
 set aspect_ratio 1.3333
+# A level whose box is given by the cluster sets its width and height here,
+# on four sites and four rows, and the utilization then follows from them.
+# Zero takes the box from the target utilization.
+set die_width 0
+set die_height 0
 
 # macros
 set macro_halo 2.0
@@ -33,6 +38,9 @@ set macro_min_rows 14.0
 set inflight_instances {u_inflight0 u_inflight1}
 set inflight_east_rows 16.2
 set inflight_channel 16.2
+# 1 puts the west in-flight SRAM flush with the west core edge, so that the
+# channel between the pair is wide enough for rows
+set inflight_west_flush 0
 set tile_bank_instances {u_tile_bank0 u_tile_bank1 u_tile_bank2 u_tile_bank3}
 set tile_channel 20.52
 set tile_fill_rows 8.1
@@ -106,3 +114,15 @@ set signal_layer_min M2
 set signal_layer_max M7
 set clock_layer_min M4
 set clock_layer_max M7
+
+# level settings
+# A level's settings file may set these for its own layout through the
+# environment, as LEVEL_ and the name in capitals. The layout check reads
+# them the same way.
+set level_names {die_width die_height target_utilization place_density region_density_limit inflight_west_flush
+  tile_channel tile_fill_rows}
+foreach name $level_names {
+  if {[info exists ::env(LEVEL_[string toupper $name])]} {
+    set $name $::env(LEVEL_[string toupper $name])
+  }
+}

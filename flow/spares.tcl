@@ -62,9 +62,19 @@ set notch_x [expr {$width * (1.0 - $notch_fraction)}]
 set notch_y [expr {$height * (1.0 - $notch_fraction)}]
 lassign [macro_box u_inflight*] inflight_x0 inflight_y0 inflight_x1 inflight_y1
 lassign [macro_box u_tile_bank*] bank_x0 bank_y0 bank_x1 bank_y1
+
+# The southwest groups go west of the in-flight pair, or into its channel
+# where the west SRAM is flush with the core edge.
+if {$inflight_x0 - $die_margin >= $macro_min_rows} {
+  set southwest_x [expr {($die_margin + $inflight_x0) / 2}]
+} else {
+  set west_x1 [lindex [macro_box "[lindex $inflight_instances 0]*"] 2]
+  set east_x0 [lindex [macro_box "[lindex $inflight_instances 1]*"] 0]
+  set southwest_x [expr {($west_x1 + $east_x0) / 2}]
+}
 set centres [dict create \
   northwest [list [expr {$notch_x / 2}] [expr {($notch_y + $height) / 2}]] \
-  southwest [list [expr {($die_margin + $inflight_x0) / 2}] [expr {($inflight_y0 + $inflight_y1) / 2}]] \
+  southwest [list $southwest_x [expr {($inflight_y0 + $inflight_y1) / 2}]] \
   inner_corner [list [expr {$notch_x - $clearance_x}] [expr {$notch_y - $clearance_y}]] \
   southeast [list [expr {$bank_x0 - $clearance_x}] [expr {($bank_y0 + $bank_y1) / 2}]]]
 

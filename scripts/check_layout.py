@@ -338,7 +338,7 @@ def region_density(layout, width, height):
                 problems.append(f"{used:.3f} um2 of cells lie in the notch")
             continue
         density = used / free if free else float("inf")
-        figures.append(f"{name} {100 * density:.1f} %")
+        figures.append(f"{name} {100 * density:.1f} % of {free:.0f} um2 of rows")
         if density > limit:
             problems.append(f"{name} is {100 * density:.1f} % full, over {100 * limit:.0f} %")
     layout.record("region density", problems, ", ".join(figures))
@@ -838,6 +838,10 @@ def main():
 
     try:
         settings = read_settings(args.settings)
+        for name in word_list(settings.get("level_names", "")):
+            value = os.environ.get(f"LEVEL_{name.upper()}")
+            if value is not None:
+                settings[name] = value
         used_flops = None
         if args.used_spares:
             used_flops = [line.strip() for line in open(args.used_spares) if line.strip()]
