@@ -73,3 +73,10 @@ clock-report: finish
 measure: finish
 	$(PYTHON) scripts/measure.py --layout $(BACKEND_DIR)/ccu_final.def >$(BACKEND_DIR)/measure.txt; \
 	  status=$$?; cat $(BACKEND_DIR)/measure.txt; exit $$status
+
+# the layout check on the final layout, with the level's settings
+.PHONY: layout-check-final
+
+layout-check-final: finish
+	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan-def $(LAYOUT_DIR)/ccu_floorplan.def \
+	  $(BACKEND_DIR)/ccu_final.def

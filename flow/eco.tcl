@@ -43,6 +43,15 @@ if {$spef_dir ne ""} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
+# Hold slack at FF on the worst endpoints, by the flow's extraction and before
+# any edit, for comparison with sign-off's on the same pins.
+set hold_file [open $backend_dir/ccu_routed_hold.tsv w]
+foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 5000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  puts $hold_file [format "%s\t%.2f" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+close $hold_file
+
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 puts [format "eco: worst setup slack %.1f with %d ends missing, worst hold slack %.1f with %d ends missing" \

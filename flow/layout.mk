@@ -27,7 +27,8 @@ endef
 
 layout_common = flow/settings.tcl flow/libraries.tcl
 
-.PHONY: layout layout-floorplan layout-scan layout-pdn layout-place layout-check layout-picture layout-kinds
+.PHONY: layout layout-floorplan layout-scan layout-pdn layout-place layout-check layout-picture layout-kinds \
+	layout-route-trial
 
 layout: layout-place
 
@@ -56,3 +57,12 @@ layout-picture: layout-place
 layout-kinds: layout-place
 	$(layout_env) $(PNR_RUN) flow/endpoint_kinds.tcl >$(LAYOUT_DIR)/kinds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/kinds.log; exit 1; }
 	grep '^kinds:' $(LAYOUT_DIR)/kinds.log
+
+# a global route of the placed design, before the tree: overflow, the congestion map by region and the
+# timing on the global routes
+layout-route-trial: layout-place
+	$(call layout_stage,route_trial,$(LAYOUT_DIR)/ccu_placed.odb $(layout_common) $(LAYOUT_SDC) $(SDC_COMMON) flow/route_trial.tcl,$(LAYOUT_DIR)/ccu_trial.guide)
+	python3 scripts/congestion_map.py --guides $(LAYOUT_DIR)/ccu_trial.guide --def $(LAYOUT_DIR)/ccu_placed.def \
+	  --adjustment $$(sed -n 's/^set layer_adjustment //p' flow/route.tcl) --picture $(LAYOUT_DIR)/congestion.png \
+	  >$(LAYOUT_DIR)/congestion.txt; status=$$?; cat $(LAYOUT_DIR)/congestion.txt; exit $$status
+	grep -E '^(route_trial|kinds):' $(LAYOUT_DIR)/route_trial.log
