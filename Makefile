@@ -32,6 +32,7 @@ sizes: $(SIZES_DIR)/sizes.txt
 -include flow/backend.mk
 -include flow/eco1.mk
 -include flow/grade.mk
+-include flow/compact.mk
 include tests/tests.mk
 include eco/eco.mk
 
@@ -58,8 +59,8 @@ model:
 	bash model/murphi/run.sh
 
 # continuous integration: function, also of the ECO level, rounding, layout through placement, equivalence,
-# early sign-off, and the speed grade's lock, design and flow through placement
-ci: ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade
+# early sign-off, and the lock, design and flow through placement of the speed grade and the compact derivative
+ci: ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
@@ -116,25 +117,45 @@ views-check:
 	  >$(VIEWS_CHECK_DIR)/views_check.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
 
-# the whole sign-off of every level: release 1.0's layout, the change of release 1.1 on it, and the
-# speed grade of release 1.2
-.PHONY: signoff-ccu
+# the whole sign-off of every level: release 1.0's layout, the change of release 1.1 on it, the speed
+# grade of release 1.2 and the compact derivative of release 1.3
+# The levels are built and checked side by side, three makes of four threads each, since release 1.1
+# starts from release 1.0's database. The sign-off runs follow one at a time, each of which needs
+# most of the memory.
+.PHONY: levels-ccu signoff-ccu signoff-run-ccu side-ccu side-1150 side-compact
 
 signoff:
-	$(MAKE) --no-print-directory signoff-ccu
-	$(MAKE) --no-print-directory signoff-eco1
-	$(MAKE) --no-print-directory signoff-1150
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory -j 3 side-ccu side-1150 side-compact
+	$(MAKE) --no-print-directory signoff-run-ccu
+	$(MAKE) --no-print-directory signoff-run-eco1
+	$(MAKE) --no-print-directory signoff-run-1150
+	$(MAKE) --no-print-directory signoff-run-compact
 
-# the whole sign-off on the routed layout, with the project's own checks
-signoff-ccu: handoff
+side-ccu:
+	$(MAKE) --no-print-directory -j 1 levels-ccu levels-eco1
+
+side-1150:
+	$(MAKE) --no-print-directory -j 1 levels-1150
+
+side-compact:
+	$(MAKE) --no-print-directory -j 1 levels-compact
+
+# the routed layout, its views and the project's own checks
+levels-ccu: handoff
 	$(MAKE) clock-report
 	$(MAKE) measure
 	$(MAKE) x-reset
 	$(MAKE) x-reset NETLIST=$(BACKEND_DIR)/ccu_final.v
 	$(MAKE) scan-shift NETLIST=$(BACKEND_DIR)/ccu_final.v
+
+signoff-run-ccu:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu
 
-# the hand-off views and routed layouts of releases 1.0 and 1.1, against their record from the last 1.1 build
+signoff-ccu: levels-ccu
+	$(MAKE) --no-print-directory signoff-run-ccu
+
+# the hand-off views and routed layouts of releases 1.0, 1.1 and 1.2, against their record
 RELEASED_RECORD = runs/released_views.sha256
 RELEASED_SELFTEST_DIR = $(BUILD_DIR)/released-selftest
 

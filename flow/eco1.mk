@@ -69,8 +69,15 @@ eco1-views-check:
 	  VIEWS_CHECK_DIR=$(ECO1_DIR)/views-check VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_eco1
 
 # the whole sign-off of the ECO level, with the project's own checks
-signoff-eco1: eco1-equiv eco1-handoff eco1-checks
+.PHONY: levels-eco1 signoff-run-eco1
+
+levels-eco1: eco1-equiv eco1-handoff eco1-checks
+
+signoff-run-eco1:
 	$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu_eco1
+
+signoff-eco1: levels-eco1
+	$(MAKE) --no-print-directory signoff-run-eco1
 
 # the equivalence of the change, seen to fail on a copy whose pin buffer reads the main flop's QN
 ECO1_BAD_DIR = $(ECO1_DIR)/equiv-selftest

@@ -62,8 +62,15 @@ grade-picture: grade-layout
 	convert $(GRADE_BACKEND_DIR)/picture.png -colors 64 PNG8:runs/ccu_1150.png
 
 # the whole sign-off of the grade, with the project's own checks
-signoff-1150: grade-equiv grade-handoff grade-checks
+.PHONY: levels-1150 signoff-run-1150
+
+levels-1150: grade-equiv grade-handoff grade-checks
+
+signoff-run-1150:
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu_1150
+
+signoff-1150: levels-1150
+	$(MAKE) --no-print-directory signoff-run-1150
 
 # continuous integration: the grade's lock and design, its flow through placement, equivalence and early sign-off
 grade-early: grade-place
