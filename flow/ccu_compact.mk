@@ -26,6 +26,10 @@ export LEVEL_REGION_DENSITY_LIMIT = 0.70
 # channel of the pair holds rows.
 export LEVEL_INFLIGHT_WEST_FLUSH = 1
 
+# The west pins below the descriptors keep release 1.1's place against the
+# notch pins, so that sign-off finds release 1.1's pin order on the west side.
+export LEVEL_WEST_PIN_ANCHOR = notch
+
 # placement density over the row area
 export LEVEL_PLACE_DENSITY = 0.72
 

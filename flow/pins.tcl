@@ -55,9 +55,24 @@ proc place_row {names edge start step} {
 # The descriptor and control groups get twice the pitch, the first to spread
 # the wide intake bus along the intake, the second to space the clocks.
 set next [expr {$height - 4.0}]
+set wide_step [expr {2 * $pin_pitch}]
+
+# Anchored at the notch, the groups below the descriptors keep release 1.1's
+# place against the notch's west pins, the southmost APB pin three tracks above
+# the first tile request pin. Sign-off orders the pins of the west edge and of
+# the notch's west edge together along the west side of the box, so this keeps
+# release 1.1's order there on a shorter edge. The descriptor group takes the
+# rest of the edge at the widest pitch on tracks that fits.
+if {$west_pin_anchor eq "notch"} {
+  set below [ports_of [lindex $west_pins 1]]
+  set below_start [expr {[on_track [expr {$notch_y + 2.0}]] + 3 * $track_pitch + ([llength $below] - 1) * $pin_pitch}]
+  set wide_count [llength [ports_of [lindex $west_pins 0]]]
+  set wide_step [expr {floor(($height - 4.0 - $below_start - 2.0) / $wide_count / $track_pitch) * $track_pitch}]
+  set next [expr {$below_start + 2.0 + $wide_count * $wide_step}]
+}
 foreach group $west_pins {
   set names [ports_of $group]
-  set step [expr {[llength $names] > 200 || [lsearch $group clk] >= 0 ? 2 * $pin_pitch : $pin_pitch}]
+  set step [expr {[llength $names] > 200 ? $wide_step : ([lsearch $group clk] >= 0 ? 2 * $pin_pitch : $pin_pitch)}]
   set next [expr {[place_row $names west $next -$step] - 2.0}]
 }
 

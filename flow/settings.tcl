@@ -51,6 +51,9 @@ set hold_reserve_width 2.16
 set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
 set pin_pitch 0.192
+# north places the west groups from the north corner down, notch keeps the
+# groups below the descriptors at release 1.1's place against the notch pins
+set west_pin_anchor north
 set west_pins {{desc_*} {apb_*} {clk rst_n pclk presetn test_mode scan_en} {scan_in* scan_out*}}
 set notch_west_pins {tile_req_*}
 set notch_south_pins {tile_fill_*}
@@ -120,7 +123,7 @@ set clock_layer_max M7
 # environment, as LEVEL_ and the name in capitals. The layout check reads
 # them the same way.
 set level_names {die_width die_height target_utilization place_density region_density_limit inflight_west_flush
-  tile_channel tile_fill_rows}
+  tile_channel tile_fill_rows west_pin_anchor}
 foreach name $level_names {
   if {[info exists ::env(LEVEL_[string toupper $name])]} {
     set $name $::env(LEVEL_[string toupper $name])
