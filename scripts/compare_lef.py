@@ -73,15 +73,16 @@ def size_of(macro):
 
 
 def notch_of(macro, path):
-    """The notch from the L that the M1 obstruction draws: its inner corner, or None for a rectangle."""
-    width, height = size_of(macro)
+    """The box and the notch's inner corner of the L that the M1 obstruction draws."""
     points = macro["outline"]
     if not points:
         raise LefError(f"{path} has no M1 obstruction polygon to give the outline")
+    width = max(x for x, _ in points)
+    height = max(y for _, y in points)
     inner = [(x, y) for x, y in points if 0 < x < width and 0 < y < height]
-    if len(inner) != 1:
-        raise LefError(f"{path}: the M1 obstruction has {len(inner)} inner corners, not the one of an L")
-    return inner[0]
+    if min(x for x, _ in points) != 0 or min(y for _, y in points) != 0 or len(points) != 6 or len(inner) != 1:
+        raise LefError(f"{path}: the M1 obstruction is not an L from the origin")
+    return width, height, inner[0]
 
 
 def pin_edge(box, width, height, notch):
@@ -102,8 +103,7 @@ def pin_edge(box, width, height, notch):
 
 
 def pin_order(macro, path):
-    width, height = size_of(macro)
-    notch = notch_of(macro, path)
+    width, height, notch = notch_of(macro, path)
     edges = {}
     for pin, entry in macro["pins"].items():
         if entry["use"] in ("POWER", "GROUND"):
@@ -135,10 +135,13 @@ def compare_derivative(old, new, args):
     straps by layer, width, pitch and offset, and a box within the limit with a notch of a quarter."""
     differences = []
     width, height = size_of(new)
-    notch_x, notch_y = notch_of(new, args.candidate)
-    notch_share = (width - notch_x) * (height - notch_y) / (width * height)
+    outline_width, outline_height, (notch_x, notch_y) = notch_of(new, args.candidate)
+    notch_share = (outline_width - notch_x) * (outline_height - notch_y) / (outline_width * outline_height)
     if width * height > args.max_box:
         differences.append(f"SIZE {width} BY {height} is {width * height:.1f} um2, over {args.max_box} um2")
+    if abs(width - outline_width) > 1e-3 or abs(height - outline_height) > 1e-3:
+        differences.append(f"SIZE {width} BY {height} is not the box of the outline, "
+                           f"{outline_width} by {outline_height}")
     if abs(notch_share - 0.25) > 0.01:
         differences.append(f"the notch is {100 * notch_share:.1f} % of the box, not a quarter")
     for pin in sorted(set(old["pins"]) | set(new["pins"])):
