@@ -60,7 +60,13 @@ model:
 
 # continuous integration: function, also of the ECO level, rounding, layout through placement, equivalence,
 # early sign-off, and the lock, design and flow through placement of the speed grade and the compact derivative
-ci: ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact
+# The parts run three at a time, each with its own build folder, once the patched tree that several of them
+# read is built. The output of each part is kept together.
+CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact
+
+ci:
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_PARTS)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
