@@ -33,8 +33,9 @@ export LEVEL_WEST_PIN_ANCHOR = notch
 # placement density over the row area
 export LEVEL_PLACE_DENSITY = 0.72
 
-# The ECO stage repairs hold on the routed database to 10 ps: on this layout
-# the flow's extraction read hold at FF up to 4.2 ps better than sign-off on
-# the same pins (u_datapath.g_meta[8].meta[40] D), and the tree and route
-# stages aim for 5 ps. make compact-hold-margin derives the figure.
-export ECO_HOLD_MARGIN = 10
+# The ECO stage repairs hold on the routed database to 14 ps: on this layout
+# the flow's extraction read hold at FF up to 8.4 ps better than sign-off on
+# the same pins (u_tile_tags.fill_data_q[52] D, from tile_fill_data), and the
+# tree and route stages aim for 5 ps. make compact-hold-margin derives the
+# figure from the ECO stage's hold report and a sign-off run.
+export ECO_HOLD_MARGIN = 14
