@@ -33,9 +33,11 @@ export LEVEL_WEST_PIN_ANCHOR = notch
 # placement density over the row area
 export LEVEL_PLACE_DENSITY = 0.72
 
-# The ECO stage repairs hold on the routed database to 14 ps: on this layout
-# the flow's extraction read hold at FF up to 8.4 ps better than sign-off on
-# the same pins (u_tile_tags.fill_data_q[52] D, from tile_fill_data), and the
-# tree and route stages aim for 5 ps. make compact-hold-margin derives the
-# figure from the ECO stage's hold report and a sign-off run.
-export ECO_HOLD_MARGIN = 14
+# The ECO stage repairs hold on the routed database to 10 ps, the figure that
+# make compact-hold-margin derived on the first layout: the flow's extraction
+# read hold at FF up to 4.2 ps better than sign-off on the same pins, and the
+# tree and route stages aim for 5 ps. On the final layout the script derives
+# 14 ps (8.4 ps on the tile fill and descriptor inputs), but the hold buffers
+# that 14 ps adds at the descriptor inputs take the northwest quadrant over
+# the layout check's 70%, so 10 ps stays, with +4.4 ps of hold in sign-off.
+export ECO_HOLD_MARGIN = 10
