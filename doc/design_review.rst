@@ -313,3 +313,94 @@ grade).
        estimates. The integration notes give the figures and the share
        left to the level above (Quetta-CCU integration, Speed grade
        1.15 GHz).
+
+Release 1.3
+-----------
+
+Rows H1 to H5 come from the review of the release 1.3 plan, a compact
+derivative that lays release 1.1's RTL out anew at 943 ps on 85% of the
+box as the level ``ccu_compact`` (Quetta-CCU specification, Release 1.3
+compact derivative). H6 was found while the derivative was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - The density table scaled by the box, but the SRAMs and halos keep
+       their size. On 169.56 by 225.72 um the rows fall by about 21%, and
+       with release 1.0's rowless 16.2 um channel between the in-flight
+       SRAMs the southwest would reach about 71.5% placed and 76% routed,
+       over the layout check's 70%.
+     - serious
+     - Density is budgeted over the rows of each quadrant. The west
+       in-flight SRAM stands flush with the west core edge, which leaves
+       29.0 um of rows in the pair's channel and gives the southwest 5,737
+       um2 of rows in place of about 4,530.
+     - Layout check, taps counted: after placement of the trial 66.8%
+       northwest, 63.6% southwest and 49.3% southeast, and on the routed
+       layout 69.99%, 67.0% and 53.1%. The northwest is over the plan's aim
+       of about 65% routed and at the 70% limit, which held the ECO stage's
+       hold margin at 10 ps (run record Release 1.3 compact derivative).
+   * - H2
+     - The placer takes one density for the core, and the derivative's
+       cells fill about 63% of its rows and about 67% of what global
+       placement may use, above release 1.0's 0.62.
+     - serious
+     - The derivative's settings carry a placement density of 0.72,
+       derived from its row area, and padding only where the congestion
+       map shows crowding.
+     - Trial global placement and global route: no overflow at the end of
+       the global route, the fullest 5 um tile at 83% of its tracks by the
+       congestion map, so no padding was set. A probe at 0.66 gave the same
+       quadrant densities within 0.1 point.
+   * - H3
+     - At a 21.6 um strap pitch with a 2.0 um offset the ninth strap pair
+       lies outside a 169.56 um box, so each rail has fewer straps and some
+       end at the notch, and a comparison of strap shapes would fail every
+       correct layout.
+     - minor
+     - The LEF comparison checks supply pins by name, use, layer, width,
+       pitch and offset, and the integration notes give the strap table.
+     - ``make compact-lef-check`` passes: eight straps a rail on M9, 1.6 um
+       wide at a pitch of 21.6 um, first at 3.36 and 5.96 um as in release
+       1.1. ``make compact-lef-selftest`` shows it failing on ten edited
+       copies, among them a strap's width, the pitch and the offset.
+   * - H4
+     - Rounding H to the nearest row pair gives 226.26 um and a box of
+       38,365 um2, over 38,350 um2.
+     - minor
+     - W on four sites and H on four rows, H rounded down: 169.56 by 225.72
+       um, 38,273 um2.
+     - Sign-off goal ``die_area_um2`` of ``ccu_compact``: 38,273.1 um2, at
+       most 38,350. The layout check's outline and the floorplan's own
+       test of the box's grid pass.
+   * - H5
+     - The layout check holds every level to release 1.0's 53% within half
+       a point, and the derivative starts at about 63%.
+     - minor
+     - The derivative's settings hold it to its own 63%, the box being the
+       cluster's, and release 1.0's check stays at 53%.
+     - The layout check of ``ccu_compact`` passes at 62.82% against 63%,
+       and the same check with release 1.0's settings fails the
+       derivative's layout ("the outline gives 62.82 % at the floorplan,
+       not 53 %"), while release 1.0's own layout still passes at 53.03%.
+   * - H6
+     - Sign-off's frozen pin order ranks the pins of the west edge and of
+       the notch's west edge together along the west side of the box. In
+       release 1.1 each APB pin lies between two tile request pins. The
+       west groups, placed from the north corner down, moved 19.4 um south
+       while the notch moved 9.7 um, and the first compact layout failed
+       the check on 115 pins.
+     - serious
+     - The groups below the descriptors keep release 1.1's place against
+       the notch pins, and the descriptor group takes the rest of the edge
+       at 0.336 um.
+     - Sign-off's frozen check of ``ccu_compact`` passes on ports and pin
+       order against the release 1.1 routed DEF. The first layout's run is
+       in the run record.

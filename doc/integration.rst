@@ -20,7 +20,9 @@ arcs of its own in the 1.1 timing models.
 
 Release 1.2 is a speed grade of release 1.1 at 1.15 GHz on the same
 outline, pins and supply straps, laid out anew. Its own figures stand in
-Speed grade 1.15 GHz, below.
+Speed grade 1.15 GHz, below. Release 1.3 is release 1.1's function at 943
+ps on 85% of the box, laid out anew with the same interface, and its own
+figures stand in Compact derivative, below.
 
 Outline
 -------
@@ -653,6 +655,178 @@ the share left above.
 
 All of these figures rest on the SRAMs' typical-only models and are
 estimates.
+
+Compact derivative
+------------------
+
+Release 1.3 (``ccu_compact``) is release 1.1's function at 943 ps for a
+cluster that leaves the unit 85% of release 1.0's box (Quetta-CCU
+specification, Release 1.3 compact derivative). It is laid out anew on a
+box of its own, so it does not drop into release 1.1's place: the level
+above gives it the smaller place and reconnects its pins and supply straps.
+The interface is release 1.1's, ports, directions, uses, pin layers, the
+edge of every pin and the order of the pins along each edge, which the
+derivative's sign-off holds against the release 1.1 layout and
+``make compact-lef-check`` against release 1.1's abstract. The budgets that
+the level above meets are release 1.0's (Neighbours), and so are the
+constraints, clocks, resets, scan pins and spare cells. Its views are
+written by ``make compact-handoff`` into ``build/ccu_compact/handoff``, in
+the files and form of release 1.0.
+
+Outline. The LEF's SIZE is 169.56 by 225.72 um (38,273.1 um2). The die is
+the polygon (0, 0), (169.56, 0), (169.56, 112.86), (84.78, 112.86), (84.78,
+225.72), (0, 225.72), with the notch, 84.78 by 112.86 um from (84.78,
+112.86) to (169.56, 225.72), outside it for the L1. The core is inset 2.16
+um from every edge, and the abstract obstructs the L as release 1.0's does.
+
+Pins. Every group keeps its edge, layer, pin size and order, and the
+positions are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - span along the edge (um)
+     - pitch (um)
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - 258
+     - west
+     - M4
+     - y 132.732 to 219.084
+     - 0.336
+   * - ``apb_*``
+     - 81
+     - west
+     - M4
+     - y 115.020 to 130.380
+     - 0.192
+   * - ``clk``, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 6
+     - west
+     - M4
+     - y 110.892 to 112.812, ``clk`` northmost
+     - 0.384
+   * - ``scan_in``, ``scan_out``
+     - 32
+     - west
+     - M4
+     - y 102.588 to 108.540
+     - 0.192
+   * - ``tile_req_*``
+     - 42
+     - notch west, pins end at x = 84.684
+     - M4
+     - y 114.876 to 122.748
+     - 0.192
+   * - ``tile_fill_*``
+     - 258
+     - notch south, pins end at y = 112.764
+     - M5
+     - x 88.764 to 162.780
+     - 0.288
+   * - ``disp_*``
+     - 66
+     - south
+     - M5
+     - x 78.444 to 90.924
+     - 0.192
+
+The descriptor pins are closer than in release 1.0 (0.336 um in place of
+0.384 um), because the west edge is 19.4 um shorter and the groups below
+them keep release 1.1's place against the tile request pins, each APB pin
+three tracks above a tile request pin. A level above that orders the pins
+of the west edge and the notch's west edge together along the west side
+finds release 1.1's order.
+
+Supplies. The M9 straps keep release 1.0's width, pitch, pairing and
+offset, and each rail has eight in place of nine. The level above crosses
+them on Pad as for release 1.0 and must connect every one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - strap width
+     - 1.6 um
+   * - pitch of each net
+     - 21.6 um
+   * - gap between the straps of a pair
+     - 1.0 um
+   * - west edges of the ``VSS`` straps
+     - x = 3.36 + 21.6 k um, k = 0 to 7
+   * - west edges of the ``VDD`` straps
+     - x = 5.96 + 21.6 k um, k = 0 to 7
+   * - extent of pairs 0 to 3
+     - y = 2.151 to 223.569 um
+   * - extent of pairs 4 to 7
+     - y = 2.151 to 111.860 um, below the notch
+
+The derivative's clock tree is its own (clock report of the derivative's
+routed layout, and the mean arrival at the registers of the port paths
+from its whole sign-off run, which the hand-off SDC carries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - all registers, min / mean / max
+     - skew
+     - mean arrival at the port registers
+   * - ``clk``
+     - SS
+     - 249.1 / 261.9 / 273.5 ps
+     - 24.4 ps
+     - 237.6 ps
+   * - ``clk``
+     - FF
+     - 154.1 / 163.2 / 170.4 ps
+     - 16.3 ps
+     - 146.4 ps
+   * - ``pclk``
+     - SS
+     - 63.3 / 64.4 / 65.9 ps
+     - 2.7 ps
+     - 58.1 ps
+   * - ``pclk``
+     - FF
+     - 39.1 / 40.0 / 41.3 ps
+     - 2.2 ps
+     - 35.9 ps
+
+The static IR drop at TT on the sustained workload, each rail held ideal at
+its eight M9 straps, with the specification's SRAM figures of 3 and 2 mW
+(sign-off power and ir checks of ``ccu_compact``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+     - left for the level above
+     - release 1.0
+   * - ``VDD``
+     - 5.66 mV, 0.81%
+     - ``clkbuf_3_1__f_clk`` at (49.086, 48.330)
+     - 8.34 mV, 1.19%
+     - 4.83 mV, 0.69%
+   * - ``VSS``
+     - 5.61 mV, 0.80%
+     - a filler at (132.678, 56.160)
+     - 8.39 mV, 1.20%
+     - 4.34 mV, 0.62%
+
+The derivative draws 59.5 mW on the sustained workload, 32.0 mW of it in
+the SRAMs, against 60.6 mW for release 1.0 (sign-off power check), on 15%
+less box, so its power density is about 16% higher. The drop rises with it
+and with the straps that the smaller outline leaves, and the level above
+must keep its own drop to each rail within the share left above. These
+figures rest on the SRAMs' typical-only models and are estimates.
 
 Known limitations
 -----------------

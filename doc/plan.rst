@@ -723,6 +723,309 @@ on the routed database. The routed layout holds 2,916 hold buffers against
 release 1.0's 3,344, and sign-off gives +7.1 ps of hold at FF in both modes,
 scan hops included.
 
+Release 1.3 compact derivative
+------------------------------
+
+Release 1.3 is release 1.1's function at 943 ps (1.06 GHz at SS, 0.63 V,
+100 C with OCV, hold at FF) on the smaller place that a mainstream die
+leaves for the unit, at most 38,350 um2 of bounding box against release
+1.0's 45,118 um2. It is still an L with the L1 in a notch of a quarter of
+the box at the northeast, and every interface keeps its edge and its pin
+order. The RTL is the frozen tree with the release 1.1 patch, synthesized
+anew at 943 ps in LVT alone, with SLVT swapped in by the layout under the
+35% cap. It is the level ``ccu_compact``, with its own settings file
+(``flow/ccu_compact.mk``) and build folder, release 1.0's constraint files
+and the shared flow scripts. Budgets, uncertainty, derates and the scan
+shift constraints are release 1.0's (Timing budget).
+
+Box. The box keeps H = 4/3 W with the notch W/2 by H/2. W is a multiple of
+four sites (0.216 um) and H of four rows (1.08 um), so that the notch corner
+also falls on a site pair and a row pair. H is rounded down, because the
+nearest row pair would overshoot the limit: W = 169.56 um gives 4/3 W =
+226.08 um, which rounds down to 225.72 um (209 groups of four rows) and up
+to 226.80 um, a box of 38,456 um2. The box is 169.56 by 225.72 um
+(38,273 um2), the notch 84.78 by 112.86 um, and the core inside the 2.16 um
+margin 27,015.9 um2. The die polygon is (0, 0), (169.56, 0), (169.56,
+112.86), (84.78, 112.86), (84.78, 225.72), (0, 225.72). The settings file
+gives the box, and the floorplan takes it from there instead of from a
+utilization.
+
+Utilization. The box is the cluster's, so the utilization follows from it:
+with release 1.0's sizing area of 11,353.8 um2 at RTL freeze and the six
+SRAMs (5,617.9 um2), the derivative starts at 62.8% over the L, not 53%.
+The settings file holds the derivative to its own figure of 63%, which the
+layout check applies within half a point, and release 1.0 stays at 53%.
+
+Rows. The SRAMs and their halos keep their size, so the rows shrink by
+more than the box. Counted over the rows of each quadrant, net of SRAMs and
+halos (layout check on the floorplan), with the density that release 1.0's
+spread of cells would give at the derivative's routed cell area, and the
+density measured after the trial's placement and on the routed layout
+(layout check and scripts/measure.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quadrant
+     - rows, release 1.0
+     - rows, derivative
+     - expected at release 1.0's spread
+     - placed, trial
+     - routed
+   * - northwest
+     - 10,560 um2
+     - 8,907 um2
+     - 67.4%
+     - 66.8%
+     - 69.5%
+   * - southwest
+     - 6,193 um2
+     - 5,737 um2
+     - 60.3%
+     - 63.6%
+     - 66.3%
+   * - southeast
+     - 6,976 um2
+     - 5,318 um2
+     - 60.7%
+     - 49.3%
+     - 52.4%
+   * - all
+     - 23,729 um2
+     - 19,962 um2
+     -
+     - 60.6%
+     - 64.0%
+
+Every quadrant stays under the 70% limit of the layout check, which counts
+taps too and gives 69.99%, 67.0% and 53.1% on the routed layout. The
+northwest, at 69.5% routed, is above the plan's aim of about 65%: it holds
+the intake, camera subtraction, cone test, view transform and 81% of the
+projection, placed along the data flow from the descriptor pins, while the
+southeast keeps room.
+
+With release 1.0's floorplan scaled, the 16.2 um channel between the
+in-flight SRAMs would stay without rows, since 12.2 um between halos is
+under the 14 um that a tapped row needs, and the southwest would have about
+4,530 um2 of rows and reach about 76% routed. The west in-flight SRAM
+therefore stands flush with the west core edge, and the east one keeps its
+place 16.2 um of rows west of the notch line. The channel between them is
+33.0 um, 29.0 um of rows between the halos, which gives the southwest about
+1,200 um2 of rows more and room for the hold buffers of the west SRAM's
+inputs.
+
+Macros and units. The data flow and regions are release 1.0's. The six
+SRAMs keep their sizes, orientations and roles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (um)
+     - orientation
+     - beside it
+   * - ``u_inflight0``
+     - (2.16, 2.16)
+     - FN, pins east
+     - flush with the west and south core edges
+   * - ``u_inflight1``
+     - (51.84, 2.16)
+     - FN, pins east
+     - 29.0 um of rows to the west, 16.2 um to the notch line
+   * - ``u_tile_bank0``, ``u_tile_bank2``
+     - (113.44, 60.48), (113.44, 14.16)
+     - FN, pins east
+     - west column of the pair
+   * - ``u_tile_bank1``, ``u_tile_bank3``
+     - (150.68, 60.48), (150.68, 14.16)
+     - N, pins west
+     - east column, flush with the east core edge
+
+The tile banks keep release 1.0's 20.52 um channel, 16.52 um of rows between
+the halos, with the fill and read buses in it and a 2.16 um strip beside
+each pin edge kept free of global placement for the SRAM inputs' hold
+buffers, about five buffers an input. The upper banks end 8.2 um of rows
+below the notch's south edge, where the fill register sits under the fill
+pins. After routing, the units lie as follows (routed DEF, cells counted by
+quadrant): intake, camera subtraction, cone test and view transform wholly
+in the northwest, the projection 81% in the northwest and 15% in the
+southwest, the rectangle, the in-flight logic, the append unit, the APB and
+crossing logic and most of the constant registers in the southwest, and the
+tile tags 80% in the southeast with the depth test. The rectangle stage
+stays in the southwest, next to the in-flight SRAMs that take its output,
+since the southwest did not need the room.
+
+Pins. Every edge keeps release 1.1's groups, order and layers. Sign-off
+orders the pins of the west edge and of the notch's west edge together
+along the west side of the box, where in release 1.1 each APB pin lies
+between two tile request pins. The groups below the descriptors therefore
+keep their place against the notch, the southmost APB pin three tracks
+above the first tile request pin, and the descriptor group takes the rest
+of the west edge at the widest pitch on tracks that fits, 0.336 um in place
+of 0.384 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - pitch
+     - span on the derivative
+   * - west, descriptor group
+     - 258 on M4
+     - 0.336 um
+     - y 132.732 to 219.084 um
+   * - west, APB, clocks and resets, scan
+     - 119 on M4
+     - 0.192 um, clocks 0.384 um
+     - y 102.588 to 130.380 um
+   * - notch west, ``tile_req_*``
+     - 42 on M4
+     - 0.192 um
+     - y 114.876 to 122.748 um
+   * - notch south, ``tile_fill_*``
+     - 258 on M5
+     - 0.288 um
+     - x 88.764 to 162.780 um
+   * - south, ``disp_*``
+     - 66 on M5
+     - 0.192 um
+     - x 78.444 to 90.924 um, centred
+
+The fill step is the widest multiple of the track pitch that puts the 258
+fill pins into the notch's south edge less 4 um at each end, 0.288 um on
+both boxes.
+
+Power grid. Layers, widths, pitches and offsets are release 1.0's, laid
+anew on the smaller outline (Power grid). Each rail has eight M9 straps in
+place of nine, four of them ending at the notch, and they remain the
+block's supply pins (Quetta-CCU integration, Compact derivative).
+
+Placement density. The placer takes one target density for the whole core.
+After the scan swap the netlist has 11,810 um2 of cells, with the spare
+groups and taps 12,056 um2, 60.4% of the 19,962 um2 of rows. The soft
+blockages of the hold strips and the tile-bank channel take about 1,800 um2
+of rows from global placement, so the cells fill about 66% of what it may
+use, above release 1.0's setting of 0.62. The derivative's settings file
+sets 0.72, which leaves room for the buffers of repair. A probe at 0.66
+gave the same density in every quadrant within 0.1 point, so the target
+density does not move cells between quadrants. The connections to the pins
+and SRAMs place them.
+
+Vt. As for the speed grade, synthesis maps to LVT alone, setup repair in
+the placement, tree and route stages swaps SLVT in where paths fail, and
+the placement and tree stages stop above 35% of the cells. The shares after
+placement and after the tree (flow stages of the final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed
+     - after the tree
+   * - camera subtraction
+     - 11.8%
+     - 14.6%
+   * - view transform
+     - 11.5%
+     - 9.1%
+   * - tile tags
+     - 10.8%
+     - 10.7%
+   * - cone test
+     - 10.1%
+     - 8.1%
+   * - projection
+     - 9.7%
+     - 9.1%
+   * - rectangle
+     - 5.9%
+     - 6.9%
+   * - depth test
+     - 5.4%
+     - 4.9%
+   * - registers
+     - 6.3%
+     - 6.0%
+   * - repair, tree and port cells at the top
+     - 14.3%
+     - 23.5%
+   * - all cells
+     - 9.5%
+     - 10.5%
+
+Hold. The tree and route stages repair hold at FF to 5 ps as in release
+1.0. The ECO stage's margin is derived on the derivative's own layout by
+``scripts/hold_margin.py`` (``make compact-hold-margin``), which reads the
+flow's hold slack at FF on the routed database, before any ECO edit, and
+sign-off's on the same pins, takes the largest amount by which the flow
+reads a pin within 30 ps of hold better than sign-off, and adds the 5 ps
+aim. On the first layout it gave 10 ps (4.2 ps on a datapath register), and
+the ECO stage repairs to 10 ps. On the final layout it gives 14 ps, since
+the flow reads the fill and descriptor input registers up to 8.4 ps better
+than sign-off, but the buffers that 14 ps adds at those inputs take the
+northwest over the layout check's 70%. With 10 ps, sign-off gives +4.4 ps
+of hold at FF in both modes, scan hops included, and the routed layout
+holds 3,062 hold buffers against release 1.0's 3,344.
+
+Results. Sign-off slack of the final layout by path kind, beside release
+1.0's at the same period (run record Release 1.3 compact derivative; for
+release 1.0 the release run of 1.1, as in the speed grade's table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.0, 943 ps
+     - derivative, 943 ps
+   * - worst setup path of the level
+     - +35.6 ps, ``disp_ready`` to ``u_append.out_main``
+     - +35.7 ps, a constant bank to the camera subtraction
+   * - projection
+     - +39.8 ps
+     - +35.9 ps
+   * - constant banks to camera subtraction
+     - +38.1 ps
+     - +35.7 ps
+   * - cone test
+     - +38.5 ps
+     - +37.7 ps
+   * - view transform
+     - +39.6 ps
+     - +38.3 ps
+   * - tile tags
+     - +46.5 ps
+     - +60.5 ps
+   * - tile-bank read to the depth test
+     - +81.1 ps
+     - +94.1 ps
+   * - ``disp_ready`` to ``u_append.out_main``
+     - +35.6 ps
+     - +126.1 ps
+   * - hold at FF, both modes
+     - +7.6 ps
+     - +4.4 ps
+
+The datapath paths have 1 to 4 ps less slack than in release 1.0, in the
+fuller northwest, and the dispatch path has more, since synthesis for 943
+ps in LVT built it anew. No RTL change was needed. The power on the
+sustained workload is 59.5 mW against release 1.0's 60.6 mW, and the static
+IR drop 0.81% on ``VDD`` and 0.80% on ``VSS`` against 0.69% and 0.62%, both
+estimates on the SRAMs' typical-only models (whole sign-off run of the
+derivative).
+
+What changed from release 1.0: the patched RTL of release 1.1, synthesized
+in LVT for 943 ps; the box, given by the settings; the west in-flight SRAM
+flush with the west core edge and the rows in the pair's channel; the tile
+banks and spare groups moved with the smaller outline (the southwest
+groups into the in-flight channel); the west pins below the descriptors
+anchored at the notch and the descriptor pitch of 0.336 um; the placement
+density of 0.72; and the ECO stage's hold margin of 10 ps. Macro kinds,
+orientations and roles, the channel widths of the tile banks, pin edges,
+layers and order, the grid's layers, widths, pitches and offsets, the spare
+groups' kinds and number, the scan chains and the clock tree settings are
+release 1.0's.
+
 Verification
 ------------
 

@@ -225,3 +225,75 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631, 12,631 and 13,004
+   * - release 1.2, synthesis target 840 ps, after the scan reorder took clock inverters in links
+     - Scan reorder on a clock inverter
+     - tree stage passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - release 1.3 trial: LVT synthesis at 943 ps, compact box, placement and a global route of the placed design
+     - Release 1.3 compact derivative, Trial
+     - global route
+     - +17.1 at global route (before repair -18.0)
+     - 0 (before repair -36.4)
+     - not run
+     - 0
+     - not run
+     - 12,096
+   * - release 1.3 probe: placement density 0.66 in place of 0.72, scratch folder
+     - Release 1.3 compact derivative, Trial
+     - placement
+     - +21.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,099
+   * - release 1.3, first layout, ECO hold margin 5 ps; sign-off slack and electrical checks
+     - Release 1.3 compact derivative, First layout
+     - sign-off slack and electrical only
+     - +30.0
+     - 0
+     - +6.3
+     - 0
+     - 0 router markers
+     - not measured
+   * - release 1.3, first layout, ECO hold margin 10 ps; whole sign-off
+     - Release 1.3 compact derivative, First layout
+     - SIGNOFF FAIL on the frozen pin order
+     - +30.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 12,692
+   * - release 1.3, west pins anchored at the notch, ECO hold margin 10 ps; whole sign-off with the record
+     - Release 1.3 compact derivative, Final layout
+     - SIGNOFF PASS
+     - +35.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 12,783
+   * - release 1.3, ECO hold margin 14 ps derived on that layout; sign-off slack and electrical checks, layout check
+     - Release 1.3 compact derivative, Final layout
+     - sign-off slack and electrical only; layout check failed, northwest 70.0%
+     - +35.9
+     - 0
+     - +9.4
+     - 0
+     - 0 router markers
+     - 12,791
+   * - release 1.3 probe: placement density 0.64 with the ECO hold margin at 14 ps, scratch folder
+     - Release 1.3 compact derivative, Final layout
+     - layout check failed, northwest 70.0%
+     - +14.3 by the flow
+     - 0
+     - +14.0 by the flow
+     - 0
+     - 0 router markers
+     - 12,828
