@@ -255,7 +255,7 @@ Figures
 
 The final layout beside release 1.0's (measurements: ``scripts/measure.py``
 and the clock report on each routed DEF; sign-off: the derivative's whole
-sign-off run at commit ``3dfc10a`` and release 1.0's figures in
+sign-off run at commit ``7660596`` and release 1.0's figures in
 runs/signoff.csv):
 
 .. list-table::

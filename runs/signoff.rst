@@ -496,6 +496,97 @@ the clocks run at 10 ns, so setup is wide and hold equals ``func``'s.
 ``make grade-views-check`` then read the grade's views back against that
 run and passed, with every compared port 2.0 ps pessimistic at SS and FF.
 
+Release 1.3 level, ``ccu_compact``
+----------------------------------
+
+``signoff run signoff/ccu_compact.toml --record -j 12`` on the final layout
+of the compact derivative, built at commit ``7660596`` with the ECO stage's
+hold margin at 10 ps (run record Release 1.3 compact derivative), passed
+every check in 33 minutes and wrote the level's figures into
+runs/signoff.csv (commit ``3dfc10a``). The frozen check compares the layout
+with the release 1.1 routed DEF and finds its ports and the edge and order
+of its pins unchanged. The first layout's run had failed that check on 115
+pins, before the west pins were anchored at the notch.
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 401 s
+   PASS  slack        36 of 36 items passed, 333 s
+   PASS  power        4 of 4 items passed, 1318 s
+   PASS  mutants      2 of 2 items passed, 1502 s
+   PASS  drc          3 of 3 items passed, 1628 s
+   PASS  ir           2 of 2 items passed, 1638 s
+   PASS  clocks       16 of 16 items passed, 1938 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... synth_cells=76573 die_area_um2=38273 core_area_um2=36584 cell_area_um2=12783 wire_length_um=411596 power_mw=59.5302 period_ns=0.943 setup_slack_ns=0.035697 hold_slack_ns=0.004351 ...
+   SIGNOFF PASS ccu_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The five worst setup and hold endpoints of each mode and corner, from the
+run's timing tables (slack in ps, endpoint and startpoint):
+
+.. code-block:: text
+
+   func  SS setup     35.7  u_datapath.u_camera_sub.u_dy.sum_q[20]/D <- u_regs.g_bank[1].g_camera[1].value[29]/QN
+   func  SS setup     35.9  u_datapath.u_project.g_axis[0].u_lower.sum_q[15]/D <- u_datapath.u_project.g_axis[0].margin[14]/QN
+   func  SS setup     37.7  u_datapath.u_cone.u_e_zr.sum_q[15]/D <- u_datapath.u_camera_sub.u_dz.y[12]/QN
+   func  SS setup     38.2  u_datapath.u_cone.u_e_zr.sum_q[11]/D <- u_datapath.u_camera_sub.u_dz.y[15]/QN
+   func  SS setup     38.3  u_datapath.u_view.g_row[2].u_partial.sum_q[14]/D <- u_datapath.u_view.g_row[2].g_column[0].u_product.y[17]/QN
+   func  SS hold      25.9  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[16]/QN
+   func  SS hold      26.0  u_tile_tags.skid_head[19]/SI <- u_tile_tags.skid_head[39]/QN
+   func  SS hold      26.5  u_tile_tags.skid_head[13]/SI <- u_tile_tags.skid_head[14]/QN
+   func  SS hold      27.1  u_tile_tags.skid_head[18]/SI <- u_tile_tags.skid_head[12]/QN
+   func  SS hold      27.1  u_tile_tags.skid_head[11]/SI <- u_tile_tags.skid_head[37]/QN
+   func  TT setup    174.7  u_rst_sync.stage1/D <- rst_n
+   func  TT setup    219.1  u_append.out_main[21]/D <- disp_ready
+   func  TT setup    220.4  u_append.out_main[11]/D <- disp_ready
+   func  TT setup    222.4  u_append.out_main[4]/D <- disp_ready
+   func  TT setup    223.0  u_append.out_main[25]/D <- disp_ready
+   func  TT hold      15.2  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[16]/QN
+   func  TT hold      15.4  u_tile_tags.skid_head[19]/SI <- u_tile_tags.skid_head[39]/QN
+   func  TT hold      15.7  u_tile_tags.skid_head[13]/SI <- u_tile_tags.skid_head[14]/QN
+   func  TT hold      16.0  u_tile_tags.skid_head[11]/SI <- u_tile_tags.skid_head[37]/QN
+   func  TT hold      16.0  u_tile_tags.skid_head[18]/SI <- u_tile_tags.skid_head[12]/QN
+   func  FF setup    235.3  u_rst_sync.stage1/D <- rst_n
+   func  FF setup    265.0  u_append.out_main[21]/D <- disp_ready
+   func  FF setup    265.2  u_append.out_main[11]/D <- disp_ready
+   func  FF setup    266.6  u_append.out_main[4]/D <- disp_ready
+   func  FF setup    267.5  u_append.out_main[10]/D <- disp_ready
+   func  FF hold       4.4  u_intake.g_entry[0].stored[177]/D <- desc_data[177]
+   func  FF hold       6.2  u_tile_tags.fill_data_q[213]/D <- tile_fill_data[213]
+   func  FF hold       7.1  u_tile_tags.fill_data_q[9]/D <- tile_fill_data[9]
+   func  FF hold       8.4  u_tile_tags.fill_data_q[251]/D <- tile_fill_data[251]
+   func  FF hold       8.7  u_intake.g_entry[1].stored[189]/D <- desc_data[189]
+   shift SS setup   5181.1  u_tile_tags.ref_count[216]/D <- rst_n
+   shift SS setup   5181.4  u_tile_tags.ref_count[215]/D <- rst_n
+   shift SS setup   5182.1  u_tile_tags.ref_count[214]/D <- rst_n
+   shift SS setup   5182.5  u_tile_tags.ref_count[213]/D <- rst_n
+   shift SS setup   5182.7  u_regs.g_counter[2].u_counter_gate.u_cell/ENA <- rst_n
+   shift SS hold      25.9  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[16]/QN
+   shift SS hold      26.0  u_tile_tags.skid_head[19]/SI <- u_tile_tags.skid_head[39]/QN
+   shift SS hold      26.5  u_tile_tags.skid_head[13]/SI <- u_tile_tags.skid_head[14]/QN
+   shift SS hold      27.1  u_tile_tags.skid_head[18]/SI <- u_tile_tags.skid_head[12]/QN
+   shift SS hold      27.1  u_tile_tags.skid_head[11]/SI <- u_tile_tags.skid_head[37]/QN
+   shift TT setup   5406.4  u_regs.g_counter[2].u_counter_gate.u_cell/ENA <- rst_n
+   shift TT setup   5414.1  u_tile_tags.ref_count[216]/D <- rst_n
+   shift TT setup   5414.3  u_tile_tags.ref_count[215]/D <- rst_n
+   shift TT setup   5415.5  u_tile_tags.ref_count[214]/D <- rst_n
+   shift TT setup   5415.6  u_tile_tags.ref_count[213]/D <- rst_n
+   shift TT hold      15.2  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[16]/QN
+   shift TT hold      15.4  u_tile_tags.skid_head[19]/SI <- u_tile_tags.skid_head[39]/QN
+   shift TT hold      15.7  u_tile_tags.skid_head[13]/SI <- u_tile_tags.skid_head[14]/QN
+   shift TT hold      16.0  u_tile_tags.skid_head[11]/SI <- u_tile_tags.skid_head[37]/QN
+   shift TT hold      16.0  u_tile_tags.skid_head[18]/SI <- u_tile_tags.skid_head[12]/QN
+   shift FF setup   5535.0  u_regs.g_counter[2].u_counter_gate.u_cell/ENA <- rst_n
+   shift FF setup   5543.2  u_tile_tags.ref_count[216]/D <- rst_n
+   shift FF setup   5543.3  u_tile_tags.ref_count[215]/D <- rst_n
+   shift FF setup   5544.5  u_tile_tags.ref_count[48]/D <- rst_n
+   shift FF setup   5544.9  u_tile_tags.ref_count[214]/D <- rst_n
+   shift FF hold       4.4  u_intake.g_entry[0].stored[177]/D <- desc_data[177]
+   shift FF hold       6.2  u_tile_tags.fill_data_q[213]/D <- tile_fill_data[213]
+   shift FF hold       7.1  u_tile_tags.fill_data_q[9]/D <- tile_fill_data[9]
+   shift FF hold       8.4  u_tile_tags.fill_data_q[251]/D <- tile_fill_data[251]
+   shift FF hold       8.7  u_intake.g_entry[1].stored[189]/D <- desc_data[189]
+
 Release 1.2 run
 ---------------
 

@@ -19,7 +19,9 @@ in the release 1.1 run of both levels, see Release 1.1). Release 1.2 is a
 speed grade of release 1.1 at 870 ps (1.15 GHz), laid out anew on the same
 outline and pins and signed off as the level `ccu_1150` (SIGNOFF PASS in the
 run of commit `81a32ec` and in the release 1.2 run of all three levels, see
-Release 1.2). Releases 1.0, 1.0.1, 1.1 and 1.2
+Release 1.2). Release 1.3 is release 1.1's function at 943 ps on 85% of
+the box, laid out anew as the level `ccu_compact` (SIGNOFF PASS in the run
+of commit `7660596`, see Release 1.3). Releases 1.0, 1.0.1, 1.1 and 1.2
 are described under Releases.
 
 ## Targets and results
@@ -136,6 +138,52 @@ Figures of 1.2 come from the whole sign-off run of `ccu_1150` at commit
 (runs/grade.rst). Power and IR drop rest on the SRAMs' typical-only models,
 scaled to 3.25 and 2.17 mW for the faster clock, and are estimates.
 
+## Release 1.3
+
+Release 1.3 is release 1.1's function at 943 ps (1.06 GHz at SS) for a
+cluster that leaves the unit 85% of its box: an L of 169.56 x 225.72 um
+(38,273 um2, at most 38,350) with the L1 in the notch, every interface on
+its edge in release 1.1's order. It is the patched RTL of release 1.1,
+synthesized anew in LVT and laid out anew under its own settings file
+`flow/ccu_compact.mk` through the shared flow scripts, as the level
+`ccu_compact` (Quetta-CCU specification, Release 1.3 compact derivative).
+The west in-flight SRAM stands flush with the west core edge so that the
+pair's channel holds rows, and the west pins below the descriptors keep
+release 1.1's place against the notch pins. It does not drop into release
+1.1's place: the level above gives it the smaller place and reconnects its
+pins and straps (integration notes, Compact derivative).
+
+![routed layout of the compact derivative](runs/ccu_compact.png)
+
+| target | specification | 1.0 (`ccu`) | 1.1 (`ccu_eco1`) | 1.2 (`ccu_1150`, 870 ps) | 1.3 (`ccu_compact`) | from |
+|---|---|---|---|---|---|---|
+| core clock at SS, both modes | the level's period | +35.6 ps | +22.4 ps | +21.4 ps | +35.7 ps | sign-off slack |
+| hold at FF, both modes | 0 | +7.6 ps | +7.6 ps | +7.1 ps | +4.4 ps | sign-off slack |
+| box | at most 38,350 um2 for 1.3 | 45,117 um2 | 45,117 um2 | 45,117 um2 | 38,273 um2, 169.56 x 225.72 um | sign-off goals |
+| utilization over the L | 53% for 1.0, the box's own for 1.3 | 53.03% at the floorplan | | | 62.82% at the floorplan against 63%, 68.11% routed | layout check |
+| density per quadrant, routed | under 70% | 56.6%, 55.6%, 46.0% | | | 69.5%, 66.3%, 52.4% (69.99%, 67.0%, 53.1% with taps) | scripts/measure.py, layout check |
+| hit throughput | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | 1.0000 | bench run test=all_hits |
+| sustained throughput | 0.8 cluster a cycle | 0.9989 | 0.9989 | 0.9989 | 0.9989 | bench run test=workload |
+| cells, locked at 100,000 | | 84,916 routed | 84,916 routed | 88,961 routed | 85,600 routed, 76,573 synthesized | scripts/measure.py, sign-off size |
+| SLVT share | at most 35% of cells | 15.2% | 15.2% | 17.1% | 9.5% placed, 10.5% after the tree, 10.3% routed | flow stages, scripts/measure.py |
+| hold buffers | | 3,344 | 3,344 | 2,916 | 3,062 | routed DEF |
+| clock skew and latency, `clk` at SS | | 23.4 ps, 244.6 to 268.0 ps | | 23.0 ps | 24.4 ps, 249.1 to 273.5 ps | scripts/clock_report.py |
+| clock-network slew, every pin, SS, TT, FF, both modes | 50 ps | 47.0 ps | | 45.8 ps | 48.3 ps, at SS | scripts/clock_report.py |
+| static IR drop | 2% per rail | 0.69% `VDD`, 0.62% `VSS` (estimate) | | 0.75%, 0.77% (estimate) | 0.81% `VDD`, 0.80% `VSS` (estimate) | sign-off ir |
+| power, sustained workload | | 60.6 mW (estimate) | 60.6 mW (estimate) | 64.8 mW (estimate) | 59.5 mW, 32.0 mW of it in the SRAMs (estimate) | sign-off power |
+| interface | release 1.1's ports and pin order | | | | unchanged, checked against release 1.1 | sign-off frozen, `make compact-lef-check` |
+| equivalence with the RTL | proved | placed netlist | ECO netlist | placed and final netlists | placed and final netlists, with the patched RTL | `make compact-equiv-placed compact-equiv` |
+| scan | full scan, chains 0 to 14 within one flop | 983 or 984 | 984, chain 14 983 | 984, chain 14 983 | 984, chain 14 983; 86 on `pclk` | scan shift simulation, layout check |
+| coverage | 90% of lines and branches | 99.1%, 97.5% | 99.1%, 97.5% | 99.1%, 97.5% | 99.1%, 97.5% | sign-off coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+
+Figures of 1.3 come from the whole sign-off run of `ccu_compact` at commit
+`7660596` (runs/signoff.rst, Release 1.3 level), whose layout the release
+run of commit `9df50ac` rebuilt unchanged (routed DEF SHA-256
+`f006e75e00850ba8`), and from the derivative's record (runs/compact.rst).
+Power and IR drop rest on the SRAMs' typical-only models and are
+estimates.
+
 ## Status
 
 Closed: the specification (doc/), the reference model and rounding check,
@@ -163,6 +211,19 @@ with its hold repair in the ECO stage, its equivalence (placed and final
 netlists), views, views check and own checks; the LEF comparison with 1.1
 (seen to fail on four edited copies); and the whole sign-off of
 `ccu_1150`.
+
+Release 1.3: the scan reorder's fault on a clock inverter in a scan link,
+fixed in the reorder, with the 840 ps grade build passing the tree stage
+(`make grade-840-cts`, runs/scan_reorder.rst); the release 1.2 views and
+routed DEF added to the released record; the derivative's settings file
+with its box, utilization target, placement density, in-flight arrangement
+and pin anchor, shown to rerun only the derivative's stages when edited;
+its design file and sign-off configuration; the trial with its congestion
+map; the layout with its ECO stage; equivalence of the placed and final
+netlists; views; own checks (layout check, measurements, clock report,
+reset and scan simulations); the LEF comparison with 1.1 (seen to fail on
+ten edited copies); review rows H1 to H6; and the whole sign-off of
+`ccu_compact`.
 
 Open, each with its record:
 
@@ -204,10 +265,16 @@ Open, each with its record:
   made, because both paths meet 870 ps with +53.1 and +33.8 ps
   (runs/grade.rst). The ECO stage's hold margin of 7 ps rests on the 2 ps
   by which sign-off read four descriptor inputs below the flow's
-  extraction on this layout; it was not derived for other layouts. A
-  build with the synthesis target at 840 ps stopped in the tree stage's
-  scan reorder ("the chain forks or breaks after 984 flops"), not
-  investigated.
+  extraction on this layout; it was not derived for other layouts.
+- Release 1.3: the northwest quadrant is at the layout check's 70% limit
+  (69.99% with taps) and above the plan's aim of about 65% routed. The hold
+  margin script derives 14 ps on the final layout, but the hold buffers of
+  14 ps take the northwest to 70.0%, over the limit, so the ECO stage keeps
+  the 10 ps derived on the first layout and sign-off reads +4.4 ps of hold.
+  Moving logic out of the northwest was not tried (runs/compact.rst). The
+  congestion map is an estimate from the global route's guides without the
+  supply grid. The derivative's bench is `ccu_eco1`'s twelve runs, and its
+  surviving mutant is the clock-gate inversion of the other levels.
 
 ## Releases
 
@@ -244,37 +311,50 @@ at both levels, `ccu` and `ccu_eco1`, the rounding check and the unit tests,
 the flow through placement with its gate checks, the layout check,
 equivalence of the placed netlist with the RTL, the early sign-off run on
 the placed DEF, and the reset and scan simulations. For the speed grade
-`ccu_1150` it runs sign-off's lock and design checks, the grade's synthesis
-and placement, the layout check, equivalence of its placed netlist with the
-patched RTL and the early sign-off run on its placed DEF. It takes about
-15 minutes on a fresh clone.
+`ccu_1150` and the compact derivative `ccu_compact` it runs sign-off's lock
+and design checks, each level's synthesis and placement, the layout check,
+equivalence of its placed netlist with the patched RTL and the early
+sign-off run on its placed DEF. The parts run three at a time, each in its
+own build folder, once the patched tree is built. With `.ci/run` and an
+empty HOME it passed in 17.5 minutes on a fresh clone of `67641dc`, with a
+sign-off run of 12 threads beside it, so no part moved to `make signoff`.
 
-`make signoff` rebuilds synthesis, layout, clock tree, routing, ECO, fill,
-GDS and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, and a stand-alone SDC for each mode and corner), runs the
-clock report, the layout measurements, the reset and scan simulations on
-the routed netlist, and the whole sign-off, which takes about an hour. It
-then does the same for release 1.1: the patched tree and its synthesis, the
-ECO stage on the released database, equivalence of the ECO netlist, the 1.1
-views (`make eco1-handoff`), the project's checks on the ECO layout
-(`make eco1-checks`) and the whole sign-off of `ccu_eco1`. Last comes the
-speed grade: its synthesis and flow under `flow/ccu_1150.mk`, equivalence
-of its final netlist, its views (`make grade-handoff`), its own checks
-(`make grade-checks`: clock report, measurements, reset and scan
-simulations, layout check) and the whole sign-off of `ccu_1150`.
+`make signoff` rebuilds and checks the four levels side by side, three
+makes of four threads each, and then runs their whole sign-offs one after
+another, since each needs most of the memory. Release 1.0: synthesis,
+layout, clock tree, routing, ECO, fill, GDS and the hand-off views
+(`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and a
+stand-alone SDC for each mode and corner), the clock report, the layout
+measurements and the reset and scan simulations on the routed netlist.
+Release 1.1, after it: the patched tree and its synthesis, the ECO stage on
+the released database, equivalence of the ECO netlist, the 1.1 views
+(`make eco1-handoff`) and the project's checks on the ECO layout
+(`make eco1-checks`). The speed grade: its synthesis and flow under
+`flow/ccu_1150.mk`, equivalence of its final netlist, its views
+(`make grade-handoff`) and its own checks (`make grade-checks`). The
+compact derivative: its synthesis and flow under `flow/ccu_compact.mk`,
+equivalence of its final netlist, its views (`make compact-handoff`) and its
+own checks (`make compact-checks`: clock report, measurements, reset and
+scan simulations, layout check). Then come the whole sign-offs of `ccu`,
+`ccu_eco1`, `ccu_1150` and `ccu_compact`.
 `make signoff SIGNOFF_FLAGS=--release` is the release run, and
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
 the figures. `make views-check` reads the hand-off LEF, Liberty and
 per-corner SDC back as a black box against the last sign-off run, and
-`make eco1-views-check` the 1.1 views against the last run of `ccu_eco1`,
-and `make grade-views-check` the grade's against the last run of
-`ccu_1150`. `make grade-lef-check` compares the grade's abstract with
-1.1's, and `make released-check` the 1.0 and 1.1 views and routed DEFs with
-the sums in runs/released_views.sha256. Other
-targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
+`make eco1-views-check`, `make grade-views-check` and
+`make compact-views-check` the views of the other levels against their
+last runs. `make grade-lef-check` compares the grade's abstract with
+1.1's, `make compact-lef-check` the derivative's with 1.1's by pin edges
+and order and supply straps, and `make released-check` the 1.0, 1.1 and
+1.2 views and routed DEFs with the sums in runs/released_views.sha256.
+Other targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
 `make cases`, `make unit`, `make model` (Murphi models, outside CI),
 `make eco-tree`, `make eco-unit`, `make eco-selftest`, `make grade-kinds`,
-`make grade-picture`, `make grade-lef-selftest`, `make released-check-selftest`,
+`make grade-picture`, `make grade-lef-selftest`, `make grade-840-cts`,
+`make compact-kinds`, `make compact-trial` (global route of the placed
+design and its congestion map), `make compact-trial-picture`,
+`make compact-picture`, `make compact-hold-margin`,
+`make compact-lef-selftest`, `make released-check-selftest`,
 `make eco1-equiv-selftest`, `make eco1-layout-check` and `make eco1-picture`.
 
 ## Tools
@@ -294,10 +374,10 @@ the speed grade's picture) are also used.
 | model/ | the reference model, case generator, rounding check and Murphi models |
 | tests/ | cases from the model, unit tests, scan and reset simulations |
 | constraints/ | SDC for the modes `func` and `shift`, of release 1.0 and of the speed grade |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts; the speed grade's settings (`ccu_1150.mk`) and rules |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts; the speed grade's and the compact derivative's settings (`ccu_1150.mk`, `ccu_compact.mk`) and rules |
 | scripts/ | the layout check, measurements, clock report and layout picture |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, arithmetic, workload, protocol models, review, integration notes |
-| eco/ | release 1.1: the patch to the frozen tree, the level's design file and its make rules; the speed grade's design file |
+| eco/ | release 1.1: the patch to the frozen tree, the level's design file and its make rules; the design files of the speed grade and the compact derivative |
 | runs/ | the run table, run records and the sign-off figures |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
