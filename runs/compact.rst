@@ -250,6 +250,18 @@ The final layout holds 3,062 hold buffers (cells that the hold repair of
 the tree, route and ECO stages named), against release 1.0's 3,344 and
 release 1.2's 2,916, counted the same way in their routed DEFs.
 
+Settings file in the sums
+-------------------------
+
+Every derivative stage and its synthesis record sum ``flow/ccu_compact.mk``,
+and no other level's does. With every level built and up to date, one line
+of that file was edited (a comment). ``make finish eco1-layout
+grade-layout`` then reported every stage of releases 1.0 and 1.2 and the
+release 1.1 ECO stage up to date, and ``make compact-layout`` synthesized
+the derivative and laid it out again from the floorplan on (floorplan 1 s,
+placement 36 s, tree 47 s, route 45 s, ECO 19 s, finish 21 s). The edit
+was then taken back and the derivative built once more.
+
 Figures
 -------
 
