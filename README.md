@@ -316,7 +316,7 @@ and design checks, each level's synthesis and placement, the layout check,
 equivalence of its placed netlist with the patched RTL and the early
 sign-off run on its placed DEF. The parts run three at a time, each in its
 own build folder, once the patched tree is built. With `.ci/run` and an
-empty HOME it passed in 17.5 minutes on a fresh clone of `67641dc`, with a
+empty HOME it passed in 17.3 minutes on a fresh clone of `11ae70f`, with a
 sign-off run of 12 threads beside it, so no part moved to `make signoff`.
 
 `make signoff` rebuilds and checks the four levels side by side, three
