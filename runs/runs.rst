@@ -297,3 +297,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0 router markers
      - 12,828
+   * - release 1.3, make signoff with the release bars from a clean checkout with the lock beside it, all four levels, then the views checks, LEF comparisons and the released views
+     - whole sign-off runs, Release 1.3 run
+     - SIGNOFF PASS at ``ccu``, ``ccu_eco1``, ``ccu_1150`` and ``ccu_compact``, checks passed
+     - +35.6, +22.4, +21.4 and +35.7
+     - 0
+     - +7.6, +7.6, +7.1 and +4.4
+     - 0
+     - 0
+     - 12,631, 12,631, 13,004 and 12,783

@@ -619,3 +619,39 @@ grade-views-check grade-lef-check`` then passed:
    views check: PASS, 0 failures
    views check: PASS, 0 failures
    lef: build/ccu_1150/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef
+
+Release 1.3 run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of
+``9df50ac`` at /work/rel-1.3, with the locked files beside it, built the
+four levels side by side and signed them off one after another, in
+197 minutes. The routed DEFs of releases 1.0, 1.1 and 1.2 came out
+with SHA-256 ``9fc7d255c2a9ab1b``, ``4c2e01807ff6a2df`` and
+``a217f2e0d821343d``, and the derivative's with ``f006e75e00850ba8``, the
+layout of its whole sign-off run. The project's checks on each layout
+passed before the sign-offs (clock report, measurements, reset and scan
+simulations, equivalence of the ECO netlist and of the final netlists of the
+grade and the derivative, layout checks). The lock check passed on every
+level.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_1150: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In that clone, ``make released-check views-check eco1-views-check
+grade-views-check grade-lef-check compact-lef-check compact-lef-selftest``
+and ``make compact-views-check`` then passed:
+
+.. code-block:: text
+
+   views: 36 of 36 files as recorded in runs/released_views.sha256
+   views check: PASS, 0 failures
+   views check: PASS, 0 failures
+   views check: PASS, 0 failures
+   views check: PASS, 0 failures
+   lef: build/ccu_1150/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef
+   lef: build/ccu_compact/handoff/ccu.lef has the pins, pin order and supply straps of build/eco1/handoff/ccu.lef on its own box

@@ -21,7 +21,8 @@ outline and pins and signed off as the level `ccu_1150` (SIGNOFF PASS in the
 run of commit `81a32ec` and in the release 1.2 run of all three levels, see
 Release 1.2). Release 1.3 is release 1.1's function at 943 ps on 85% of
 the box, laid out anew as the level `ccu_compact` (SIGNOFF PASS in the run
-of commit `7660596`, see Release 1.3). Releases 1.0, 1.0.1, 1.1 and 1.2
+of commit `7660596` and in the release 1.3 run of all four levels, see
+Release 1.3). Releases 1.0, 1.0.1, 1.1 and 1.2
 are described under Releases.
 
 ## Targets and results
@@ -284,6 +285,7 @@ Open, each with its record:
 | 1.0.1 | tag `v1.0.1`, the commit that adds this row to `b294e191258dfa05c0c38706697879cc6e4944a6` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `b294e191258dfa05c0c38706697879cc6e4944a6`: SIGNOFF PASS, 29 checks passed, in 52 minutes with the rebuild; `make views-check` then passed | the same layout (routed DEF SHA-256 9fc7d255c2a9ab1b) with new timing views: each port's Liberty arcs moved to the block's own slack less 2 ps, the output arcs' load dependence derated, one stand-alone SDC for each mode and corner carrying the mean clock arrivals, the LEF's clocks USE CLOCK; the views' extraction and port timing now run as sign-off's |
 | 1.1 | tag `v1.1`, the commit that adds this row to `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab`: SIGNOFF PASS for `ccu` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b unchanged) and for `ccu_eco1` (30 checks, record included), the project's checks on both layouts passed, in 85 minutes with the rebuild; `make views-check` and `make eco1-views-check` then passed | bit 56 of the dispatch entry carries the constant bank, made on the 1.0 layout with 32 spare cells in metal (M1 to M7) alone; the patch to the frozen tree with its tests; the ECO stage and its own checks; the views of 1.1 (`make eco1-handoff`) |
 | 1.2 | tag `v1.2`, the commit that adds this row to `24d970364d892a7e8ae47998f359b7888c05d2bb` | `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of `24d970364d892a7e8ae47998f359b7888c05d2bb`: SIGNOFF PASS for `ccu` (28 checks, routed DEF SHA-256 9fc7d255c2a9ab1b), `ccu_eco1` (29 checks, ECO DEF 4c2e01807ff6a2df) and `ccu_1150` (29 checks, routed DEF a217f2e0d821343d), the project's checks on all three layouts passed, in 153 minutes with the rebuild; `make released-check views-check eco1-views-check grade-views-check grade-lef-check` then passed (the 1.0 and 1.1 views and DEFs equal all 24 recorded sums) | the 1.15 GHz speed grade `ccu_1150`: release 1.1's RTL laid out anew at 870 ps on the same outline, pins and supply grid, with its settings file, constraints, sign-off level, views and their check, the LEF comparison with 1.1; the shared stages that take each level's constraint files and settings |
+| 1.3 | tag `v1.3`, the commit that adds this row to `9df50ace57ddb345966e722015d86d2af718c0d3` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `9df50ace57ddb345966e722015d86d2af718c0d3` with the lock beside it: SIGNOFF PASS for `ccu` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b), `ccu_eco1` (30 checks, ECO DEF 4c2e01807ff6a2df), `ccu_1150` (30 checks, routed DEF a217f2e0d821343d) and `ccu_compact` (30 checks, routed DEF f006e75e00850ba8), lock included, the project's checks on all four layouts passed, in 197 minutes with the rebuild; `make released-check views-check eco1-views-check grade-views-check compact-views-check grade-lef-check compact-lef-check compact-lef-selftest` then passed (the 1.0, 1.1 and 1.2 views and DEFs equal all 36 recorded sums) | the compact derivative `ccu_compact`: release 1.1's RTL laid out anew at 943 ps on 85% of the box, with its settings file, sign-off level, views and their check, the LEF comparison for a derivative; the scan reorder's fix for clock inverters in scan links; levels built side by side in `make signoff` and CI parts three at a time |
 
 Each release run rebuilt everything from the checkout to the routed DEF that
 the closure run of `1395a3a` signed off, and compared its figures with
@@ -297,8 +299,11 @@ level's configuration. The 1.2 run rebuilt all three levels from the
 checkout and compared each with its own rows of runs/signoff.csv; the
 lock check is not applicable in a clone that has no locked files beside
 it, and passes in the working checkout. `v1.2` adds to the commit of its
-release run this row, run records and documentation. What stays open is
-listed under Status.
+release run this row, run records and documentation. The 1.3 run was made
+in a clean clone with the locked files beside it, so its lock check passed
+on every level, rebuilt all four levels and compared each with its own rows
+of runs/signoff.csv. `v1.3` adds to the commit of its release run this row,
+run records and documentation. What stays open is listed under Status.
 
 ## Running
 
