@@ -161,7 +161,7 @@ signoff-run-ccu:
 signoff-ccu: levels-ccu
 	$(MAKE) --no-print-directory signoff-run-ccu
 
-# the hand-off views and routed layouts of releases 1.0, 1.1 and 1.2, against their record
+# the hand-off views and routed layouts of releases 1.0 to 1.3, against their record
 RELEASED_RECORD = runs/released_views.sha256
 RELEASED_SELFTEST_DIR = $(BUILD_DIR)/released-selftest
 
