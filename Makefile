@@ -33,8 +33,10 @@ sizes: $(SIZES_DIR)/sizes.txt
 -include flow/eco1.mk
 -include flow/grade.mk
 -include flow/compact.mk
+-include flow/lp.mk
 include tests/tests.mk
 include eco/eco.mk
+include eco/lp.mk
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/ccu.toml
