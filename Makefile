@@ -37,6 +37,7 @@ sizes: $(SIZES_DIR)/sizes.txt
 include tests/tests.mk
 include eco/eco.mk
 include eco/lp.mk
+include eco/lp_unit.mk
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/ccu.toml
