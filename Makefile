@@ -38,6 +38,7 @@ include tests/tests.mk
 include eco/eco.mk
 include eco/lp.mk
 include eco/lp_unit.mk
+include tests/lockstep/lockstep.mk
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/ccu.toml
@@ -62,13 +63,15 @@ model:
 	bash model/murphi/run.sh
 
 # continuous integration: function, also of the ECO level, rounding, layout through placement, equivalence,
-# early sign-off, and the lock, design and flow through placement of the speed grade and the compact derivative
+# early sign-off, the lock, design and flow through placement of the speed grade and the compact derivative,
+# and the function, unit tests, cycle-by-cycle comparison and flow through placement of the low-power version
 # The parts run three at a time, each with its own build folder, once the patched tree that several of them
 # read is built. The output of each part is kept together.
-CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact
+CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact ci-lp
 
 ci:
 	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory lp-tree
 	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_PARTS)
 
 ci-function:
@@ -127,19 +130,21 @@ views-check:
 	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
 
 # the whole sign-off of every level: release 1.0's layout, the change of release 1.1 on it, the speed
-# grade of release 1.2 and the compact derivative of release 1.3
+# grade of release 1.2, the compact derivative of release 1.3 and the low-power version of release 1.4
 # The levels are built and checked side by side, three makes of four threads each, since release 1.1
-# starts from release 1.0's database. The sign-off runs follow one at a time, each of which needs
+# starts from release 1.0's database, and the low-power version follows the compact derivative. The sign-off runs follow one at a time, each of which needs
 # most of the memory.
 .PHONY: levels-ccu signoff-ccu signoff-run-ccu side-ccu side-1150 side-compact
 
 signoff:
 	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory lp-tree
 	$(MAKE) --no-print-directory -j 3 side-ccu side-1150 side-compact
 	$(MAKE) --no-print-directory signoff-run-ccu
 	$(MAKE) --no-print-directory signoff-run-eco1
 	$(MAKE) --no-print-directory signoff-run-1150
 	$(MAKE) --no-print-directory signoff-run-compact
+	$(MAKE) --no-print-directory signoff-run-lp
 
 side-ccu:
 	$(MAKE) --no-print-directory -j 1 levels-ccu levels-eco1
@@ -148,7 +153,7 @@ side-1150:
 	$(MAKE) --no-print-directory -j 1 levels-1150
 
 side-compact:
-	$(MAKE) --no-print-directory -j 1 levels-compact
+	$(MAKE) --no-print-directory -j 1 levels-compact levels-lp
 
 # the routed layout, its views and the project's own checks
 levels-ccu: handoff

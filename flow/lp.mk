@@ -73,6 +73,7 @@ lp-picture: lp-layout
 .PHONY: levels-lp signoff-run-lp
 
 levels-lp: lp-equiv lp-handoff lp-checks
+	$(MAKE) --no-print-directory lp-lockstep-netlist NETLIST=$(LP_BACKEND_DIR)/ccu_final.v
 
 signoff-run-lp:
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu_lp
@@ -80,14 +81,17 @@ signoff-run-lp:
 signoff-lp: levels-lp
 	$(MAKE) --no-print-directory signoff-run-lp
 
-# continuous integration: the level's function checks (its RTL differs from release 1.1's), its flow
-# through placement, equivalence and early sign-off
+# continuous integration: the level's function checks (its RTL differs from release 1.1's), its unit
+# tests, the cycle-by-cycle comparison with release 1.1, its flow through placement, equivalence and
+# early sign-off
 lp-early: lp-place
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_LAYOUT_DIR)/ccu_placed.def --out $(BUILD_DIR)/signoff/ci-early-lp
 
 ci-lp: lp-equiv-placed lp-early
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function-lp
 	$(lp_make) layout-check
+	$(MAKE) --no-print-directory lp-unit
+	$(MAKE) --no-print-directory lp-lockstep
 
 # the level's abstract against release 1.1's: size, every pin's layer and shapes, supply pins
 lp-lef-check:
