@@ -14,5 +14,9 @@ SDC_COMMON = constraints/ccu_common.sdc
 SYNTH_PERIOD_PS = 943
 SYNTH_VTS = LVT
 
-# hold repair of the ECO stage on the routed database
-export ECO_HOLD_MARGIN = 10
+# The ECO stage repairs hold on the routed database to 9 ps, the figure that
+# make lp-hold-margin derived on this level's first layout: the flow's
+# extraction read hold at FF up to 3.8 ps better than sign-off on the same
+# pins (an in-flight SRAM data input), and the tree and route stages aim for
+# 5 ps.
+export ECO_HOLD_MARGIN = 9

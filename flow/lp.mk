@@ -11,7 +11,7 @@ LP_HANDOFF_DIR = $(LP_DIR)/handoff
 lp_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(LP_SETTINGS) RTL="$(lp_rtl)"
 
 .PHONY: lp-synth lp-place lp-kinds lp-trial lp-layout lp-equiv lp-equiv-placed lp-handoff lp-checks \
-	lp-layout-check lp-views-check lp-lef-check lp-picture lp-early lp-hold-margin lp-power signoff-lp ci-lp
+	lp-layout-check lp-views-check lp-lef-check lp-picture lp-early lp-hold-margin lp-power signoff-lp ci-lp lp-equiv-release
 
 lp-synth: lp-tree
 	$(lp_make) level-check
@@ -96,3 +96,8 @@ ci-lp: lp-equiv-placed lp-early
 # the level's abstract against release 1.1's: size, every pin's layer and shapes, supply pins
 lp-lef-check:
 	python3 scripts/compare_lef.py $(ECO1_HANDOFF_DIR)/ccu.lef $(LP_HANDOFF_DIR)/ccu.lef
+
+# release 1.1's RTL against the power patch's synthesized netlist, as far as the check decides
+lp-equiv-release: lp-synth
+	$(lp_make) -o $(LP_DIR)/synth/ccu.v equiv RTL="$(eco1_rtl)" NETLIST=$(LP_DIR)/synth/ccu.v \
+	  EQUIV_DIR=$(LP_DIR)/synth/equiv-release
