@@ -14,6 +14,11 @@ SDC_COMMON = constraints/ccu_common.sdc
 SYNTH_PERIOD_PS = 943
 SYNTH_VTS = LVT
 
+# The tree is built to 45 ps of slew. Built to the 50 ps limit, the weak
+# gate of the intake's output register drove three tree buffers up to 52 ps
+# at SS on the routed layout.
+export LEVEL_CLOCK_SLEW_TARGET = 45
+
 # The ECO stage repairs hold on the routed database to 9 ps, the figure that
 # make lp-hold-margin derived on this level's first layout: the flow's
 # extraction read hold at FF up to 3.8 ps better than sign-off on the same

@@ -68,21 +68,19 @@ set dbu [$block getDbUnitsPerMicron]
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers and costs hold buffers. Their clock pins are hung on
 # register leaves once the tree stands. An SRAM behind a clock gate of its
-# own keeps the gate, and the gate's clock pin is taken off in its place.
+# own stays on it, and the tree clocks the gate as it clocks the registers'
+# gates. Hung on a leaf afterwards, the gate saw 55 ps of slew at SS.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm $sram_clock_pin]
     set driver [[$pin getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set gate [$driver getInst]
-      set gate_pin [$gate findITerm CLK]
-      lappend sram_clocks [list $inst [$gate_pin getNet] $gate]
-      $gate_pin disconnect
-    } else {
-      lappend sram_clocks [list $inst [$pin getNet] ""]
-      $pin disconnect
+      puts "cts: [$inst getName]/$sram_clock_pin stays behind [[$driver getInst] getName]"
+      continue
     }
+    lappend sram_clocks [list $inst [$pin getNet]]
+    $pin disconnect
   }
 }
 
@@ -92,11 +90,11 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
+set_max_transition -clock_path $clock_slew_target [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-  -max_skew $max_skew -max_sink_slew $clock_slew_limit
+  -max_skew $max_skew -max_sink_slew $clock_slew_target
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own, a twin of an ungated leaf buffer of its
@@ -146,7 +144,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach entry $sram_clocks {
-  lassign $entry inst old_net gate
+  lassign $entry inst old_net
   set root [[lindex [$old_net getBTerms] 0] getName]
   set pin [$inst findITerm $sram_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -171,18 +169,6 @@ foreach entry $sram_clocks {
   }
 
   lassign $best tree_net twin tap_x tap_y
-
-  # a gated SRAM's clock gate stands where the buffer would
-  if {$gate ne ""} {
-    [$gate findITerm CLK] connect $tree_net
-    [[$gate findITerm GCLK] getNet] setSigType CLOCK
-    $gate setLocation [expr {round(($tap_x + $pin_x) / 2)}] [expr {round(($tap_y + $pin_y) / 2)}]
-    $gate setPlacementStatus PLACED
-    puts [format "cts: %s/%s behind %s, fed from %s (%s's input) %.1f um away" [$inst getName] $sram_clock_pin \
-      [$gate getName] [$tree_net getName] [$twin getName] [expr {$best_distance / double($dbu)}]]
-    continue
-  }
-
   set name [string map {. _} [$inst getName]]
   set buffer [odb::dbInst_create $block [$twin getMaster] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]

@@ -84,6 +84,8 @@ set spare_group {
 # Every pin of the clock network, sinks included, is held to this slew at
 # every corner. The tree stage builds to it and the clock report judges it.
 set clock_slew_limit 50
+# slew that the tree stage builds to, where a level needs more margin
+set clock_slew_target $clock_slew_limit
 
 # threshold voltage
 # The placement and tree stages stop when more cells than this share, in
@@ -123,7 +125,7 @@ set clock_layer_max M7
 # environment, as LEVEL_ and the name in capitals. The layout check reads
 # them the same way.
 set level_names {die_width die_height target_utilization place_density region_density_limit inflight_west_flush
-  tile_channel tile_fill_rows west_pin_anchor}
+  tile_channel tile_fill_rows west_pin_anchor clock_slew_target}
 foreach name $level_names {
   if {[info exists ::env(LEVEL_[string toupper $name])]} {
     set $name $::env(LEVEL_[string toupper $name])
