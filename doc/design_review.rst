@@ -404,3 +404,94 @@ compact derivative). H6 was found while the derivative was signed off.
      - Sign-off's frozen check of ``ccu_compact`` passes on ports and pin
        order against the release 1.1 routed DEF. The first layout's run is
        in the run record.
+
+Release 1.4
+-----------
+
+Rows I1 to I5 come from the review of the release 1.4 plan, a low-power
+version of release 1.1 at 943 ps that drops into release 1.1's place as the
+level ``ccu_lp`` (Quetta-CCU specification, Release 1.4 low-power version).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - I1
+     - ``ccu_clock_gate`` is an ICGx1. Into the SRAM's 25 fF clock pin at
+       40 ps of input slew it gives about 290 ps of slew at SS, past the
+       flow's 50 ps, sign-off's clock-pin limit and the SRAM model's 227 ps,
+       and about 110 ps more latency than release 1.1's twin leaf buffer,
+       which lands on the 50 ps hold of 572 SRAM inputs at FF. The tree
+       stage also hung SRAM clock pins only from buffer chains.
+     - serious
+     - Each SRAM wrapper holds an ICGx8DC (``ccu_sram_clock_gate``) where
+       the twin buffer stood, fed from the tree as an ungated leaf; the
+       tree stage takes off and hangs back the gate's clock pin of a gated
+       SRAM.
+     - Clock report of the final layout, every clock pin at SS, TT and FF in
+       both modes: worst slew 43.2 ps at SS, SRAM gates' clock pins 9.4 to
+       40.9 ps and SRAM clock pins 21.5 to 24.6 ps at SS, SRAM clocks within
+       -4.8 to +9.4 ps of the registers' mean at every corner. Hung on a
+       leaf after the tree, as the plan first had it, the gates saw up to
+       57 ps, so the tree now clocks each gate as a leaf (run record Release
+       1.4 low-power version). Sign-off clocks, electrical and slack of
+       ``ccu_lp`` pass, hold +9.1 ps at FF, the worst SRAM input +16.7 ps.
+   * - I2
+     - Dropping the valid bit of a cone-culled descriptor at stage 17 would
+       leave the shadow bank busy when a frame's last descriptor fails the
+       cone test, change STATUS, ``apb_pslverr`` and ``desc_ready`` behind a
+       held head, and lose a frame start's marker.
+     - serious
+     - Valid, meta and the cone flag move through all 32 stages; only the
+       data-register gates of stages 17 to 32 take
+       ``valid && !stall && !cone_flag``.
+     - ``make lp-lockstep``: every output equal to release 1.1's at every
+       ``clk`` and ``pclk`` edge of the twelve runs, on the RTL and on the
+       final netlist. The locked bench and sign-off's coverage and mutants
+       of ``ccu_lp`` pass. The data gates are open in 49.3% of the
+       workload's cycles against 68.3% for the stage gates.
+   * - I3
+     - Nothing checked that every port shows release 1.1's value in every
+       cycle. A ``desc_ready`` or ``tile_req_valid`` one cycle off passes
+       the locked bench, and the equivalence check may not decide with the
+       clock gates changed.
+     - serious
+     - A project check runs the locked bench's twelve runs on release 1.1's
+       RTL and compares every output of the power patch's RTL, or of the
+       final netlist, at every ``clk`` and ``pclk`` edge
+       (``make lp-lockstep``, ``make lp-lockstep-netlist``).
+     - Passes 12 of 12 runs on the power patch's RTL (CI) and on the final
+       netlist (``make signoff``). ``make lp-lockstep-selftest`` fails a
+       copy whose ``disp_valid`` is one cycle late ("disp_valid differs at
+       1597 edges") while the bench still passes it. Equivalence of
+       release 1.1's RTL with the patch's netlist ends NOT-EQUIVALENT at the
+       six gated SRAM clock pins (tools notes, Equivalence).
+   * - I4
+     - The fill register drives the 256 SRAM data inputs through wires
+       alone, so moving its clock earlier to save hold buffers moves the
+       hold need onto the SRAM inputs, and sign-off holds port registers
+       within 5% of the period or 30 ps of the mean.
+     - minor
+     - The hold lever is the choice of cell; a clock arrival moves only
+       where the next path has the minimum delay to spare and within
+       sign-off's window.
+     - No clock arrival was moved. The repair takes the kit's RVT delay
+       cells: 3,174 hold buffers against release 1.1's 3,344, 0.27 mW on
+       the workload. Sign-off hold +9.1 ps at FF, port skew at most 10.4 ps
+       against sign-off's window.
+   * - I5
+     - ``u_append.out_main`` and ``out_spare`` are enable flops behind
+       ``disp_ready``, the released worst path. A gate's enable setup of 35
+       to 55 ps at SS, with its clock ahead of its flops, would cost that
+       path 40 to 60 ps.
+     - minor
+     - No gate on a group whose enable depends on a port input in the same
+       cycle; the append unit is unchanged.
+     - Sign-off setup at SS of ``disp_ready`` to the dispatch skid buffer:
+       +81.9 ps (``u_append.out_spare[0]``) against release 1.1's +22.4 ps
+       (``u_append.out_main[35]``).

@@ -22,7 +22,9 @@ Release 1.2 is a speed grade of release 1.1 at 1.15 GHz on the same
 outline, pins and supply straps, laid out anew. Its own figures stand in
 Speed grade 1.15 GHz, below. Release 1.3 is release 1.1's function at 943
 ps on 85% of the box, laid out anew with the same interface, and its own
-figures stand in Compact derivative, below.
+figures stand in Compact derivative, below. Release 1.4 is release 1.1's function with
+less power, laid out anew on release 1.1's outline, pins and grid, and its
+own figures stand in Low-power version, below.
 
 Outline
 -------
@@ -827,6 +829,61 @@ less box, so its power density is about 16% higher. The drop rises with it
 and with the straps that the smaller outline leaves, and the level above
 must keep its own drop to each rail within the share left above. These
 figures rest on the SRAMs' typical-only models and are estimates.
+
+Low-power version
+-----------------
+
+Release 1.4 (``ccu_lp``) is release 1.1's function at 943 ps with less
+power, laid out anew to drop into release 1.1's place (Quetta-CCU
+specification, Release 1.4 low-power version). Nothing changes at the
+ports: the LEF's size, outline, pins, pin order and supply straps are
+release 1.1's, so the outline, pin and strap tables above hold for it, and
+``make lp-lef-check`` finds the abstract equal to release 1.1's but for
+its obstructions. The budgets, constraints, clocks, resets, scan pins and
+spare cells are release 1.1's. Its views are written by
+``make lp-handoff`` into ``build/ccu_lp/handoff``, in the files and form
+of release 1.0, with mean clock arrivals at the port registers of 233.5 ps
+for ``clk`` and 56.1 ps for ``pclk`` at SS, and 144.0 and 34.3 ps at FF
+(release 1.1: 233.9 and 67.0 ps, 144.3 and 40.6 ps).
+
+The unit draws 49.84 mW on the sustained workload at TT, 10.75 mW less than
+release 1.1, because each SRAM's clock is gated by a clock gate in front of
+its clock pin and the late datapath stages stay closed for clusters that
+fail the cone test (whole sign-off run of ``ccu_lp``; release 1.1 from
+sign-off's power check alone on its layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - release 1.4
+   * - total
+     - 60.59 mW
+     - 49.84 mW
+   * - SRAMs, Liberty and the specification's 3 and 2 mW each
+     - 31.96 mW
+     - 23.68 mW
+   * - clock network (tree buffers and gates)
+     - 9.12 mW
+     - 7.69 mW
+   * - flops
+     - 11.92 mW
+     - 11.21 mW
+   * - other logic, repair and hold buffers
+     - 7.59 mW
+     - 7.26 mW
+   * - leakage, counted in the parts above
+     - 0.97 mW
+     - 0.94 mW
+
+The SRAM figure is the kit's SRAM models' clock-pin energy, charged on
+every clock edge that reaches the macro, and a compiled SRAM's own model
+would give a different saving. With the rails held ideal at their M9
+straps as for release 1.0, the static IR drop at TT is 4.41 mV (0.63%) on
+``VDD`` and 3.73 mV (0.53%) on ``VSS``, which leaves the level above 9.59
+and 10.27 mV of the 2% per rail. These figures rest on the SRAMs'
+typical-only models and are estimates.
 
 Known limitations
 -----------------

@@ -424,3 +424,14 @@ Where requests meet
        as a marker and still swaps the banks
    * - fill beat with no request outstanding
      - dropped, counted in ``CNT_STRAY``
+
+Releases
+--------
+
+Release 1.1 added the constant bank in bit 56 of the dispatch entry
+(Dispatch entry). Releases 1.2 and 1.3 keep release 1.1's interface at
+other clocks or on another outline. Release 1.4, the low-power version,
+changes nothing at the ports or registers: in every cycle each output shows
+what release 1.1 shows, and the project's cycle-by-cycle comparison holds
+every output of its RTL and of its final netlist to release 1.1's RTL at
+every ``clk`` and ``pclk`` edge of the testbench's twelve runs.

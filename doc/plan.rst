@@ -1026,6 +1026,307 @@ layers and order, the grid's layers, widths, pitches and offsets, the spare
 groups' kinds and number, the scan chains and the clock tree settings are
 release 1.0's.
 
+Release 1.4 low-power version
+-----------------------------
+
+Release 1.4 is release 1.1's function at 943 ps (1.06 GHz at SS, 0.63 V,
+100 C with OCV, hold at FF) for a die that leaves each of its twelve units
+54.5 mW on the sustained workload, 10% below release 1.1's 60.6 mW. It
+drops into release 1.1's place in the cluster: the same outline, pins, pin
+order and supply grid, laid out anew. It is the level ``ccu_lp``, with its
+own settings file (``flow/ccu_lp.mk``) and build folder, release 1.0's
+constraint files and budgets, and the shared flow scripts. Every port shows
+in every cycle what release 1.1 shows, and the throughput figures stay
+1.0000, 0.9989 and 0.730.
+
+Power is sign-off's figure: the testbench's sustained workload on the
+final netlist with extracted parasitics, at the typical corner (0.7 V,
+25 C), plus 3 mW for each 256x128 SRAM and 2 mW for each 256x64 SRAM, which
+the limits add per instance. The workload, its window, the corner, the
+clock and these estimates are release 1.1's.
+
+Where the power goes. Sign-off's power check alone on the release 1.1
+layout (ECO DEF ``4c2e01807ff6a2df``) gives 60.59 mW. By sign-off's figures
+and by kind of cell in its per-instance table (``scripts/power_breakdown.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (mW)
+   * - SRAM estimates, added per instance
+     - 14.00
+   * - SRAM clock pins, 1.345 pJ an edge on both edges, every cycle
+     - 17.19
+   * - SRAM leakage
+     - 0.77
+   * - flops (14,955)
+     - 11.92
+   * - clock tree buffers (1,213), with the SRAMs' twin buffers
+     - 8.70
+   * - other logic (58,336 cells)
+     - 6.25
+   * - repair and port buffers (6,871)
+     - 1.09
+   * - clock gates (197)
+     - 0.41
+   * - hold buffers (3,344)
+     - 0.25
+   * - sign-off's figures: internal, switching, leakage
+     - 35.93, 9.68, 0.97
+   * - sign-off's figures: clock, sequential, combinational, macro
+     - 9.12, 11.92, 7.59, 31.96
+
+The plan's arithmetic holds for the SRAMs: 1.345 pJ on two edges at 1.06
+GHz is 2.85 mW a macro, 17.1 mW for six, and the table reads 17.19 mW with
+0.07 mW of access pins. The access rates do not: the workload delivers a
+descriptor in 68.3% of cycles (the datapath's stage gates are open 68.3%
+of cycles), not every cycle, so the SRAM enables are open far less often
+than the plan's 72 to 77%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable or clock-gate group
+     - open, cycles of the workload
+   * - each tile bank's ``ce``
+     - 52.7% (reads of the 72% of clusters that pass the cone test, and 408
+       fill beats in 11,990 cycles)
+   * - each in-flight SRAM's ``ce``
+     - 49.4%
+   * - datapath stage gates (32)
+     - 68.3%
+   * - datapath valid gate
+     - 99.9%
+   * - intake output gate, intake skid entries
+     - 68.3%, 34.1%
+   * - depth-test compare gate
+     - 49.4%
+   * - in-flight gather and prefetch gates
+     - 24.7%, 12.3%
+   * - tile tag gates (64), fill gate
+     - 0.0%, 3.4%
+   * - slot count gates (16), snapshot gate
+     - 2.4%, 0.3%
+   * - constant and capacity bank gates (64), status counter gates (8)
+     - 0.3%, 8.8%
+
+Logic leakage at 25 C is 0.2 mW of the 0.97 mW, so a Vt swap for leakage
+gives nothing at this corner. The levers were chosen from these tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - expected
+     - measured
+   * - SRAM clock gates
+     - 8.3 mW: the clock-pin energy of the closed cycles, 47.3% of 11.41 mW
+       on the banks and 50.6% of 5.71 mW on the in-flight pair, less the
+       gates' own power
+     - 8.28 mW less in the SRAMs, 0.17 mW more in clock gates, 1.03 mW less
+       in the tree (1,090 buffers against 1,213, the six twin buffers among
+       those gone)
+   * - data registers of stages 17 to 32 closed for a cone-culled cluster
+     - about 1 mW: 28% of the flop and logic power of those stages
+     - 0.93 mW in the projection and 0.12 mW in the rectangle stage
+   * - all, first layout
+     - about 9 mW, 51.5 mW
+     - 10.20 mW, 50.39 mW
+
+Both levers were judged on one routed layout with sign-off's power check
+alone (run record Release 1.4 low-power version), and each saving is read
+from that run's per-instance table by the instances that the lever
+touches, since the two share none. No layout was made with one lever
+alone. The first layout met the goal with 4.1 mW to spare, so the levers
+below were not built:
+
+- Enable flops without a clock gate: the flops draw 11.9 mW in all, but
+  the table does not separate plain enable flops from gated ones, and no
+  group was measured alone.
+- The clock tree: 8.7 mW, the largest part of the logic. Fewer levels and
+  larger leaf drivers would also move the hold repair and the skew that
+  sign-off holds at the port registers.
+- Hold buffers: 0.25 mW for 3,344 buffers, which are already the kit's RVT
+  delay cells.
+- Sizing of paths with margin: the combinational figure is 7.6 mW.
+
+The SRAM clock-gating saving is the SRAM models' clock-pin energy, which
+the kit's Liberty charges on every edge whether or not the macro is
+enabled. A compiled SRAM's own model would give a different figure for
+both the ungated and the gated clock.
+
+SRAM clock gates. Each SRAM wrapper holds a strong clock gate of the kit
+(``ccu_sram_clock_gate``, an ICGx8DC) between the core clock and the
+macro's clock pin. Its enable is the SRAM's ``ce`` computed a second time
+by the unit that drives it (``ram_clock_en``), and its test enable is
+``scan_en``, so the gate is open in every cycle of a scan shift. Each
+wrapper asserts that the gate is open in every cycle in which ``ce`` is
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - gate open in a cycle with
+   * - tile banks 0 to 3
+     - a fill beat from the fill register, which writes all four banks and
+       takes the cycle from the depth test, or a read of the head entry at
+       the depth test (head valid, a result slot free, its ways filled, not
+       a keep or marker entry, no fill beat)
+   * - in-flight SRAM 0 and 1
+     - a write from the gather register (write cycles) or a read into the
+       prefetch register (read cycles), for the SRAM that holds the entry
+
+The enables come from registers through the units' own logic in the same
+cycle, as ``ce`` does: the tile banks' from the fill register, the in-flight
+head and the tag stage's pending bits, the pair's from the write and read
+pointers and counts. No port reaches them in the cycle. A stall
+(``disp_ready`` or ``tile_req_ready`` low) closes the gates only by
+stopping the accesses. A reset clears the valid bits and the counts, so
+every gate is closed from the cycle after it until traffic returns, and a
+frame start changes nothing at the banks. The path to each gate's enable is
+an ordinary register-to-register path checked against the gate's setup;
+no path is excepted.
+
+The gate takes the place of release 1.1's twin leaf buffer in front of the
+SRAM's clock pin, and the tree builder clocks it as a leaf, so that the
+SRAM's clock arrives with the registers that feed it (Clocks below).
+
+Late-stage data registers. The cone test's result is known at stage 16,
+while the projection starts at stage 9, so stages 17 to 32 can be saved for
+a cluster that fails it. Valid, meta and the cone flag still move through
+all 32 stages: the tag stage drops the cluster and counts it for the shadow
+bank's in-flight count, a held head still raises the stall behind it, and a
+frame-start cluster still becomes a marker. Only the data registers of
+stages 17 to 32 (the projection from stage 17 and the rectangle stage) have
+gates of their own, opened by ``valid && !stall && !cone_flag``. A dropped
+cluster's stale data reaches the tag stage, which reads only its valid bit,
+meta and cone flag, and a cone-culled frame start travels on as a marker,
+whose texel and depth fields are never read.
+
+Enable groups. No gate was added to a register group whose enable depends
+on a port input in the same cycle. ``u_append.out_main`` and
+``out_spare``, behind ``disp_ready``, stay plain enable flops, since a
+gate's enable setup (35 to 55 ps at SS) is longer than a flop's D setup
+and its clock arrives ahead of its flops.
+
+Clocks. The tree keeps release 1.0's cells and aims, BUFx12f and BUFx16f
+with a BUFx24 root, wires estimated on M5 and 25 ps of skew, and is built
+to 45 ps of slew. The six SRAM gates and sixteen data gates join release
+1.1's 197 gates. The SRAM gates are not hung on the tree after it is built, as
+release 1.1's twin buffers were. Each stays on its SRAM through the tree
+stage, and the tree builder clocks the gate as it clocks the registers'
+gates, with a leaf beside it. Hung on a leaf afterwards, the gates of the
+tile banks, whose nearest leaf is 20 to 41 um away across the fill channel,
+saw 51 to 57 ps of slew at SS (run record Release 1.4 low-power version).
+The level's tree is built to 45 ps of slew in place of 50
+(``LEVEL_CLOCK_SLEW_TARGET``), because at 50 ps the intake's output gate,
+an ICGx1, drove three tree buffers to 52 ps on the routed layout. From the
+clock report of the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers, min / mean / max
+     - skew
+     - worst slew, any clock pin
+     - SRAM clock pins against the registers' mean
+   * - SS
+     - 244.7 / 257.1 / 270.5 ps
+     - 25.8 ps
+     - 43.2 ps
+     - -4.7 to +9.4 ps
+   * - TT
+     - 185.3 / 194.6 / 206.0 ps
+     - 20.7 ps
+     - 36.6 ps
+     - -4.7 to +5.9 ps
+   * - FF
+     - 150.2 / 159.6 / 170.8 ps
+     - 20.6 ps
+     - 34.5 ps
+     - -4.8 to +4.0 ps
+
+Both modes give the same figures. At SS the SRAM gates' clock pins see 9.4
+to 40.9 ps of slew and the SRAM clock pins 21.5 to 24.6 ps. Release 1.1's
+tile banks were clocked 14 ps after the registers' mean; the gated banks
+are within 5 ps of it. The skew over all registers at SS, 25.8 ps, is 0.8
+ps over the tree stage's aim of 25 ps, which its own estimate met.
+
+Hold. The ECO stage repairs hold on the routed database to 9 ps, which
+``make lp-hold-margin`` derived on the level's first layout: the flow read
+hold at FF up to 3.8 ps better than sign-off (at an in-flight SRAM data
+input), and the tree and route stages aim for 5 ps. No clock arrival was
+moved to save hold buffers, and their cell was left to the repair, because
+they draw 0.25 mW. The repair already takes the kit's RVT
+delay cells (HB1 to HB4): the routed layout holds 3,174 hold buffers
+against release 1.1's 3,344, and ``make lp-hold-margin`` derives 9 ps again
+on it (3.4 ps at a tile bank's data input). The worst SRAM input has 16.7
+ps of hold at FF against release 1.1's 22.9 ps.
+
+Vt and sizing. The power patch's RTL is synthesized for 943 ps in LVT alone
+(76,646 cells, 14,845 flops), and SLVT is swapped in by the layout where
+setup needs it, under the 35% cap at placement and after the tree.
+The share is 8.3% of cells after placement, 12.1% after the tree
+and 11.8% routed, against release 1.1's 15.2%. No path was resized for
+power.
+
+Results. The whole sign-off run of the final layout (routed DEF
+``f8abb8829c2a0d84``, run record Release 1.4 low-power version) passed
+every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.4
+   * - power, sustained workload (estimate)
+     - 60.59 mW
+     - 49.84 mW
+   * - internal, switching, leakage
+     - 35.93, 9.68, 0.97 mW
+     - 26.00, 8.89, 0.94 mW
+   * - clock, sequential, combinational, macro
+     - 9.12, 11.92, 7.59, 31.96 mW
+     - 7.69, 11.21, 7.26, 23.68 mW
+   * - SRAMs from Liberty (six)
+     - 17.96 mW
+     - 9.68 mW
+   * - clock tree buffers, clock gates
+     - 8.70 mW (1,213), 0.41 mW (197)
+     - 7.39 mW (1,063), 0.30 mW (219)
+   * - hold buffers
+     - 0.25 mW (3,344)
+     - 0.27 mW (3,174)
+   * - setup at SS, hold at FF
+     - +22.4 ps, +7.6 ps
+     - +32.9 ps, +9.1 ps
+   * - ``disp_ready`` to the dispatch skid buffer at SS
+     - +22.4 ps
+     - +81.9 ps
+   * - SRAM gate enables at SS, setup against the gate
+     -
+     - +89.5 ps or more
+   * - static IR drop, ``VDD`` and ``VSS`` (estimate)
+     - 0.69%, 0.62% (release 1.0's run)
+     - 0.63%, 0.53%
+   * - wire length
+     - 435,819 um
+     - 437,792 um
+
+The power is 10.75 mW (17.7%) below release 1.1's, 4.7 mW inside the
+goal.
+
+What changed from release 1.1: the power patch (``eco/ccu_lp.patch``,
+applied after release 1.1's patch to a copy of the frozen tree), the SRAM
+gates in the tree stage in place of the twin buffers, synthesis in LVT,
+a new layout with the ECO stage's hold margin of 9 ps. The outline, pins,
+pin order, supply grid, macro kinds and orientations, constraints, budgets,
+scan chains, spare groups and tree settings are release 1.1's.
+
 Verification
 ------------
 
