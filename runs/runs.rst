@@ -306,3 +306,66 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631, 12,631, 13,004 and 12,783
+   * - release 1.1's layout, sign-off's power check alone
+     - Release 1.4 low-power version, Release 1.1's breakdown
+     - power check, 60.59 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12,631
+   * - release 1.4, first layout: SRAM clock gates hung on a leaf after the tree, late data gates, ECO hold margin 10 ps; sign-off's power, slack, electrical and clock checks
+     - Release 1.4 low-power version, First layout
+     - power 50.39 mW; slack, electrical and clocks passed
+     - +24.6
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers
+     - not measured
+   * - release 1.4, ECO hold margin 9 ps derived on the first layout; whole sign-off stopped when the clock report failed
+     - Release 1.4 low-power version, First layout
+     - clock report failed at 51.4 ps
+     - +15.9 by the flow
+     - 0
+     - +9.0 by the flow
+     - 0
+     - 0 router markers
+     - not measured
+   * - release 1.4, SRAM gates at most 8 um from the SRAM
+     - Release 1.4 low-power version, The SRAM gates' place
+     - clock report failed at 56.9 ps
+     - +17.2 by the flow
+     - 0
+     - +9.2 by the flow
+     - 0
+     - 0 router markers
+     - not measured
+   * - release 1.4, SRAM gates on the nearest register leaf
+     - Release 1.4 low-power version, The SRAM gates' place
+     - clock report failed at 73.0 ps on 92 pins
+     - +26.0 by the flow
+     - 0
+     - +9.2 by the flow
+     - 0
+     - 0 router markers
+     - not measured
+   * - release 1.4, SRAM gates clocked by the tree as leaves
+     - Release 1.4 low-power version, The SRAM gates' place
+     - clock report failed at 52.0 ps on three tree pins
+     - +23.8 by the flow
+     - 0
+     - +9.1 by the flow
+     - 0
+     - 0 router markers
+     - not measured
+   * - release 1.4, tree built to 45 ps; whole sign-off with the record
+     - Release 1.4 low-power version, Final layout
+     - SIGNOFF PASS, 49.84 mW; own checks passed
+     - +32.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 12,801

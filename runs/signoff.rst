@@ -624,7 +624,7 @@ Release 1.3 run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of
-``9df50ac`` at /work/rel-1.3, with the locked files beside it, built the
+``9df50ac`` in a folder of its own, with the locked files beside it, built the
 four levels side by side and signed them off one after another, in
 197 minutes. The routed DEFs of releases 1.0, 1.1 and 1.2 came out
 with SHA-256 ``9fc7d255c2a9ab1b``, ``4c2e01807ff6a2df`` and
@@ -655,3 +655,99 @@ and ``make compact-views-check`` then passed:
    views check: PASS, 0 failures
    lef: build/ccu_1150/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef
    lef: build/ccu_compact/handoff/ccu.lef has the pins, pin order and supply straps of build/eco1/handoff/ccu.lef on its own box
+
+Release 1.4 level, ``ccu_lp``
+-----------------------------
+
+``signoff run signoff/ccu_lp.toml --record`` on the final layout of the
+low-power version, built at commit ``89a0827`` with the tree built to 45 ps
+and the ECO stage's hold margin at 9 ps (run record Release 1.4 low-power
+version), passed every check in 40 minutes and wrote the level's figures
+into runs/signoff.csv (commit ``df17a61``). The frozen check compares the
+layout with the release 1.1 routed DEF and finds its ports, pins, pin
+order, outline and layers M8, V8 and M9 unchanged, and the power goal of
+54.5 mW holds with 49.84 mW.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 576 s
+   PASS  slack        36 of 36 items passed, 463 s
+   PASS  mutants      2 of 2 items passed, 488 s
+   PASS  gatesim      24 of 24 items passed, 1159 s
+   PASS  power        4 of 4 items passed, 1330 s
+   PASS  drc          3 of 3 items passed, 1506 s
+   PASS  ir           2 of 2 items passed, 1640 s
+   PASS  clocks       16 of 16 items passed, 2377 s
+   PASS  goals        4 of 4 items passed, 0 s
+           pass power_mw: 49.837 (at most 54.5)
+           pass drop/VDD: 0.62971 % (at most 2), 4.41 mV at clkbuf_leaf_7_u_datapath__1615_ (36.234, 238.41)
+           pass drop/VSS: 0.53314 % (at most 2), 3.73 mV at clkbuf_0_u_datapath__1600_ (15.228, 32.94)
+   figures: ... synth_cells=76640 die_area_um2=45117 core_area_um2=43282 cell_area_um2=12801 wire_length_um=4.3779e+05 power_mw=49.837 period_ns=0.943 setup_slack_ns=0.032929 hold_slack_ns=0.009052 ...
+   SIGNOFF PASS ccu_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The five worst setup and hold endpoints of each mode and corner, from the
+run's timing tables (slack in ps, endpoint and startpoint):
+
+.. code-block:: text
+
+   func  SS setup     32.9  u_datapath.u_camera_sub.u_dy.sum_q[11]/D <- u_regs.g_bank[1].g_camera[1].value[30]/QN
+   func  SS setup     35.6  u_datapath.u_project.u_w.product_q[17]/D <- u_regs.g_bank[1].g_scalar[0].value[1]/QN
+   func  SS setup     36.1  u_datapath.u_project.u_w.product_q[20]/D <- u_regs.g_bank[1].g_scalar[0].value[1]/QN
+   func  SS setup     36.5  u_datapath.u_view.g_row[1].u_sum.sum_q[9]/D <- u_datapath.u_view.g_row[1].u_last_delay.g_stage[1].value[12]/QN
+   func  SS setup     36.9  u_datapath.u_camera_sub.u_dy.sum_q[8]/D <- u_regs.g_bank[0].g_camera[1].value[28]/QN
+   func  SS hold      23.9  u_datapath.u_camera_sub.u_dy.y[10]/SI <- u_datapath.u_camera_sub.u_dy.y[3]/QN
+   func  SS hold      24.7  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[43]/QN
+   func  SS hold      24.8  u_datapath.u_camera_sub.u_dz.y[3]/SI <- u_datapath.u_camera_sub.u_dz.y[2]/QN
+   func  SS hold      24.9  u_tile_tags.skid_head[14]/SI <- u_tile_tags.skid_head[37]/QN
+   func  SS hold      25.3  u_datapath.u_camera_sub.u_dx.y[1]/SI <- u_datapath.u_camera_sub.u_dx.y[10]/QN
+   func  TT setup    171.0  u_rst_sync.stage1/D <- rst_n
+   func  TT setup    194.0  u_append.out_spare[0]/D <- disp_ready
+   func  TT setup    199.5  u_append.out_spare[33]/D <- disp_ready
+   func  TT setup    200.5  u_append.out_main[31]/D <- disp_ready
+   func  TT setup    202.2  u_append.out_spare[47]/D <- disp_ready
+   func  TT hold      14.4  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[43]/QN
+   func  TT hold      14.5  u_tile_tags.skid_head[14]/SI <- u_tile_tags.skid_head[37]/QN
+   func  TT hold      14.5  u_datapath.u_camera_sub.u_dz.y[3]/SI <- u_datapath.u_camera_sub.u_dz.y[2]/QN
+   func  TT hold      14.7  u_datapath.u_camera_sub.u_dy.y[10]/SI <- u_datapath.u_camera_sub.u_dy.y[3]/QN
+   func  TT hold      14.9  u_tile_tags.skid_head[41]/SI <- u_tile_tags.skid_head[16]/QN
+   func  FF setup    236.2  u_rst_sync.stage1/D <- rst_n
+   func  FF setup    254.3  u_append.out_spare[33]/D <- disp_ready
+   func  FF setup    254.7  u_append.out_spare[0]/D <- disp_ready
+   func  FF setup    257.8  u_append.out_main[17]/D <- disp_ready
+   func  FF setup    258.1  u_append.out_main[8]/D <- disp_ready
+   func  FF hold       9.1  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[43]/QN
+   func  FF hold       9.1  u_tile_tags.skid_head[14]/SI <- u_tile_tags.skid_head[37]/QN
+   func  FF hold       9.3  u_tile_tags.skid_head[0]/SI <- u_tile_tags.skid_head[18]/QN
+   func  FF hold       9.3  u_tile_tags.skid_head[41]/SI <- u_tile_tags.skid_head[16]/QN
+   func  FF hold       9.3  u_apb.req_wdata[24]/D <- apb_pwdata[24]
+   shift SS setup   5189.3  u_tile_tags.ref_count[23]/D <- rst_n
+   shift SS setup   5189.6  u_tile_tags.ref_count[321]/D <- rst_n
+   shift SS setup   5193.0  u_tile_tags.ref_count[394]/D <- rst_n
+   shift SS setup   5193.8  u_tile_tags.ref_count[391]/D <- rst_n
+   shift SS setup   5194.9  u_tile_tags.ref_count[396]/D <- rst_n
+   shift SS hold      23.9  u_datapath.u_camera_sub.u_dy.y[10]/SI <- u_datapath.u_camera_sub.u_dy.y[3]/QN
+   shift SS hold      24.7  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[43]/QN
+   shift SS hold      24.8  u_datapath.u_camera_sub.u_dz.y[3]/SI <- u_datapath.u_camera_sub.u_dz.y[2]/QN
+   shift SS hold      24.9  u_tile_tags.skid_head[14]/SI <- u_tile_tags.skid_head[37]/QN
+   shift SS hold      25.3  u_datapath.u_camera_sub.u_dx.y[1]/SI <- u_datapath.u_camera_sub.u_dx.y[10]/QN
+   shift TT setup   5410.6  u_tile_tags.ref_count[394]/D <- rst_n
+   shift TT setup   5411.3  u_tile_tags.ref_count[396]/D <- rst_n
+   shift TT setup   5411.4  u_tile_tags.ref_count[391]/D <- rst_n
+   shift TT setup   5412.1  u_regs.g_counter[2].u_counter_gate.u_cell/ENA <- rst_n
+   shift TT setup   5412.7  u_tile_tags.ref_count[321]/D <- rst_n
+   shift TT hold      14.4  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[43]/QN
+   shift TT hold      14.5  u_tile_tags.skid_head[14]/SI <- u_tile_tags.skid_head[37]/QN
+   shift TT hold      14.5  u_datapath.u_camera_sub.u_dz.y[3]/SI <- u_datapath.u_camera_sub.u_dz.y[2]/QN
+   shift TT hold      14.7  u_datapath.u_camera_sub.u_dy.y[10]/SI <- u_datapath.u_camera_sub.u_dy.y[3]/QN
+   shift TT hold      14.9  u_tile_tags.skid_head[41]/SI <- u_tile_tags.skid_head[16]/QN
+   shift FF setup   5531.5  u_regs.g_counter[2].u_counter_gate.u_cell/ENA <- rst_n
+   shift FF setup   5531.7  u_tile_tags.ref_count[396]/D <- rst_n
+   shift FF setup   5531.8  u_tile_tags.ref_count[394]/D <- rst_n
+   shift FF setup   5532.7  u_tile_tags.ref_count[391]/D <- rst_n
+   shift FF setup   5533.2  u_tile_tags.ref_count[393]/D <- rst_n
+   shift FF hold       9.1  u_tile_tags.skid_head[37]/SI <- u_tile_tags.skid_head[43]/QN
+   shift FF hold       9.1  u_tile_tags.skid_head[14]/SI <- u_tile_tags.skid_head[37]/QN
+   shift FF hold       9.3  u_tile_tags.skid_head[0]/SI <- u_tile_tags.skid_head[18]/QN
+   shift FF hold       9.3  u_tile_tags.skid_head[41]/SI <- u_tile_tags.skid_head[16]/QN
+   shift FF hold       9.3  u_apb.req_wdata[24]/D <- apb_pwdata[24]
+
