@@ -393,3 +393,41 @@ bit 56 alone, and both pass on the patched RTL:
    BENCH FAIL at 1568.916 ns, clk cycle 1664: dispatch entry 0 is 0000000000000001, expected 0100000000000001: constant bank 0 in bit 56, expected 1
    append-16 on the frozen RTL: fail, exit 1, log build/eco1-check/append_frozen.log
    ERROR 8958: dispatch 0000030500000003, expected 0100030500000003: bank 0 in bit 56, expected 1
+
+Release 1.4 draws
+-----------------
+
+The low-power level's RTL is release 1.1's with the power patch, so its
+three draws were run again on it with the twelve runs of ``ccu_eco1``'s
+bench: the default draw in the level's whole sign-off run, and seeds 2 and
+3 with ``signoff run signoff/ccu_lp.toml --only mutants --seed N`` at
+commit ``df17a61``.
+
+.. code-block:: text
+
+   default draw, whole sign-off run
+   PASS  mutants      2 of 2 items passed, 488 s
+         all: 29 of 30 caught (4 others proved equivalent); control: 20 of 20 caught
+         survivor 16 (all): rtl/ccu_clock_gate.sv:8: u_regs.g_bank[0].g_capacity[0].u_capacity_gate.clk inverted at pin CLK of u_regs.g_bank[0].g_capacity[2].u_capacity_gate.u_cell
+
+   seed 2
+   PASS  mutants      2 of 2 items passed, 451 s
+         pass all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+         pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+   seed 3
+   PASS  mutants      2 of 2 items passed, 378 s
+         pass all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+         pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+         survivor 20 (all): rtl/ccu_shift_queue.sv:28: u_tile_tags.u_sent_queue.shifted_valid[15] stuck at 0 in '~shifted_valid', in the logic of u_tile_tags.u_sent_queue.load_push (Yosys's $not, pin A, bit 15 of 16)
+         survivor 104 (control): rtl/ccu_cdc_bridge.sv:116: 'waiting && reg_resp' inverted as the condition of 'if (waiting && reg_resp) begin', in the logic of u_cdc_bridge.resp_rdata
+
+The survivors are those of the frozen RTL's draws, with the reasons given
+above. Four drawn mutants fell in the power patch's logic and all were
+caught: the enable of tile bank 1's gate inverted (seed 2, by
+``test=random``), tile bank 1's gated clock stuck at 0 at the SRAM (default
+draw), tile bank 2's inverted there (seed 2), and the clock of in-flight
+SRAM 1's gate stuck at 1 (default draw). No drawn mutant fell in the data gates of
+stages 17 to 32. A mutant that opens those gates for every cluster would
+change no port and would survive; the lockstep comparison and the bench
+would not see it, since it only spends power.

@@ -22,8 +22,12 @@ run of commit `81a32ec` and in the release 1.2 run of all three levels, see
 Release 1.2). Release 1.3 is release 1.1's function at 943 ps on 85% of
 the box, laid out anew as the level `ccu_compact` (SIGNOFF PASS in the run
 of commit `7660596` and in the release 1.3 run of all four levels, see
-Release 1.3). Releases 1.0, 1.0.1, 1.1 and 1.2
-are described under Releases.
+Release 1.3). Release 1.4 is release 1.1's function at 943 ps with its
+power on the sustained workload cut from 60.6 to 49.8 mW, laid out anew on
+release 1.1's outline, pins and grid as the level `ccu_lp` (SIGNOFF PASS in
+the run of commit `89a0827`, see Release 1.4); its release run of all five
+levels has not been made yet. Releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 are
+described under Releases.
 
 ## Targets and results
 
@@ -185,6 +189,64 @@ run of commit `9df50ac` rebuilt unchanged (routed DEF SHA-256
 Power and IR drop rest on the SRAMs' typical-only models and are
 estimates.
 
+## Release 1.4
+
+Release 1.4 is release 1.1's function at 943 ps (1.06 GHz at SS) for a die
+that leaves each unit 54.5 mW on the sustained workload, 10% below release
+1.1's 60.6 mW, and it drops into release 1.1's place: the same outline,
+pins, pin order and supply grid. It is release 1.1's RTL with a power patch,
+`eco/ccu_lp.patch`, applied after release 1.1's to a copy of the frozen
+tree, synthesized in LVT and laid out anew under its own settings file
+`flow/ccu_lp.mk` as the level `ccu_lp` (Quetta-CCU specification, Release
+1.4 low-power version). The patch puts a strong clock gate in front of
+each SRAM's clock pin, open only in a cycle with an access and held open in
+scan shift, and closes the data registers of datapath stages 17 to 32 for a
+cluster that failed the cone test. Every port shows in every cycle what
+release 1.1 shows, which `make lp-lockstep` checks on the RTL and
+`make lp-lockstep-netlist` on the final netlist.
+
+![routed layout of the low-power version](runs/ccu_lp.png)
+
+| target | specification | 1.0 (`ccu`) | 1.1 (`ccu_eco1`) | 1.2 (`ccu_1150`, 870 ps) | 1.3 (`ccu_compact`) | 1.4 (`ccu_lp`) | from |
+|---|---|---|---|---|---|---|---|
+| power, sustained workload | at most 54.5 mW for 1.4 | 60.6 mW | 60.6 mW | 64.8 mW | 59.5 mW | 49.8 mW | sign-off power (estimate) |
+| core clock at SS, both modes | the level's period | +35.6 ps | +22.4 ps | +21.4 ps | +35.7 ps | +32.9 ps | sign-off slack |
+| hold at FF, both modes | 0 | +7.6 ps | +7.6 ps | +7.1 ps | +4.4 ps | +9.1 ps | sign-off slack |
+| hit throughput | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | bench run test=all_hits |
+| sustained throughput | 0.8 cluster a cycle | 0.9989 | 0.9989 | 0.9989 | 0.9989 | 0.9989 | bench run test=workload |
+| every output in every cycle | release 1.1's | | | | | equal on all 12 runs, RTL and final netlist | `make lp-lockstep lp-lockstep-netlist` |
+| outline, pins, supply straps | those of 1.1 | | | unchanged | | unchanged, also M8, V8, M9 | sign-off frozen, `make lp-lef-check` |
+| cells, locked at 100,000 | | 84,916 routed | 84,916 routed | 88,961 routed | 85,600 routed | 87,381 routed, 76,640 synthesized | scripts/measure.py, sign-off size |
+| SLVT share | at most 35% of cells | 15.2% | 15.2% | 17.1% | 10.3% | 8.3% placed, 12.1% after the tree, 11.8% routed | flow stages, scripts/measure.py |
+| hold buffers | | 3,344 | 3,344 | 2,916 | 3,062 | 3,174 | routed DEF |
+| clock skew and latency, `clk` at SS | | 23.4 ps, 244.6 to 268.0 ps | | 23.0 ps | 24.4 ps | 25.8 ps, 244.7 to 270.5 ps; SRAMs -4.7 to +9.4 ps from the registers' mean | scripts/clock_report.py |
+| clock-network slew, every pin, SS, TT, FF, both modes | 50 ps | 47.0 ps | | 45.8 ps | 48.3 ps | 43.2 ps, at SS | scripts/clock_report.py |
+| static IR drop | 2% per rail | 0.69% `VDD`, 0.62% `VSS` | | 0.75%, 0.77% | 0.81%, 0.80% | 0.63% `VDD`, 0.53% `VSS` | sign-off ir (estimate) |
+| equivalence with the RTL | proved | placed netlist | ECO netlist | placed and final netlists | placed and final netlists | placed and final netlists, with the power patch's RTL | `make lp-equiv-placed lp-equiv` |
+| scan | full scan, chains 0 to 14 within one flop | 983 or 984 | 984, chain 14 983 | 984, chain 14 983 | 984, chain 14 983 | 984, chain 14 983; 86 on `pclk` | scan shift simulation, layout check |
+| coverage | 90% of lines and branches | 99.1%, 97.5% | 99.1%, 97.5% | 99.1%, 97.5% | 99.1%, 97.5% | 98.8%, 97.2% | sign-off coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; seed 2 30 of 30 and 20 of 20; seed 3 29 of 30 and 19 of 20 | sign-off mutants |
+
+Where the power went, from sign-off's per-instance table (runs/lp.rst):
+
+| part | 1.1 | 1.4 |
+|---|---|---|
+| SRAM estimates of 3 and 2 mW, per instance | 14.00 mW | 14.00 mW |
+| SRAMs from Liberty, almost all clock-pin energy | 17.96 mW | 9.68 mW, enables open 52.7% (tile banks) and 49.4% (in-flight) of cycles |
+| flops | 11.92 mW | 11.21 mW |
+| clock tree buffers and clock gates | 9.11 mW | 7.69 mW |
+| other logic, repair and hold buffers | 7.59 mW | 7.26 mW |
+| total | 60.59 mW | 49.84 mW |
+
+The SRAM saving is the kit's SRAM models' clock-pin energy, which they
+charge on every edge that reaches them; a compiled SRAM's own model would
+give a different figure. Figures of 1.4 come from the whole sign-off run of
+`ccu_lp` at commit `89a0827` (runs/signoff.rst, Release 1.4 level; routed
+DEF SHA-256 `f8abb8829c2a0d84`), those of 1.1's breakdown from sign-off's
+power check alone on the release 1.1 layout, and the rest from the level's
+record (runs/lp.rst). Power and IR drop rest on the SRAMs' typical-only
+models and are estimates.
+
 ## Status
 
 Closed: the specification (doc/), the reference model and rounding check,
@@ -225,6 +287,21 @@ netlists; views; own checks (layout check, measurements, clock report,
 reset and scan simulations); the LEF comparison with 1.1 (seen to fail on
 ten edited copies); review rows H1 to H6; and the whole sign-off of
 `ccu_compact`.
+
+Release 1.4: the release 1.3 views and routed DEF added to the released
+record; release 1.1's power breakdown from sign-off's power check alone;
+the power patch with its assertion in each gated SRAM wrapper, its unit
+test of the gated SRAMs (seen to fail on copies whose gate misses fill
+writes, in-flight reads or the test enable) and the patched tree's cache
+unit tests; the cycle-by-cycle comparison with release 1.1 (seen to fail on
+a copy with `disp_valid` a cycle late), passing on the RTL and the final
+netlist; the level's settings file, make rules, design file and sign-off
+configuration; the tree stage's handling of gated SRAM clocks; the trial,
+the layout with its ECO stage and a hold margin of 9 ps derived on it;
+equivalence of the placed and final netlists; views, views check and the
+LEF comparison with 1.1; own checks (layout check, measurements, clock
+report, reset and scan simulations); review rows I1 to I5; and the whole
+sign-off of `ccu_lp` at 49.84 mW.
 
 Open, each with its record:
 
@@ -276,6 +353,22 @@ Open, each with its record:
   congestion map is an estimate from the global route's guides without the
   supply grid. The derivative's bench is `ccu_eco1`'s twelve runs, and its
   surviving mutant is the clock-gate inversion of the other levels.
+- Release 1.4: the release run of all five levels from a clean checkout
+  with the lock beside it has not been made, so `v1.4` is not tagged and
+  Releases has no 1.4 row; `make released-check` and the views checks of
+  the other levels were run on this checkout's rebuilt views only.
+  Equivalence of release 1.1's RTL with the power patch's netlist ends
+  NOT-EQUIVALENT at the six gated SRAM clock pins, which the check compares
+  as box pins; the lockstep comparison, the wrappers' assertions and the
+  gated-SRAM unit test stand in (tools/README.rst, Equivalence). The two
+  levers were measured on one layout, each from the instances it touches,
+  not each on a layout of its own, and the levers not needed for the goal
+  (enable flops, the clock tree, hold cells, sizing) were not built. The
+  tree's skew over all registers is 25.8 ps at SS, 0.8 ps over the tree
+  stage's aim. The level's bench is `ccu_eco1`'s twelve runs; its mutant
+  survivors over the three draws are those of the frozen RTL, and a mutant
+  that held the late data gates open would change no port and survive
+  (runs/mutants.rst).
 
 ## Releases
 
@@ -319,14 +412,20 @@ the placed DEF, and the reset and scan simulations. For the speed grade
 `ccu_1150` and the compact derivative `ccu_compact` it runs sign-off's lock
 and design checks, each level's synthesis and placement, the layout check,
 equivalence of its placed netlist with the patched RTL and the early
-sign-off run on its placed DEF. The parts run three at a time, each in its
-own build folder, once the patched tree is built. With `.ci/run` and an
-empty HOME it passed in 17.3 minutes on a fresh clone of `11ae70f`, with a
-sign-off run of 12 threads beside it, so no part moved to `make signoff`.
+sign-off run on its placed DEF. For the low-power version `ccu_lp`, whose
+RTL differs from release 1.1's, it runs sign-off's lock, design, bench,
+coverage and mutants, the patched tree's unit tests with the gated-SRAM
+test (`make lp-unit`), the cycle-by-cycle comparison with release 1.1 on
+the RTL (`make lp-lockstep`), synthesis and placement, the layout check,
+equivalence of the placed netlist and the early sign-off run. The parts run
+three at a time, each in its own build folder, once the patched trees are
+built. @@CI@@
 
-`make signoff` rebuilds and checks the four levels side by side, three
-makes of four threads each, and then runs their whole sign-offs one after
-another, since each needs most of the memory. Release 1.0: synthesis,
+`make signoff` rebuilds and checks the five levels side by side, three
+makes of four threads each with the low-power version after the compact
+derivative, and then runs their whole sign-offs one after another. One
+whole sign-off of `ccu_lp` took 40 minutes with about 31 GB in use on the
+machine, so two do not fit side by side in its 47 GB. Release 1.0: synthesis,
 layout, clock tree, routing, ECO, fill, GDS and the hand-off views
 (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and a
 stand-alone SDC for each mode and corner), the clock report, the layout
@@ -340,18 +439,24 @@ the released database, equivalence of the ECO netlist, the 1.1 views
 compact derivative: its synthesis and flow under `flow/ccu_compact.mk`,
 equivalence of its final netlist, its views (`make compact-handoff`) and its
 own checks (`make compact-checks`: clock report, measurements, reset and
-scan simulations, layout check). Then come the whole sign-offs of `ccu`,
-`ccu_eco1`, `ccu_1150` and `ccu_compact`.
+scan simulations, layout check). The low-power version: the power patch's
+tree (`make lp-tree`), its synthesis and flow under `flow/ccu_lp.mk`,
+equivalence of its final netlist, its views (`make lp-handoff`), its own
+checks (`make lp-checks`) and the cycle-by-cycle comparison of its final
+netlist with release 1.1's RTL (`make lp-lockstep-netlist`). Then come the
+whole sign-offs of `ccu`, `ccu_eco1`, `ccu_1150`, `ccu_compact` and
+`ccu_lp`.
 `make signoff SIGNOFF_FLAGS=--release` is the release run, and
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
 the figures. `make views-check` reads the hand-off LEF, Liberty and
 per-corner SDC back as a black box against the last sign-off run, and
-`make eco1-views-check`, `make grade-views-check` and
-`make compact-views-check` the views of the other levels against their
-last runs. `make grade-lef-check` compares the grade's abstract with
+`make eco1-views-check`, `make grade-views-check`,
+`make compact-views-check` and `make lp-views-check` the views of the other
+levels against their last runs. `make grade-lef-check` compares the grade's abstract with
 1.1's, `make compact-lef-check` the derivative's with 1.1's by pin edges
-and order and supply straps, and `make released-check` the 1.0, 1.1 and
-1.2 views and routed DEFs with the sums in runs/released_views.sha256.
+and order and supply straps, `make lp-lef-check` the low-power version's
+with 1.1's, and `make released-check` the 1.0 to 1.3 views and routed DEFs
+with the sums in runs/released_views.sha256.
 Other targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
 `make cases`, `make unit`, `make model` (Murphi models, outside CI),
 `make eco-tree`, `make eco-unit`, `make eco-selftest`, `make grade-kinds`,
@@ -360,7 +465,14 @@ Other targets: `make synth`, `make sizes`, `make layout`, `make equiv`,
 design and its congestion map), `make compact-trial-picture`,
 `make compact-picture`, `make compact-hold-margin`,
 `make compact-lef-selftest`, `make released-check-selftest`,
-`make eco1-equiv-selftest`, `make eco1-layout-check` and `make eco1-picture`.
+`make eco1-equiv-selftest`, `make eco1-layout-check`, `make eco1-picture`,
+`make lp-power` (sign-off's power check alone), `make lp-trial`,
+`make lp-kinds`, `make lp-picture`, `make lp-hold-margin`,
+`make lp-unit-selftest`, `make lp-lockstep-selftest` and
+`make lp-equiv-release` (release 1.1's RTL against the power patch's
+netlist, which ends NOT-EQUIVALENT at the gated SRAM clock pins). The power
+breakdown of any run with the power check is
+`python3 scripts/power_breakdown.py build/signoff/NAME --units`.
 
 ## Tools
 
@@ -377,12 +489,12 @@ the speed grade's picture) are also used.
 | rtl/ | SystemVerilog RTL, one module per file, top `ccu` |
 | tb/ | the top-level testbench and the SRAM and clock-gate models |
 | model/ | the reference model, case generator, rounding check and Murphi models |
-| tests/ | cases from the model, unit tests, scan and reset simulations |
+| tests/ | cases from the model, unit tests, scan and reset simulations, the cycle-by-cycle comparison with release 1.1 |
 | constraints/ | SDC for the modes `func` and `shift`, of release 1.0 and of the speed grade |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts; the speed grade's and the compact derivative's settings (`ccu_1150.mk`, `ccu_compact.mk`) and rules |
-| scripts/ | the layout check, measurements, clock report and layout picture |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts; the settings of the speed grade, the compact derivative and the low-power version (`ccu_1150.mk`, `ccu_compact.mk`, `ccu_lp.mk`) and their rules |
+| scripts/ | the layout check, measurements, clock report, power breakdown and layout picture |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, arithmetic, workload, protocol models, review, integration notes |
-| eco/ | release 1.1: the patch to the frozen tree, the level's design file and its make rules; the design files of the speed grade and the compact derivative |
+| eco/ | release 1.1: the patch to the frozen tree, the level's design file and its make rules; the design files of the speed grade and the compact derivative; release 1.4: the power patch, applied after release 1.1's, its design file and the rules of its tree and unit tests |
 | runs/ | the run table, run records and the sign-off figures |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
