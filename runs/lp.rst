@@ -265,4 +265,30 @@ notes, Equivalence). Peak memory of the whole run was about 31 GB in use on
 the machine, with the largest process at 12.2 GB, so two whole runs do not
 fit in its 47 GB side by side.
 
+Settings file. With a comment line added to ``flow/ccu_lp.mk``,
+``make lp-place`` ran the level's floorplan, scan swap, grid and placement
+again, while ``make layout-place grade-place compact-place eco1-layout``
+found every stage of releases 1.0 to 1.3 up to date. With the file
+restored, the level's placement ran once more and every later stage was up
+to date, with the routed DEF still ``f8abb8829c2a0d84``:
+
+.. code-block:: text
+
+   level: flow/ccu_lp.mk: clk 943 ps in constraints/ccu_func.sdc, build folder build/ccu_lp
+   layout: floorplan took 1 s
+   layout: place took 39 s
+   layout: place is up to date
+   level: flow/ccu_1150.mk: clk 870 ps in constraints/ccu_1150_func.sdc, build folder build/ccu_1150
+   layout: place is up to date
+   level: flow/ccu_compact.mk: clk 943 ps in constraints/ccu_func.sdc, build folder build/ccu_compact
+   layout: place is up to date
+   eco1: the ECO layout is up to date
+
+Released views. The shared scripts that this release changed
+(``flow/cts.tcl``, ``flow/settings.tcl``) rebuilt every stage of releases
+1.0, 1.2 and 1.3 from placement on, and ``make handoff eco1-handoff
+grade-handoff compact-handoff`` then ``make released-check`` found all 48
+recorded views and routed DEFs unchanged in this checkout. The release run
+from a clean checkout has not been made.
+
 .. image:: ccu_lp.png
