@@ -285,10 +285,11 @@ to date, with the routed DEF still ``f8abb8829c2a0d84``:
    eco1: the ECO layout is up to date
 
 Released views. The shared scripts that this release changed
-(``flow/cts.tcl``, ``flow/settings.tcl``) rebuilt every stage of releases
-1.0, 1.2 and 1.3 from placement on, and ``make handoff eco1-handoff
-grade-handoff compact-handoff`` then ``make released-check`` found all 48
-recorded views and routed DEFs unchanged in this checkout. The release run
+(``flow/cts.tcl``, ``flow/settings.tcl``) made ``make handoff eco1-handoff
+grade-handoff compact-handoff`` rebuild every stage of releases 1.0, 1.2
+and 1.3 from the floorplan on and release 1.1's views, and
+``make released-check`` then found all 48 recorded views and routed DEFs
+unchanged in this checkout. The release run
 from a clean checkout has not been made.
 
 .. image:: ccu_lp.png
