@@ -261,9 +261,10 @@ the same size, pins and supply pins.
 The tree's skew over all registers, 25.8 ps at SS, is 0.8 ps over the tree
 stage's aim; sign-off's port skew is at most 8.3 ps in ``func``. Equivalence
 of release 1.1's RTL with the power patch's netlist was not decided (tools
-notes, Equivalence). Peak memory of the whole run was about 31 GB in use on
-the machine, with the largest process at 12.2 GB, so two whole runs do not
-fit in its 47 GB side by side.
+notes, Equivalence). Memory in use on the machine peaked at 31 GB during
+the whole run, with the level's views and own checks running beside it and
+the run's largest process at 12.2 GB, so two whole runs do not fit in its
+47 GB side by side.
 
 Settings file. With a comment line added to ``flow/ccu_lp.mk``,
 ``make lp-place`` ran the level's floorplan, scan swap, grid and placement

@@ -426,8 +426,9 @@ released views on the same machine, so no part moved to `make signoff`.
 `make signoff` rebuilds and checks the five levels side by side, three
 makes of four threads each with the low-power version after the compact
 derivative, and then runs their whole sign-offs one after another. One
-whole sign-off of `ccu_lp` took 40 minutes with about 31 GB in use on the
-machine, so two do not fit side by side in its 47 GB. Release 1.0: synthesis,
+whole sign-off of `ccu_lp` took 40 minutes with up to 31 GB in use on the
+machine (other builds ran beside it, and its largest process held 12.2 GB),
+so two do not fit side by side in its 47 GB. Release 1.0: synthesis,
 layout, clock tree, routing, ECO, fill, GDS and the hand-off views
 (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and a
 stand-alone SDC for each mode and corner), the clock report, the layout
