@@ -1077,12 +1077,12 @@ and by kind of cell in its per-instance table (``scripts/power_breakdown.py``):
    * - sign-off's figures: clock, sequential, combinational, macro
      - 9.12, 11.92, 7.59, 31.96
 
-The plan's arithmetic holds for the SRAMs: 1.345 pJ on two edges at 1.06
-GHz is 2.85 mW a macro, 17.1 mW for six, and the table reads 17.19 mW with
-0.07 mW of access pins. The access rates do not: the workload delivers a
-descriptor in 68.3% of cycles (the datapath's stage gates are open 68.3%
-of cycles), not every cycle, so the SRAM enables are open far less often
-than the plan's 72 to 77%:
+The SRAM arithmetic holds: 1.345 pJ on two edges at 1.06 GHz is 2.85 mW a
+macro, 17.1 mW for six, and the table reads 17.19 mW with 0.07 mW of access
+pins. The access rates first assumed do not: the workload delivers a
+descriptor in 68.3% of cycles (the datapath's stage gates are open 68.3% of
+cycles), not every cycle, so the SRAM enables are open far less often than
+the 72 to 77% that one descriptor a cycle would give:
 
 .. list-table::
    :header-rows: 1
@@ -1253,7 +1253,7 @@ Both modes give the same figures. At SS the SRAM gates' clock pins see 9.4
 to 40.9 ps of slew and the SRAM clock pins 21.5 to 24.6 ps. Release 1.1's
 tile banks were clocked 14 ps after the registers' mean; the gated banks
 are within 5 ps of it. The skew over all registers at SS, 25.8 ps, is 0.8
-ps over the tree stage's aim of 25 ps, which its own estimate met.
+ps over the 25 ps that the tree stage gives the tree builder as its aim.
 
 Hold. The ECO stage repairs hold on the routed database to 9 ps, which
 ``make lp-hold-margin`` derived on the level's first layout: the flow read
