@@ -1250,7 +1250,11 @@ clock report of the routed layout:
      - -4.8 to +4.0 ps
 
 Both modes give the same figures. At SS the SRAM gates' clock pins see 9.4
-to 40.9 ps of slew and the SRAM clock pins 21.5 to 24.6 ps. Release 1.1's
+to 40.9 ps of slew and the SRAM clock pins 21.5 to 24.6 ps. Against the
+registers that feed them, the tile banks' clocks arrive 7.0 ps before to
+1.5 ps after the mean of the 256 fill-register flops at SS (7.6 to 2.9 ps
+before at FF), and the in-flight SRAMs' 8.0 and 10.7 ps after the mean of
+the gather registers at SS (5.0 and 5.6 ps at FF). Release 1.1's
 tile banks were clocked 14 ps after the registers' mean; the gated banks
 are within 5 ps of it. The skew over all registers at SS, 25.8 ps, is 0.8
 ps over the 25 ps that the tree stage gives the tree builder as its aim.
