@@ -290,7 +290,18 @@ Released views. The shared scripts that this release changed
 grade-handoff compact-handoff`` rebuild every stage of releases 1.0, 1.2
 and 1.3 from the floorplan on and release 1.1's views, and
 ``make released-check`` then found all 48 recorded views and routed DEFs
-unchanged in this checkout. The release run
-from a clean checkout has not been made.
+unchanged in this checkout.
+
+Clean checkout. The build half of ``make signoff`` (``make eco-tree``,
+``make lp-tree`` and the three side-by-side makes of four threads) ran on a
+clean checkout of commit ``45a73b9`` in 28.4 minutes with exit 0. It built
+all five levels with their views and own checks, the cycle-by-cycle
+comparison of the final netlist among them (12 of 12 runs), and gave the
+routed DEFs ``9fc7d255c2a9ab1b``, ``4c2e01807ff6a2df``,
+``a217f2e0d821343d``, ``f006e75e00850ba8`` and ``f8abb8829c2a0d84``, so the
+low-power layout rebuilds exactly; ``scripts/view_checksums.py --check``
+found all 48 released files as recorded there. The release run itself,
+the five whole sign-offs with the release bars in one ``make signoff``,
+has not been made.
 
 .. image:: ccu_lp.png
