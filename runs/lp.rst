@@ -300,8 +300,24 @@ comparison of the final netlist among them (12 of 12 runs), and gave the
 routed DEFs ``9fc7d255c2a9ab1b``, ``4c2e01807ff6a2df``,
 ``a217f2e0d821343d``, ``f006e75e00850ba8`` and ``f8abb8829c2a0d84``, so the
 low-power layout rebuilds exactly; ``scripts/view_checksums.py --check``
-found all 48 released files as recorded there. The release run itself,
-the five whole sign-offs with the release bars in one ``make signoff``,
-has not been made.
+found all 48 released files as recorded there. In the same checkout, with
+the locked files beside it, ``make signoff-run-lp SIGNOFF_FLAGS="--release
+-j 12"`` then gave SIGNOFF PASS for ``ccu_lp`` under the release bars in 30
+minutes, the lock and the record passing (its figures equal the recorded
+ones):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 355 s
+   PASS  power        4 of 4 items passed, 900 s
+   PASS  clocks       16 of 16 items passed, 1786 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ccu_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release-bar runs of the other four levels that followed in that
+checkout stopped when the machine's disk filled, and were not run again.
+The release run itself, all five whole sign-offs with the release bars in
+one ``make signoff``, has not been made.
 
 .. image:: ccu_lp.png

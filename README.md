@@ -355,8 +355,11 @@ Open, each with its record:
   surviving mutant is the clock-gate inversion of the other levels.
 - Release 1.4: the release run of all five levels from a clean checkout
   with the lock beside it has not been made, so `v1.4` is not tagged and
-  Releases has no 1.4 row; `make released-check` and the views checks of
-  the other levels were run on this checkout's rebuilt views only.
+  Releases has no 1.4 row. On a clean checkout of `45a73b9` with the lock
+  beside it, the build half of `make signoff` passed (all five levels,
+  the released files as recorded) and `ccu_lp` alone gave SIGNOFF PASS
+  under the release bars; the other four levels' release-bar runs there
+  stopped when the disk filled (runs/lp.rst, Clean checkout).
   Equivalence of release 1.1's RTL with the power patch's netlist ends
   NOT-EQUIVALENT at the six gated SRAM clock pins, which the check compares
   as box pins; the lockstep comparison, the wrappers' assertions and the
