@@ -317,7 +317,7 @@ ones):
 
 The release-bar runs of the other four levels that followed in that
 checkout stopped when the machine's disk filled, and were not run again.
-The release run itself, all five whole sign-offs with the release bars in
-one ``make signoff``, has not been made.
+The release run of all five levels, made later on a clean checkout of
+``01ee9f4``, is recorded in the sign-off record (Release 1.4 run).
 
 .. image:: ccu_lp.png

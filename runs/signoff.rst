@@ -751,3 +751,57 @@ run's timing tables (slack in ps, endpoint and startpoint):
    shift FF hold       9.3  u_tile_tags.skid_head[41]/SI <- u_tile_tags.skid_head[16]/QN
    shift FF hold       9.3  u_apb.req_wdata[24]/D <- apb_pwdata[24]
 
+
+Release 1.4 run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of
+``01ee9f4`` in a folder of its own, with the locked files beside it, built
+the five levels (three makes of four threads side by side, the low-power
+version after the compact derivative) in about 33 minutes and signed them
+off one after another, in 240 minutes in all. The routed DEFs of releases
+1.0, 1.1, 1.2 and 1.3 came out with SHA-256 ``9fc7d255c2a9ab1b``,
+``4c2e01807ff6a2df``, ``a217f2e0d821343d`` and ``f006e75e00850ba8``, and
+the low-power version's with ``f8abb8829c2a0d84``, the layout of its whole
+sign-off run. The project's checks on each layout passed before the
+sign-offs (clock report, measurements, reset and scan simulations,
+equivalence of the ECO netlist and of the final netlists of the grade, the
+derivative and the low-power version, layout checks, and the low-power
+netlist's cycle-by-cycle comparison with release 1.1's RTL, 12 of 12
+runs). The lock check passed on every level, and each level's figures
+matched its rows of runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_1150: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  power        4 of 4 items passed, 1056 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=49.837 period_ns=0.943 setup_slack_ns=0.032929 hold_slack_ns=0.009052 ...
+   SIGNOFF PASS ccu_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The whole sign-offs took 53, 43, 48, 29 and 34 minutes. In that clone,
+``make released-check views-check eco1-views-check grade-lef-check
+compact-lef-check compact-lef-selftest lp-lef-check``, then
+``make grade-views-check``, ``make compact-views-check`` and
+``make lp-views-check released-check`` as each level's sign-off ended,
+passed:
+
+.. code-block:: text
+
+   views: 48 of 48 files as recorded in runs/released_views.sha256
+   views check: PASS, 0 failures
+   views check: PASS, 0 failures
+   lef: build/ccu_1150/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef
+   lef: build/ccu_compact/handoff/ccu.lef has the pins, pin order and supply straps of build/eco1/handoff/ccu.lef on its own box
+   lef: build/ccu_lp/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef
+   sign-off run ccu_1150: verdict PASS
+   views check: PASS, 0 failures
+   sign-off run ccu_compact: verdict PASS
+   views check: PASS, 0 failures
+   sign-off run ccu_lp: verdict PASS
+   views check: PASS, 0 failures
+   views: 48 of 48 files as recorded in runs/released_views.sha256

@@ -25,9 +25,9 @@ of commit `7660596` and in the release 1.3 run of all four levels, see
 Release 1.3). Release 1.4 is release 1.1's function at 943 ps with its
 power on the sustained workload cut from 60.6 to 49.8 mW, laid out anew on
 release 1.1's outline, pins and grid as the level `ccu_lp` (SIGNOFF PASS in
-the run of commit `89a0827`, see Release 1.4); its release run of all five
-levels has not been made yet. Releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 are
-described under Releases.
+the run of commit `89a0827` and in the release 1.4 run of all five levels,
+see Release 1.4). Releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4 are described
+under Releases.
 
 ## Targets and results
 
@@ -300,8 +300,9 @@ configuration; the tree stage's handling of gated SRAM clocks; the trial,
 the layout with its ECO stage and a hold margin of 9 ps derived on it;
 equivalence of the placed and final netlists; views, views check and the
 LEF comparison with 1.1; own checks (layout check, measurements, clock
-report, reset and scan simulations); review rows I1 to I5; and the whole
-sign-off of `ccu_lp` at 49.84 mW.
+report, reset and scan simulations); review rows I1 to I5; the whole
+sign-off of `ccu_lp` at 49.84 mW; and the release 1.4 run of all five
+levels from a clean checkout with the lock beside it.
 
 Open, each with its record:
 
@@ -353,16 +354,9 @@ Open, each with its record:
   congestion map is an estimate from the global route's guides without the
   supply grid. The derivative's bench is `ccu_eco1`'s twelve runs, and its
   surviving mutant is the clock-gate inversion of the other levels.
-- Release 1.4: the release run of all five levels from a clean checkout
-  with the lock beside it has not been made, so `v1.4` is not tagged and
-  Releases has no 1.4 row. On a clean checkout of `45a73b9` with the lock
-  beside it, the build half of `make signoff` passed (all five levels,
-  the released files as recorded) and `ccu_lp` alone gave SIGNOFF PASS
-  under the release bars; the other four levels' release-bar runs there
-  stopped when the disk filled (runs/lp.rst, Clean checkout).
-  Equivalence of release 1.1's RTL with the power patch's netlist ends
-  NOT-EQUIVALENT at the six gated SRAM clock pins, which the check compares
-  as box pins; the lockstep comparison, the wrappers' assertions and the
+- Release 1.4: equivalence of release 1.1's RTL with the power patch's
+  netlist ends NOT-EQUIVALENT at the six gated SRAM clock pins, which the
+  check compares as box pins; the lockstep comparison, the wrappers' assertions and the
   gated-SRAM unit test stand in (tools/README.rst, Equivalence). The two
   levers were measured on one layout, each from the instances it touches,
   not each on a layout of its own, and the levers not needed for the goal
@@ -382,6 +376,7 @@ Open, each with its record:
 | 1.1 | tag `v1.1`, the commit that adds this row to `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab` | `make signoff SIGNOFF_FLAGS="--release"` on a clean checkout of `ca28d24aa12dfea0a4b4f0ee90a152d17f7652ab`: SIGNOFF PASS for `ccu` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b unchanged) and for `ccu_eco1` (30 checks, record included), the project's checks on both layouts passed, in 85 minutes with the rebuild; `make views-check` and `make eco1-views-check` then passed | bit 56 of the dispatch entry carries the constant bank, made on the 1.0 layout with 32 spare cells in metal (M1 to M7) alone; the patch to the frozen tree with its tests; the ECO stage and its own checks; the views of 1.1 (`make eco1-handoff`) |
 | 1.2 | tag `v1.2`, the commit that adds this row to `24d970364d892a7e8ae47998f359b7888c05d2bb` | `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of `24d970364d892a7e8ae47998f359b7888c05d2bb`: SIGNOFF PASS for `ccu` (28 checks, routed DEF SHA-256 9fc7d255c2a9ab1b), `ccu_eco1` (29 checks, ECO DEF 4c2e01807ff6a2df) and `ccu_1150` (29 checks, routed DEF a217f2e0d821343d), the project's checks on all three layouts passed, in 153 minutes with the rebuild; `make released-check views-check eco1-views-check grade-views-check grade-lef-check` then passed (the 1.0 and 1.1 views and DEFs equal all 24 recorded sums) | the 1.15 GHz speed grade `ccu_1150`: release 1.1's RTL laid out anew at 870 ps on the same outline, pins and supply grid, with its settings file, constraints, sign-off level, views and their check, the LEF comparison with 1.1; the shared stages that take each level's constraint files and settings |
 | 1.3 | tag `v1.3`, the commit that adds this row to `9df50ace57ddb345966e722015d86d2af718c0d3` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `9df50ace57ddb345966e722015d86d2af718c0d3` with the lock beside it: SIGNOFF PASS for `ccu` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b), `ccu_eco1` (30 checks, ECO DEF 4c2e01807ff6a2df), `ccu_1150` (30 checks, routed DEF a217f2e0d821343d) and `ccu_compact` (30 checks, routed DEF f006e75e00850ba8), lock included, the project's checks on all four layouts passed, in 197 minutes with the rebuild; `make released-check views-check eco1-views-check grade-views-check compact-views-check grade-lef-check compact-lef-check compact-lef-selftest` then passed (the 1.0, 1.1 and 1.2 views and DEFs equal all 36 recorded sums) | the compact derivative `ccu_compact`: release 1.1's RTL laid out anew at 943 ps on 85% of the box, with its settings file, sign-off level, views and their check, the LEF comparison for a derivative; the scan reorder's fix for clock inverters in scan links; levels built side by side in `make signoff` and CI parts three at a time |
+| 1.4 | tag `v1.4`, the commit that adds this row to `01ee9f431f0845a374744607e1fb3afa535093bc` | `make signoff SIGNOFF_FLAGS="--release -j 12"` on a clean checkout of `01ee9f431f0845a374744607e1fb3afa535093bc` with the lock beside it: SIGNOFF PASS for `ccu` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b), `ccu_eco1` (30 checks, ECO DEF 4c2e01807ff6a2df), `ccu_1150` (30 checks, routed DEF a217f2e0d821343d), `ccu_compact` (30 checks, routed DEF f006e75e00850ba8) and `ccu_lp` (30 checks, routed DEF f8abb8829c2a0d84, 49.84 mW), lock included, the project's checks on all five layouts passed, in 240 minutes with the rebuild; `make released-check views-check eco1-views-check grade-views-check compact-views-check lp-views-check grade-lef-check compact-lef-check compact-lef-selftest lp-lef-check` then passed (the 1.0 to 1.3 views and DEFs equal all 48 recorded sums) | the low-power version `ccu_lp`: release 1.1's RTL with the power patch (SRAM clock gates, late data gates), laid out anew at 943 ps on release 1.1's outline, pins and grid at 49.84 mW, with its settings file, sign-off level, views and their check, the LEF comparison with 1.1, the cycle-by-cycle comparison with release 1.1; the tree stage's handling of gated SRAM clocks |
 
 Each release run rebuilt everything from the checkout to the routed DEF that
 the closure run of `1395a3a` signed off, and compared its figures with
@@ -399,7 +394,10 @@ release run this row, run records and documentation. The 1.3 run was made
 in a clean clone with the locked files beside it, so its lock check passed
 on every level, rebuilt all four levels and compared each with its own rows
 of runs/signoff.csv. `v1.3` adds to the commit of its release run this row,
-run records and documentation. What stays open is listed under Status.
+run records and documentation. The 1.4 run was made the same way with all
+five levels, and `v1.4` adds to the commit of its release run this row, run
+records and documentation (runs/signoff.rst, Release 1.4 run). What stays
+open is listed under Status.
 
 ## Running
 
