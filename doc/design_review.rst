@@ -453,8 +453,12 @@ level ``ccu_lp`` (Quetta-CCU specification, Release 1.4 low-power version).
      - ``make lp-lockstep``: every output equal to release 1.1's at every
        ``clk`` and ``pclk`` edge of the twelve runs, on the RTL and on the
        final netlist. The locked bench and sign-off's coverage and mutants
-       of ``ccu_lp`` pass. The data gates are open in 49.3% of the
-       workload's cycles against 68.3% for the stage gates.
+       of ``ccu_lp`` pass. On the RTL, the same runs also count every
+       ``clk`` edge at each data gate against its enable (no error, 14,368
+       gate cycles closed for culled clusters in ``all_hits``), and
+       ``make lp-lockstep-gate-selftest`` fails a copy whose gates stay open
+       for culled clusters, which changes no port. The data gates are open
+       in 49.3% of the workload's cycles against 68.3% for the stage gates.
    * - I3
      - Nothing checked that every port shows release 1.1's value in every
        cycle. A ``desc_ready`` or ``tile_req_valid`` one cycle off passes

@@ -427,7 +427,24 @@ above. Four drawn mutants fell in the power patch's logic and all were
 caught: the enable of tile bank 1's gate inverted (seed 2, by
 ``test=random``), tile bank 1's gated clock stuck at 0 at the SRAM (default
 draw), tile bank 2's inverted there (seed 2), and the clock of in-flight
-SRAM 1's gate stuck at 1 (default draw). No drawn mutant fell in the data gates of
-stages 17 to 32. A mutant that opens those gates for every cluster would
-change no port and would survive; the lockstep comparison and the bench
-would not see it, since it only spends power.
+SRAM 1's gate stuck at 1 (default draw). No drawn mutant fell in the data
+gates of stages 17 to 32. A mutant that opens those gates for every cluster
+changes no port, so the bench and the port comparison cannot see it. The
+lockstep comparison on the RTL (``make lp-lockstep``) therefore also counts
+the edges that each data gate passes in every ``clk`` cycle against its
+enable (the stage before valid, not stalled and not cone-culled, or
+``scan_en``). On a copy whose gates leave out the cone flag,
+``make lp-lockstep-gate-selftest`` fails with no port mismatch:
+
+.. code-block:: text
+
+   <       .en      (valid[k-1] && !stall && !cone_flag[k-1]),
+   >       .en      (valid[k-1] && !stall),
+   lockstep: FAILED, 0 mismatches and 14368 data gate errors in 7331 clk edges and 1382 pclk edges
+   lockstep: data gate of stage 17 passed 1 edges at the rising clk edge before 3949.284 ns, expected 0 (valid 1, stall 0, cone flag 1, scan_en 0)
+   lockstep: data gates of stages 17 to 32: 117232 gate cycles checked, 47136 open, 14368 closed for a cone-culled cluster, 14368 errors
+
+On the power patch's own RTL all twelve runs pass with no data gate error,
+and ten of them close a gate for a culled cluster (all but ``capacity`` and
+``apb_race``, whose cases have none). The check reads the datapath's
+signal names, so it runs on the RTL and not on the final netlist.

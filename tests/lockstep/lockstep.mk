@@ -51,12 +51,16 @@ lockstep-run-%:
 	echo "lockstep $*: $$outcome in $$elapsed ms, exit $$status"; \
 	echo $$outcome >$(LOCKSTEP_RUN_DIR)/$*.result
 
-# release 1.4's RTL beside release 1.1's, every output compared at every rising edge of clk and pclk
+# release 1.4's RTL beside release 1.1's, every output compared at every rising edge of clk and pclk,
+# and every clk edge at the data gates of datapath stages 17 to 32 checked against their enable
 lockstep_rtl_dir = $(LOCKSTEP_DIR)/rtl
+LOCKSTEP_DATA_GATES = 17:32
 
 lp-lockstep: eco-tree
-	$(call lockstep_prepare,$(lockstep_rtl_dir),--candidate $(LOCKSTEP_CANDIDATE_TREE),$(LOCKSTEP_MODELS))
+	$(call lockstep_prepare,$(lockstep_rtl_dir),--candidate $(LOCKSTEP_CANDIDATE_TREE) --data-gates $(LOCKSTEP_DATA_GATES),$(LOCKSTEP_MODELS))
 	$(call lockstep_runs,lp-lockstep,$(lockstep_rtl_dir),rtl,pass)
+	@grep -h '^lockstep: data gates of stages' $(lockstep_rtl_dir)/*.log | grep ' [1-9][0-9]* closed for a cone-culled cluster, 0 errors$$' || \
+	  { echo "lp-lockstep: no run closed a data gate for a cone-culled cluster"; exit 1; }
 
 # A netlist beside release 1.1's RTL, which then takes its clock gate from the kit's models. The
 # netlist's scan_out carries the chains and is left out, and a bit that the RTL leaves unknown after
@@ -92,3 +96,23 @@ lp-lockstep-selftest: eco-tree
 	@grep '^lockstep: disp_valid differs' $(lockstep_selftest_dir)/late/*.log
 	@! grep '^lockstep: mismatch' $(lockstep_selftest_dir)/late/*.log | grep -v ' disp_valid: ' || \
 	  { echo "lp-lockstep-selftest: ports other than disp_valid were reported"; exit 1; }
+
+# a copy of the power patch's tree whose data gates stay open for cone-culled clusters, which changes no port
+lockstep_open_tree = $(lockstep_selftest_dir)/open_tree
+
+.PHONY: lp-lockstep-gate-selftest
+
+lp-lockstep-gate-selftest: lp-tree
+	@rm -rf $(lockstep_open_tree) && mkdir -p $(lockstep_open_tree) && cp -r $(LOCKSTEP_CANDIDATE_TREE)/rtl $(LOCKSTEP_CANDIDATE_TREE)/tb $(lockstep_open_tree)/
+	sed -i 's/^\(      \.en      (valid\[k-1\] && !stall\) && !cone_flag\[k-1\]),$$/\1),/' $(lockstep_open_tree)/rtl/ccu_datapath.sv
+	@! cmp -s $(LOCKSTEP_CANDIDATE_TREE)/rtl/ccu_datapath.sv $(lockstep_open_tree)/rtl/ccu_datapath.sv || \
+	  { echo "lp-lockstep-gate-selftest: no data gate enable found"; exit 1; }
+	@diff $(LOCKSTEP_CANDIDATE_TREE)/rtl/ccu_datapath.sv $(lockstep_open_tree)/rtl/ccu_datapath.sv | grep '^[<>]'
+	$(call lockstep_prepare,$(lockstep_selftest_dir)/open,--candidate $(lockstep_open_tree) --data-gates $(LOCKSTEP_DATA_GATES),$(LOCKSTEP_MODELS),$(LOCKSTEP_SELFTEST_TEST))
+	$(call lockstep_runs,lockstep with the data gates open for culled clusters,$(lockstep_selftest_dir)/open,rtl,fail)
+	@grep -q '^BENCH PASS' $(lockstep_selftest_dir)/open/*.log || { echo "lp-lockstep-gate-selftest: the testbench failed on the open copy"; exit 1; }
+	@! grep '^lockstep: mismatch' $(lockstep_selftest_dir)/open/*.log || \
+	  { echo "lp-lockstep-gate-selftest: ports were reported"; exit 1; }
+	@grep -m 3 '^lockstep: data gate of stage' $(lockstep_selftest_dir)/open/*.log || \
+	  { echo "lp-lockstep-gate-selftest: the log names no data gate"; exit 1; }
+	@grep '^lockstep: data gates of stages' $(lockstep_selftest_dir)/open/*.log

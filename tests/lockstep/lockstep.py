@@ -166,7 +166,7 @@ def instance(module, name, parameters, ports, prefix):
     return "\n".join(lines)
 
 
-def wrapper(ports, parameters, netlist):
+def wrapper(ports, parameters, netlist, data_gates):
     outputs = [port for port in ports if port[1] == "output"]
     compared = [port for port in outputs if not (netlist and port[0] in NETLIST_SKIPPED)]
     skipped = [port[0] for port in outputs if port not in compared]
@@ -204,6 +204,9 @@ def wrapper(ports, parameters, netlist):
         text.append(f"  assign {port[0]} = reference_{port[0]};")
     text.append("")
     text.append(COMPARE_CODE)
+    if data_gates:
+        first, last = data_gates
+        text.append(GATE_CODE.replace("GATE_FIRST_STAGE", str(first)).replace("GATE_LAST_STAGE", str(last)))
 
     # the values from just before the edge, since the flops of either design may already have taken it
     for clock in ("clk", "pclk"):
@@ -226,6 +229,8 @@ def wrapper(ports, parameters, netlist):
     text.append("  final begin")
     text.append(f'    $display("lockstep: {len(compared)} outputs of {len(outputs)} compared'
                 + (f', {", ".join(skipped)} left out' if skipped else "") + '");')
+    if data_gates:
+        text.append(GATE_FINAL_CODE)
     text.append(FINAL_CODE)
     text.append("  end")
     text.append("")
@@ -243,6 +248,7 @@ COMPARE_CODE = """\
   bit core_released = 1'b0;
   bit apb_released = 1'b0;
   longint mismatches = 0;
+  longint gate_errors = 0;
   longint unknown_bits [string][3];
   longint port_mismatches [string];
   realtime port_first [string];
@@ -303,6 +309,54 @@ COMPARE_CODE = """\
                $realtime, clock, edge_count, port, shown(reference, bits), shown(candidate, bits));
   endfunction
 """
+GATE_CODE = """\
+  // late-stage data gates of the candidate
+  // Each gate must pass a clk edge exactly when the stage before it holds a
+  // valid cluster that passed the cone test and the pipeline is not stalled,
+  // and in scan shift. Its edges are counted and compared at the falling edge.
+  localparam int GATE_FIRST = GATE_FIRST_STAGE;
+  localparam int GATE_LAST = GATE_LAST_STAGE;
+  longint gate_checks = 0;
+  longint gate_opened = 0;
+  longint gate_closed_culled = 0;
+
+  for (genvar k = GATE_FIRST; k <= GATE_LAST; k++) begin : g_gate_check
+    int edges = 0;
+    logic expected = 1'bx;
+    logic culled = 1'b0;
+    logic [3:0] seen;
+
+    always @(posedge u_candidate.u_datapath.data_gclk[k])
+      edges++;
+
+    always @(posedge clk) begin
+      seen = {$sampled(u_candidate.u_datapath.valid[k-1]), $sampled(u_candidate.u_datapath.stall),
+              $sampled(u_candidate.u_datapath.cone_flag[k-1]), $sampled(scan_en)};
+      expected = seen[0] || seen[3] && !seen[2] && !seen[1];
+      culled = seen[3] && !seen[2] && seen[1] === 1'b1 && seen[0] === 1'b0;
+    end
+
+    always @(negedge clk) begin
+      if (!$isunknown(expected)) begin
+        gate_checks++;
+        gate_opened += expected;
+        gate_closed_culled += culled;
+        if (edges != int'(expected)) begin
+          gate_errors++;
+          if (gate_errors <= REPORT_LIMIT)
+            $display("lockstep: data gate of stage %0d passed %0d edges at the rising clk edge before %0.3f ns, expected %0d (valid %b, stall %b, cone flag %b, scan_en %b)",
+                     k, edges, $realtime, expected, seen[3], seen[2], seen[1], seen[0]);
+        end
+      end
+      edges = 0;
+    end
+  end
+"""
+
+GATE_FINAL_CODE = """\
+    $display("lockstep: data gates of stages %0d to %0d: %0d gate cycles checked, %0d open, %0d closed for a cone-culled cluster, %0d errors",
+             GATE_FIRST, GATE_LAST, gate_checks, gate_opened, gate_closed_culled, gate_errors);"""
+
 
 FINAL_CODE = """\
     $display("lockstep: %0d clk and %0d pclk edges compared with a reset pin low, %0d falls of rst_n and %0d of presetn after time 0",
@@ -312,11 +366,12 @@ FINAL_CODE = """\
                port, unknown_bits[port][0], unknown_bits[port][1], NETLIST ? "not compared" : "matched exactly", unknown_bits[port][2]);
     foreach (port_mismatches[port])
       $display("lockstep: %s differs at %0d edges, first at %0.3f ns", port, port_mismatches[port], port_first[port]);
-    if (mismatches == 0 && clk_edges > 0 && pclk_edges > 0) begin
+    if (mismatches == 0 && gate_errors == 0 && clk_edges > 0 && pclk_edges > 0) begin
       $display("lockstep: passed, %0d clk edges and %0d pclk edges compared on %0d outputs (%0d bits)",
                clk_edges, pclk_edges, COMPARED_OUTPUTS, COMPARED_BITS);
     end else begin
-      $display("lockstep: FAILED, %0d mismatches in %0d clk edges and %0d pclk edges", mismatches, clk_edges, pclk_edges);
+      $display("lockstep: FAILED, %0d mismatches and %0d data gate errors in %0d clk edges and %0d pclk edges",
+               mismatches, gate_errors, clk_edges, pclk_edges);
       $fatal(1, "lockstep: FAILED");
     end"""
 
@@ -332,8 +387,19 @@ def main():
     parser.add_argument("--runs", required=True, help="design file whose bench plusargs give the runs")
     parser.add_argument("--plusargs", nargs="*", default=[], help="added to every run")
     parser.add_argument("--only", metavar="TEST", help="only the runs of this test")
+    parser.add_argument("--data-gates", metavar="FIRST:LAST",
+                        help="also check the candidate RTL's late-stage data gates of these datapath stages")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    data_gates = None
+    if args.data_gates:
+        match = re.fullmatch(r"(\d+):(\d+)", args.data_gates)
+        if not match or int(match.group(1)) > int(match.group(2)):
+            fail(f"--data-gates takes FIRST:LAST, not {args.data_gates}")
+        if args.netlist:
+            fail("--data-gates reads the candidate's RTL names, so it needs --candidate")
+        data_gates = (int(match.group(1)), int(match.group(2)))
 
     os.makedirs(args.out, exist_ok=True)
     reference_text, reference_names = renamed_rtl(args.reference, REFERENCE)
@@ -365,7 +431,7 @@ def main():
     with open(candidate_file, "w") as out:
         out.write(candidate_text)
     with open(top_file, "w") as out:
-        out.write(wrapper(ports, parameters, args.netlist is not None))
+        out.write(wrapper(ports, parameters, args.netlist is not None, data_gates))
     sources = os.path.join(args.out, "sources.f")
     with open(sources, "w") as out:
         for path in args.models + models + [reference_file, candidate_file, top_file, args.bench]:
