@@ -1120,26 +1120,32 @@ gives nothing at this corner. The levers were chosen from these tables:
    * - lever
      - expected
      - measured
-   * - SRAM clock gates
+   * - SRAM clock gates, alone on a layout of their own
      - 8.3 mW: the clock-pin energy of the closed cycles, 47.3% of 11.41 mW
        on the banks and 50.6% of 5.71 mW on the in-flight pair, less the
        gates' own power
-     - 8.28 mW less in the SRAMs, 0.17 mW more in clock gates, 1.03 mW less
-       in the tree (1,090 buffers against 1,213, the six twin buffers among
-       those gone)
-   * - data registers of stages 17 to 32 closed for a cone-culled cluster
+     - 8.80 mW (60.59 to 51.79 mW): 8.28 mW less in the SRAMs and 0.57 mW
+       less in the tree and gates, where the six twin buffers are gone
+   * - data registers of stages 17 to 32 closed for a cone-culled cluster,
+       added on the level's final layout
      - about 1 mW: 28% of the flop and logic power of those stages
-     - 0.93 mW in the projection and 0.12 mW in the rectangle stage
-   * - all, first layout
+     - 1.95 mW (51.79 to 49.84 mW): 1.14 mW in the projection and
+       rectangle stages and 0.93 mW in the tree, whose buffers fell from
+       1,334 to 1,063
+   * - both, first layout
      - about 9 mW, 51.5 mW
      - 10.20 mW, 50.39 mW
 
-Both levers were judged on one routed layout with sign-off's power check
-alone (run record Release 1.4 low-power version), and each saving is read
-from that run's per-instance table by the instances that the lever
-touches, since the two share none. No layout was made with one lever
-alone. The first layout met the goal with 4.1 mW to spare, so the levers
-below were not built:
+Each lever was judged on a routed layout with sign-off's power check alone
+(run record Release 1.4 low-power version): the SRAM gates on a layout
+with release 1.1's datapath (``make lp-sram-power``), and the data gates
+as the difference from the level's final layout under the same settings.
+The data gates' own instances account for 1.14 mW, against about 1 mW
+expected. The tree's share of their saving is larger than their own sinks
+explain and was not traced, so it may differ from layout to layout.
+
+The first layout met the goal with 4.1 mW to spare, so the levers below
+were not built:
 
 - Enable flops without a clock gate: the flops draw 11.9 mW in all, but
   the table does not separate plain enable flops from gated ones, and no

@@ -101,3 +101,42 @@ lp-lef-check:
 lp-equiv-release: lp-synth
 	$(lp_make) -o $(LP_DIR)/synth/ccu.v equiv RTL="$(eco1_rtl)" NETLIST=$(LP_DIR)/synth/ccu.v \
 	  EQUIV_DIR=$(LP_DIR)/synth/equiv-release
+
+# The power patch's SRAM gates alone, with release 1.1's datapath, for a layout that measures that lever
+# on its own. The data gates' saving is then the difference from the level's layout.
+LP_SRAM_TREE = $(BUILD_DIR)/lp-sram/tree
+
+lp_sram_rtl = $$( { ls $(LP_SRAM_TREE)/rtl/ccu_pkg.sv; ls $(LP_SRAM_TREE)/rtl/*.sv | grep -v '/ccu_pkg.sv$$' | sort; } | tr '\n' ' ')
+
+.PHONY: lp-sram-tree
+
+lp-sram-tree: lp-tree
+	@sum=$$({ cat $(LP_TREE)/inputs.sum; sha256sum $(ECO_TREE)/rtl/ccu_datapath.sv; } | sha256sum | cut -c1-64); \
+	if [ -f $(LP_SRAM_TREE)/inputs.sum ] && [ "$$(cat $(LP_SRAM_TREE)/inputs.sum)" = "$$sum" ]; then \
+	  echo "lp: $(LP_SRAM_TREE) is up to date"; \
+	else \
+	  rm -rf $(LP_SRAM_TREE) && mkdir -p $(LP_SRAM_TREE) && cp -r $(LP_TREE)/. $(LP_SRAM_TREE)/ || exit 1; \
+	  cp $(ECO_TREE)/rtl/ccu_datapath.sv $(LP_SRAM_TREE)/rtl/ccu_datapath.sv || exit 1; \
+	  echo $$sum >$(LP_SRAM_TREE)/inputs.sum; \
+	  echo "lp: $(LP_SRAM_TREE) built with release 1.1's datapath"; \
+	fi
+
+# The SRAM gates alone, laid out under the level's settings in a folder of their own, and judged by
+# sign-off's power check alone. The settings, design file and sign-off configuration are copies of the
+# level's with the folders changed.
+LP_SRAM_SETTINGS = $(BUILD_DIR)/lp-sram/ccu_lp_sram.mk
+LP_SRAM_DIR = $(BUILD_DIR)/ccu_lp_sram
+
+.PHONY: lp-sram-layout lp-sram-power
+
+lp-sram-layout: lp-sram-tree
+	sed -e 's|^BUILD_DIR = .*|BUILD_DIR = $(LP_SRAM_DIR)|' $(LP_SETTINGS) | cmp -s - $(LP_SRAM_SETTINGS) || \
+	  sed -e 's|^BUILD_DIR = .*|BUILD_DIR = $(LP_SRAM_DIR)|' $(LP_SETTINGS) >$(LP_SRAM_SETTINGS)
+	$(MAKE) --no-print-directory LEVEL_SETTINGS=$(LP_SRAM_SETTINGS) RTL="$(lp_sram_rtl)" synth
+	$(MAKE) --no-print-directory LEVEL_SETTINGS=$(LP_SRAM_SETTINGS) RTL="$(lp_sram_rtl)" finish
+
+lp-sram-power: lp-sram-layout
+	sed -e 's|build/lp/tree/|$(LP_SRAM_TREE)/|' eco/ccu_lp.json >$(BUILD_DIR)/lp-sram/ccu_lp_sram.json
+	sed -e 's|^design = .*|design = "$(BUILD_DIR)/lp-sram/ccu_lp_sram.json"|' -e 's|"$(LP_DIR)/|"$(LP_SRAM_DIR)/|' \
+	  $(LP_CONFIG) >$(BUILD_DIR)/lp-sram/ccu_lp_sram.toml
+	$(SIGNOFF) run $(BUILD_DIR)/lp-sram/ccu_lp_sram.toml --only power -v --out $(BUILD_DIR)/signoff/power-lp-sram

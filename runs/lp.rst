@@ -110,8 +110,8 @@ The SRAM gates saved 8.28 mW against 8.3 expected, and the tree lost the
 six twin buffers. The data gates of stages 17 to 32 are open in 49.3% of
 cycles against 68.3% for the stage gates, and saved 1.05 mW in the
 projection and rectangle stages. The two levers touch different instances,
-so each saving is read from this one run; no layout was made with one
-lever alone.
+so each saving was first read from this one run. A layout with the SRAM
+gates alone followed (The SRAM gates alone, below).
 
 The same layout with the ECO stage's hold margin at the 9 ps derived
 there (commit ``bf06e72``) failed the clock report at SS in both modes: the
@@ -154,6 +154,75 @@ within 9 ps of the registers, closer than release 1.1's twin buffers
 ICGx1, drove three tree buffers 87 um apart to 52.0 ps. Built to 45 ps in
 place of 50 (``LEVEL_CLOCK_SLEW_TARGET``), the tree holds every pin within
 43.2 ps.
+
+The SRAM gates alone
+--------------------
+
+To measure each lever from a layout of its own, ``make lp-sram-power``
+builds the power patch's tree with release 1.1's datapath in its place, so
+that the SRAM gates are the only change, lays it out under the level's
+settings (tree built to 45 ps, ECO hold margin 9 ps) in a folder of its own
+and runs sign-off's power check alone on it. The layout (routed DEF
+``c7713073271b9859``, 12,798 um2 of cells, 11.2% SLVT) met timing in the
+flow with +25.4 ps of setup and +9.2 ps of hold, and its router check left
+no marker. The data gates'
+saving is then the difference from the level's final layout, which has
+both levers under the same settings.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 631 s
+           pass total: 51.79 mW on the run test=workload,cases=cases, mode func, corner TT
+   figures: power_mw=51.786 internal_power_mw=27.345 switching_power_mw=9.5063 leakage_power_mw=0.93451 clock_power_mw=8.5403 sequential_power_mw=11.85 combinational_power_mw=7.7199 macro_power_mw=23.676
+   kind: clock tree        1334     8.32
+   kind: clock gate         203     0.22
+   unit: u_datapath.u_project    flop 3.38, logic 2.86, total 6.24
+   unit: u_datapath.u_rect       flop 0.32, logic 0.11, total 0.42
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - release 1.1
+     - SRAM gates alone
+     - both levers (final layout)
+   * - SRAMs from Liberty
+     - 17.96
+     - 9.68
+     - 9.68
+   * - flops
+     - 11.92
+     - 11.85
+     - 11.21
+   * - clock tree buffers
+     - 8.70 (1,213)
+     - 8.32 (1,334)
+     - 7.39 (1,063)
+   * - clock gates
+     - 0.41 (197)
+     - 0.22 (203)
+     - 0.30 (219)
+   * - logic, repair and hold buffers
+     - 7.59
+     - 7.72
+     - 7.26
+   * - ``u_datapath.u_project`` and ``u_datapath.u_rect``
+     - 6.58
+     - 6.66
+     - 5.52
+   * - total
+     - 60.59
+     - 51.79
+     - 49.84
+
+The SRAM gates alone saved 8.80 mW: 8.28 mW in the SRAMs, as on the first
+layout, and 0.57 mW in the tree and gates, where the six twin buffers are
+gone. The data gates then saved 1.95 mW: 1.14 mW in the projection and
+rectangle stages, which their instances account for, and 0.93 mW in the
+tree, whose buffers fell from 1,334 to 1,063 with one level fewer. The
+tree's share is larger than the data gates' own sinks explain (release
+1.1's tree under 50 ps had 1,213 buffers), and its cause was not traced, so
+that part of the figure may differ from layout to layout.
 
 Final layout
 ------------

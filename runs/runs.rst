@@ -369,6 +369,15 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,801
+   * - release 1.4, SRAM gates alone with release 1.1's datapath, the level's settings; sign-off's power check alone
+     - Release 1.4 low-power version, The SRAM gates alone
+     - routed, 51.79 mW
+     - +25.4 by the flow
+     - 0
+     - +9.2 by the flow
+     - 0
+     - 0 router markers
+     - 12,798
    * - release 1.4, make signoff with the release bars from a clean checkout with the lock beside it, all five levels, then the views checks, LEF comparisons and the released views
      - whole sign-off runs, Release 1.4 run
      - SIGNOFF PASS at ``ccu``, ``ccu_eco1``, ``ccu_1150``, ``ccu_compact`` and ``ccu_lp``, checks passed

@@ -295,7 +295,10 @@ test of the gated SRAMs (seen to fail on copies whose gate misses fill
 writes, in-flight reads or the test enable) and the patched tree's cache
 unit tests; the cycle-by-cycle comparison with release 1.1 (seen to fail on
 a copy with `disp_valid` a cycle late), passing on the RTL and the final
-netlist; the level's settings file, make rules, design file and sign-off
+netlist, and on the RTL its count of each data gate's edges against the
+gate's enable (seen to fail on a copy whose gates stay open for culled
+clusters); the layout with the SRAM gates alone, which measured each
+lever on a layout of its own (8.80 and 1.95 mW); the level's settings file, make rules, design file and sign-off
 configuration; the tree stage's handling of gated SRAM clocks; the trial,
 the layout with its ECO stage and a hold margin of 9 ps derived on it;
 equivalence of the placed and final netlists; views, views check and the
@@ -356,16 +359,18 @@ Open, each with its record:
   surviving mutant is the clock-gate inversion of the other levels.
 - Release 1.4: equivalence of release 1.1's RTL with the power patch's
   netlist ends NOT-EQUIVALENT at the six gated SRAM clock pins, which the
-  check compares as box pins; the lockstep comparison, the wrappers' assertions and the
-  gated-SRAM unit test stand in (tools/README.rst, Equivalence). The two
-  levers were measured on one layout, each from the instances it touches,
-  not each on a layout of its own, and the levers not needed for the goal
-  (enable flops, the clock tree, hold cells, sizing) were not built. The
-  tree's skew over all registers is 25.8 ps at SS, 0.8 ps over the tree
-  stage's aim. The level's bench is `ccu_eco1`'s twelve runs; its mutant
-  survivors over the three draws are those of the frozen RTL, and a mutant
-  that held the late data gates open would change no port and survive
-  (runs/mutants.rst).
+  check compares as box pins. The lockstep comparison, the wrappers'
+  assertions and the gated-SRAM unit test stand in (tools/README.rst,
+  Equivalence). The data gates' saving is the difference between the
+  layout with the SRAM gates alone and the level's layout, and 0.93 mW of
+  its 1.95 mW lies in a clock tree with 271 fewer buffers, for a cause that
+  was not traced. The levers not needed for the goal (enable flops, the
+  clock tree, hold cells, sizing) were not built. The tree's skew over all
+  registers is 25.8 ps at SS, 0.8 ps over the tree stage's aim. The level's
+  bench is `ccu_eco1`'s twelve runs, and its mutant survivors over the
+  three draws are those of the frozen RTL. The data gates' edge count,
+  which catches a gate held open for culled clusters, reads RTL names and
+  so runs on the RTL alone (runs/mutants.rst).
 
 ## Releases
 
@@ -417,7 +422,7 @@ sign-off run on its placed DEF. For the low-power version `ccu_lp`, whose
 RTL differs from release 1.1's, it runs sign-off's lock, design, bench,
 coverage and mutants, the patched tree's unit tests with the gated-SRAM
 test (`make lp-unit`), the cycle-by-cycle comparison with release 1.1 on
-the RTL (`make lp-lockstep`), synthesis and placement, the layout check,
+the RTL with the data gates' edge count (`make lp-lockstep`), synthesis and placement, the layout check,
 equivalence of the placed netlist and the early sign-off run. The parts run
 three at a time, each in its own build folder, once the patched trees are
 built. With `.ci/run` and an empty HOME it passed in 19.9 minutes on a
@@ -472,7 +477,9 @@ design and its congestion map), `make compact-trial-picture`,
 `make eco1-equiv-selftest`, `make eco1-layout-check`, `make eco1-picture`,
 `make lp-power` (sign-off's power check alone), `make lp-trial`,
 `make lp-kinds`, `make lp-picture`, `make lp-hold-margin`,
-`make lp-unit-selftest`, `make lp-lockstep-selftest` and
+`make lp-unit-selftest`, `make lp-lockstep-selftest`,
+`make lp-lockstep-gate-selftest`, `make lp-sram-power` (the layout with
+the SRAM gates alone and sign-off's power check on it) and
 `make lp-equiv-release` (release 1.1's RTL against the power patch's
 netlist, which ends NOT-EQUIVALENT at the gated SRAM clock pins). The power
 breakdown of any run with the power check is
