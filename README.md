@@ -425,9 +425,10 @@ test (`make lp-unit`), the cycle-by-cycle comparison with release 1.1 on
 the RTL with the data gates' edge count (`make lp-lockstep`), synthesis and placement, the layout check,
 equivalence of the placed netlist and the early sign-off run. The parts run
 three at a time, each in its own build folder, once the patched trees are
-built. With `.ci/run` and an empty HOME it passed in 19.9 minutes on a
-fresh clone of `df17a61`, beside two mutant draws and a rebuild of the
-released views on the same machine, so no part moved to `make signoff`.
+built. With `.ci/run` and an empty HOME it passed in 16.4 minutes on a
+fresh clone of `32e6f43` with the machine otherwise idle, and in 19.9
+minutes on `df17a61` beside two mutant draws and a rebuild of the released
+views, so no part moved to `make signoff`.
 
 `make signoff` rebuilds and checks the five levels side by side, three
 makes of four threads each with the low-power version after the compact
