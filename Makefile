@@ -110,24 +110,50 @@ handoff-only:
 	mkdir -p $(HANDOFF_DIR)/sdc
 	cp $(BACKEND_DIR)/ccu_final.gds $(BACKEND_DIR)/ccu_final.v $(HANDOFF_DIR)/
 	cp $(BACKEND_DIR)/views/ccu.lef $(BACKEND_DIR)/views/ccu_ss.lib $(BACKEND_DIR)/views/ccu_ff.lib $(HANDOFF_DIR)/
+	cp $(BACKEND_DIR)/views/ccu_shift_ss.lib $(BACKEND_DIR)/views/ccu_shift_ff.lib $(HANDOFF_DIR)/
 	cp $(BACKEND_DIR)/views/ccu_ss.spef $(BACKEND_DIR)/views/ccu_ff.spef $(HANDOFF_DIR)/
 	cp $(BACKEND_DIR)/views/ccu_func_ss.sdc $(BACKEND_DIR)/views/ccu_func_ff.sdc $(HANDOFF_DIR)/sdc/
 	cp $(BACKEND_DIR)/views/ccu_shift_ss.sdc $(BACKEND_DIR)/views/ccu_shift_ff.sdc $(HANDOFF_DIR)/sdc/
 	ls -l $(HANDOFF_DIR)
 
-# the hand-off views read back as a black box, against the last whole sign-off run
+# the hand-off views read back as a black box, against the last whole sign-off run, the functional
+# models against its functional mode and the shift models against its shift mode
 VIEWS_CHECK_DIR = $(BUILD_DIR)/views-check
 VIEWS_SIGNOFF_DIR = $(BUILD_DIR)/signoff/ccu
+views_check_run = python3 scripts/check_views.py --signoff $(VIEWS_SIGNOFF_DIR) \
+	--layout $(BACKEND_DIR)/ccu_final.def --targets $(BACKEND_DIR)/views --run "$(PNR_RUN)"
 
-.PHONY: views-check
+.PHONY: views-check views-check-selftest
 
 views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
-	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --signoff $(VIEWS_SIGNOFF_DIR) \
-	  --layout $(BACKEND_DIR)/ccu_final.def --targets $(BACKEND_DIR)/views --out $(VIEWS_CHECK_DIR) --run "$(PNR_RUN)" \
-	  --sdc $(SDC_FUNC) \
+	$(views_check_run) --handoff $(HANDOFF_DIR) --out $(VIEWS_CHECK_DIR) --sdc $(SDC_FUNC) \
 	  >$(VIEWS_CHECK_DIR)/views_check.txt 2>&1; \
-	  status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; exit $$status
+	  func=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; \
+	  $(views_check_run) --handoff $(HANDOFF_DIR) --out $(VIEWS_CHECK_DIR) --sdc $(SDC_SHIFT) --mode shift \
+	  >$(VIEWS_CHECK_DIR)/views_check_shift.txt 2>&1; \
+	  shift=$$?; cat $(VIEWS_CHECK_DIR)/views_check_shift.txt; \
+	  test $$func -eq 0 && test $$shift -eq 0
+
+# The shift check is seen to fail on two edited copies of the hand-off views: one with the setup arcs
+# of scan_in[0] in the SS model moved 6 ps, one with the reset arcs of the SS model taken back from
+# the router's uncalibrated model.
+VIEWS_SELFTEST_DIR = $(BUILD_DIR)/views-selftest
+
+views-check-selftest:
+	rm -rf $(VIEWS_SELFTEST_DIR)
+	for copy in moved reset; do \
+	  mkdir -p $(VIEWS_SELFTEST_DIR)/$$copy && cp -r $(HANDOFF_DIR)/. $(VIEWS_SELFTEST_DIR)/$$copy/handoff/ || exit 1; \
+	done
+	python3 tests/views/edit_model.py move $(VIEWS_SELFTEST_DIR)/moved/handoff/ccu_shift_ss.lib 'scan_in[0]' setup 6
+	python3 tests/views/edit_model.py uncalibrate $(VIEWS_SELFTEST_DIR)/reset/handoff/ccu_shift_ss.lib rst_n \
+	  $(BACKEND_DIR)/views/ccu_shift_ss_raw.lib
+	! $(views_check_run) --handoff $(VIEWS_SELFTEST_DIR)/moved/handoff --out $(VIEWS_SELFTEST_DIR)/moved \
+	  --sdc $(SDC_SHIFT) --mode shift >$(VIEWS_SELFTEST_DIR)/moved.txt 2>&1
+	grep '^FAIL ss setup: 1 port slacks differ .* worst scan_in\[0\]' $(VIEWS_SELFTEST_DIR)/moved.txt
+	! $(views_check_run) --handoff $(VIEWS_SELFTEST_DIR)/reset/handoff --out $(VIEWS_SELFTEST_DIR)/reset \
+	  --sdc $(SDC_SHIFT) --mode shift >$(VIEWS_SELFTEST_DIR)/reset.txt 2>&1
+	grep '^FAIL ss .*rst_n' $(VIEWS_SELFTEST_DIR)/reset.txt
 
 # the whole sign-off of every level: release 1.0's layout, the change of release 1.1 on it, the speed
 # grade of release 1.2, the compact derivative of release 1.3 and the low-power version of release 1.4

@@ -42,12 +42,15 @@ eco: route
 finish: eco
 	$(call backend_stage,finish,finish,$(BACKEND_DIR)/ccu_eco.odb flow/settings.tcl flow/finish.tcl,$(BACKEND_DIR)/ccu_final.gds,ROUTED_DB=$(BACKEND_DIR)/ccu_eco.odb,$(KLAYOUT) -v;)
 
-# Each corner is written in sessions of its own: extraction and the block's own
-# timing as sign-off runs them, in OpenROAD, then the router's model and
-# abstract, then the model's arcs moved to the hand-off constraints.
+# Each corner and mode is written in sessions of its own: extraction and the
+# block's own timing as sign-off runs them, in OpenROAD, then the router's
+# model and abstract, then the model's arcs moved to the hand-off constraints.
+# The shift mode reads the functional session's parasitics.
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
-views_timing_inputs = $(BACKEND_DIR)/ccu_final.def $(backend_common) $(SDC_SHIFT) flow/views_timing.tcl
+views_timing_inputs = $(BACKEND_DIR)/ccu_final.def $(backend_common) flow/views_timing.tcl
+shift_timing_inputs = $(BACKEND_DIR)/ccu_final.def $(backend_common) $(SDC_SHIFT) flow/views_timing.tcl flow/shift_liberty.tcl
+shift_model_inputs = $(BACKEND_DIR)/ccu_final.odb $(backend_common) $(SDC_SHIFT) flow/views.tcl flow/shift_liberty.tcl
 calibrate_inputs = $(BACKEND_DIR)/ccu_final.v flow/settings.tcl flow/views_blackbox.tcl scripts/calibrate_views.py scripts/check_views.py
 calibrate_run = $(PYTHON) scripts/calibrate_views.py --view-dir $(BACKEND_DIR)/views --netlist $(BACKEND_DIR)/ccu_final.v --run "$(PNR_RUN)"
 
@@ -64,6 +67,12 @@ views-only:
 	$(call backend_stage,views_timing_ff,views_timing,$(views_timing_inputs),$(BACKEND_DIR)/views/target_ff.tsv,VIEW_CORNER=ff,$(OPENROAD) -version;,$(OPENROAD_RUN) flow/views_timing.tcl)
 	$(call backend_stage,views_ff,views,$(BACKEND_DIR)/ccu_final.odb $(BACKEND_DIR)/views/ccu_ff.spef $(backend_common) flow/views.tcl,$(BACKEND_DIR)/views/ccu_ff_raw.lib,VIEW_CORNER=ff)
 	$(call backend_stage,calibrate_ff,calibrate,$(BACKEND_DIR)/views/ccu_ff_raw.lib $(BACKEND_DIR)/views/ccu_func_ff.sdc $(BACKEND_DIR)/views/target_ff.tsv $(calibrate_inputs),$(BACKEND_DIR)/views/ccu_ff.lib,,,$(calibrate_run) --corner ff)
+	$(call backend_stage,views_timing_shift_ss,views_timing,$(BACKEND_DIR)/views/ccu_ss.spef $(shift_timing_inputs),$(BACKEND_DIR)/views/target_shift_ss.tsv,VIEW_CORNER=ss VIEW_MODE=shift,$(OPENROAD) -version;,$(OPENROAD_RUN) flow/views_timing.tcl)
+	$(call backend_stage,views_shift_ss,views,$(BACKEND_DIR)/views/ccu_ss.spef $(shift_model_inputs),$(BACKEND_DIR)/views/ccu_shift_ss_raw.lib,VIEW_CORNER=ss VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT))
+	$(call backend_stage,calibrate_shift_ss,calibrate,$(BACKEND_DIR)/views/ccu_shift_ss_raw.lib $(BACKEND_DIR)/views/ccu_shift_ss.sdc $(BACKEND_DIR)/views/target_shift_ss.tsv $(calibrate_inputs),$(BACKEND_DIR)/views/ccu_shift_ss.lib,,,$(calibrate_run) --corner ss --mode shift)
+	$(call backend_stage,views_timing_shift_ff,views_timing,$(BACKEND_DIR)/views/ccu_ff.spef $(shift_timing_inputs),$(BACKEND_DIR)/views/target_shift_ff.tsv,VIEW_CORNER=ff VIEW_MODE=shift,$(OPENROAD) -version;,$(OPENROAD_RUN) flow/views_timing.tcl)
+	$(call backend_stage,views_shift_ff,views,$(BACKEND_DIR)/views/ccu_ff.spef $(shift_model_inputs),$(BACKEND_DIR)/views/ccu_shift_ff_raw.lib,VIEW_CORNER=ff VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT))
+	$(call backend_stage,calibrate_shift_ff,calibrate,$(BACKEND_DIR)/views/ccu_shift_ff_raw.lib $(BACKEND_DIR)/views/ccu_shift_ff.sdc $(BACKEND_DIR)/views/target_shift_ff.tsv $(calibrate_inputs),$(BACKEND_DIR)/views/ccu_shift_ff.lib,,,$(calibrate_run) --corner ff --mode shift)
 
 clock-report: finish
 	$(PYTHON) scripts/clock_report.py --layout $(BACKEND_DIR)/ccu_final.def --run "$(PNR_RUN)" \

@@ -10,7 +10,7 @@ COMPACT_HANDOFF_DIR = $(COMPACT_DIR)/handoff
 # settings, on the patched RTL of release 1.1.
 compact_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(COMPACT_SETTINGS) RTL="$(eco1_rtl)"
 
-.PHONY: compact-synth compact-place compact-kinds compact-trial compact-layout compact-equiv compact-equiv-placed \
+.PHONY: compact-synth compact-place compact-kinds compact-trial compact-layout compact-equiv compact-equiv-placed compact-views-check-selftest \
 	compact-handoff compact-checks compact-layout-check compact-views-check compact-lef-check compact-lef-selftest \
 	compact-picture compact-trial-picture compact-early compact-hold-margin signoff-compact ci-compact
 
@@ -51,6 +51,9 @@ compact-checks: compact-layout
 	  XRESET_RTL="$$(ls tb/models/*.v | sort | tr '\n' ' ') $(eco1_rtl)"
 	$(compact_make) scan-shift NETLIST=$(COMPACT_BACKEND_DIR)/ccu_final.v DFT_DIR=$(COMPACT_DIR)/dft
 	$(compact_make) layout-check-final
+
+compact-views-check-selftest:
+	$(compact_make) views-check-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_compact
 
 compact-views-check:
 	$(compact_make) views-check VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_compact

@@ -10,7 +10,7 @@ ECO1_CONFIG = signoff/ccu_eco1.toml
 eco1_rtl = $$( { ls $(ECO1_TREE)/rtl/ccu_pkg.sv; ls $(ECO1_TREE)/rtl/*.sv | grep -v '/ccu_pkg.sv$$' | sort; } | tr '\n' ' ')
 eco1_make = $(MAKE) --no-print-directory
 
-.PHONY: eco1-synth eco1-layout eco1-equiv eco1-equiv-selftest eco1-checks eco1-views eco1-handoff eco1-views-check eco1-picture \
+.PHONY: eco1-synth eco1-layout eco1-equiv eco1-equiv-selftest eco1-checks eco1-views eco1-handoff eco1-views-check eco1-views-check-selftest eco1-picture \
 	signoff-eco1
 
 # synthesis of the patched RTL, for equivalence and sign-off
@@ -63,6 +63,10 @@ eco1-views: eco1-layout
 
 eco1-handoff: eco1-views
 	$(eco1_make) handoff-only BACKEND_DIR=$(ECO1_BACKEND_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR)
+
+eco1-views-check-selftest:
+	$(eco1_make) views-check-selftest BACKEND_DIR=$(ECO1_BACKEND_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
+	  VIEWS_SELFTEST_DIR=$(ECO1_DIR)/views-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_eco1
 
 eco1-views-check:
 	$(eco1_make) views-check BACKEND_DIR=$(ECO1_BACKEND_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \

@@ -10,7 +10,7 @@ GRADE_HANDOFF_DIR = $(GRADE_DIR)/handoff
 # settings, on the patched RTL of release 1.1.
 grade_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(GRADE_SETTINGS) RTL="$(eco1_rtl)"
 
-.PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks \
+.PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks grade-views-check-selftest \
 	grade-views-check grade-lef-check grade-lef-selftest grade-picture grade-early signoff-1150 ci-grade
 
 # the period of the level's settings is the one its functional constraints give clk
@@ -51,6 +51,9 @@ grade-checks: grade-layout
 	$(grade_make) scan-shift NETLIST=$(GRADE_BACKEND_DIR)/ccu_final.v DFT_DIR=$(GRADE_DIR)/dft
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan-def $(GRADE_LAYOUT_DIR)/ccu_floorplan.def \
 	  $(GRADE_BACKEND_DIR)/ccu_final.def
+
+grade-views-check-selftest:
+	$(grade_make) views-check-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_1150
 
 grade-views-check:
 	$(grade_make) views-check VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_1150

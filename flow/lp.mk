@@ -10,7 +10,7 @@ LP_HANDOFF_DIR = $(LP_DIR)/handoff
 # settings, on the RTL of release 1.1 with the power patch.
 lp_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(LP_SETTINGS) RTL="$(lp_rtl)"
 
-.PHONY: lp-synth lp-place lp-kinds lp-trial lp-layout lp-equiv lp-equiv-placed lp-handoff lp-checks \
+.PHONY: lp-synth lp-place lp-kinds lp-trial lp-layout lp-equiv lp-equiv-placed lp-handoff lp-checks lp-views-check-selftest \
 	lp-layout-check lp-views-check lp-lef-check lp-picture lp-early lp-hold-margin lp-power signoff-lp ci-lp lp-equiv-release
 
 lp-synth: lp-tree
@@ -50,6 +50,9 @@ lp-checks: lp-layout
 	  XRESET_RTL="$(lp_models) $(lp_rtl)"
 	$(lp_make) scan-shift NETLIST=$(LP_BACKEND_DIR)/ccu_final.v DFT_DIR=$(LP_DIR)/dft
 	$(lp_make) layout-check-final
+
+lp-views-check-selftest:
+	$(lp_make) views-check-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_lp
 
 lp-views-check:
 	$(lp_make) views-check VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_lp

@@ -10,12 +10,26 @@ if {![dict exists $corner_tags $corner]} {
 set view_dir $backend_dir/views
 file mkdir $view_dir
 
+# The functional model takes the level's layout constraints. A model of
+# another mode takes that mode's file, named in VIEW_SDC, and is written
+# under the mode's name.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ne "func"} {
+  set sdc_file $::env(VIEW_SDC)
+  source flow/shift_liberty.tcl
+}
+set model_name [expr {$mode eq "func" ? "${design_top}_$corner" : "${design_top}_${mode}_$corner"}]
+
 # One corner is loaded in each session. With both loaded, the fast view
 # takes the slow clock-to-output and hides hold misses at the level above.
 define_corners $corner
 foreach flavor $vt_flavors {
   foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${family}_${flavor}VT_[dict get $corner_tags $corner]_nldm_$release.lib*]
+    set library [glob $lib_dir/asap7sc7p5t_${family}_${flavor}VT_[dict get $corner_tags $corner]_nldm_$release.lib*]
+    if {$mode ne "func" && $family eq "SEQ"} {
+      set library [shift_liberty $library $view_dir/liberty_$corner]
+    }
+    read_liberty -corner $corner $library
   }
 }
 foreach macro $macro_masters {
@@ -27,7 +41,7 @@ read_db $backend_dir/ccu_final.odb
 # constraints without driving cells
 # A driving cell on the clock port would be counted into every arc of the
 # model, so the views are written from a copy of the constraints without them.
-set sdc_dir $view_dir/sdc_$corner
+set sdc_dir $view_dir/sdc_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner
 file mkdir $sdc_dir
 foreach source [glob [file dirname $sdc_file]/*.sdc] {
   set input [open $source]
@@ -46,13 +60,13 @@ read_spef $view_dir/${design_top}_$corner.spef
 
 # The arcs count from the block's clock pins. The calibration step then moves
 # each port's arcs to the hand-off constraints' reference.
-write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top \
-  $view_dir/${design_top}_${corner}_raw.lib
+write_timing_model -corner $corner -library_name $model_name -cell_name $design_top \
+  $view_dir/${model_name}_raw.lib
 
 # abstract
 # Each layer is blocked over the die's bounding box, the notch included,
 # where the neighbouring block sits. The blockages are cut back to the L.
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
   set block [ord::get_db_block]
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

@@ -4,6 +4,8 @@ set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 set corner_tags {ss SS ff FF}
 set corner_tag [dict get $corner_tags $corner]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set tag [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 
 # the hand-off constraints' driving cell, then the model
 foreach flavor $vt_flavors {
@@ -12,11 +14,11 @@ foreach flavor $vt_flavors {
 read_liberty $::env(VIEW_LIB)
 read_verilog $view_dir/black_box.v
 link_design black_box
-read_sdc $view_dir/${design_top}_func_$corner.sdc
+read_sdc $view_dir/${design_top}_${mode}_$corner.sdc
 
 # port slack
 # An input is timed at the model's pin, where its setup and hold arcs end.
-set output [open $view_dir/black_box_$corner.tsv w]
+set output [open $view_dir/black_box_$tag.tsv w]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]

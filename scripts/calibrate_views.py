@@ -23,8 +23,14 @@ TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "ri
 MARGIN_PS = 2.0
 # A move beyond this is taken for a fault of the timing sessions, not of the model.
 LARGEST_SHIFT = 60.0
-# the reset inputs are bounded by exceptions that end inside the block
-UNCALIBRATED = {"rst_n", "presetn"}
+# The router's model of the shift mode also times the reset inputs into their
+# synchronizers' first stage, which the constraints take out of the hold check,
+# so their hold arcs move further.
+LARGEST_RESET_SHIFT = 120.0
+# In function the reset inputs are bounded by exceptions that end inside the
+# block. In test they reach every register through the reset selects, and
+# are calibrated like any other input.
+UNCALIBRATED = {"func": {"rst_n", "presetn"}, "shift": set()}
 
 
 class CalibrationError(Exception):
@@ -136,12 +142,18 @@ def constraint_figures(path):
     return float(load.group(1)), float(late.group(1)), float(early.group(1))
 
 
+def view_tag(args):
+    """The corner, with the mode before it for a mode other than the functional one."""
+    return args.corner if args.mode == "func" else f"{args.mode}_{args.corner}"
+
+
 def run_black_box(args, library, tag):
-    environment = dict(os.environ, VIEW_DIR=args.view_dir, VIEW_CORNER=args.corner, VIEW_LIB=library)
-    result_path = os.path.join(args.view_dir, f"black_box_{args.corner}.tsv")
+    environment = dict(os.environ, VIEW_DIR=args.view_dir, VIEW_CORNER=args.corner, VIEW_LIB=library,
+                       VIEW_MODE=args.mode)
+    result_path = os.path.join(args.view_dir, f"black_box_{view_tag(args)}.tsv")
     if os.path.exists(result_path):
         os.remove(result_path)
-    log_path = os.path.join(args.view_dir, f"black_box_{args.corner}_{tag}.log")
+    log_path = os.path.join(args.view_dir, f"black_box_{view_tag(args)}_{tag}.log")
     with open(log_path, "w") as log:
         status = subprocess.run(shlex.split(args.run) + ["flow/views_blackbox.tcl"], stdout=log,
                                 stderr=subprocess.STDOUT, env=environment, timeout=600).returncode
@@ -217,10 +229,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--run", required=True, help="command that runs a Tcl script of the router in batch")
     parser.add_argument("--top", default="ccu")
+    parser.add_argument("--mode", default="func", choices=sorted(UNCALIBRATED))
     args = parser.parse_args()
+    uncalibrated = UNCALIBRATED[args.mode]
 
-    raw = os.path.join(args.view_dir, f"{args.top}_{args.corner}_raw.lib")
-    final = os.path.join(args.view_dir, f"{args.top}_{args.corner}.lib")
+    raw = os.path.join(args.view_dir, f"{args.top}_{view_tag(args)}_raw.lib")
+    final = os.path.join(args.view_dir, f"{args.top}_{view_tag(args)}.lib")
     ports, order = netlist_ports(args.netlist, args.top)
     with open(os.path.join(args.view_dir, "black_box.v"), "w") as handle:
         handle.write(f"module black_box ({', '.join(order)});\n")
@@ -230,8 +244,9 @@ def main():
         handle.write(f"  {args.top} u_block ({', '.join(f'.{name}({name})' for name in order)});\n")
         handle.write("endmodule\n")
 
-    target = slack_table(os.path.join(args.view_dir, f"target_{args.corner}.tsv"))
-    load, late_derate, early_derate = constraint_figures(os.path.join(args.view_dir, f"{args.top}_func_{args.corner}.sdc"))
+    target = slack_table(os.path.join(args.view_dir, f"target_{view_tag(args)}.tsv"))
+    load, late_derate, early_derate = constraint_figures(
+        os.path.join(args.view_dir, f"{args.top}_{args.mode}_{args.corner}.sdc"))
     lines = open(raw).read().split("\n")
     groups = timing_groups(lines)
     grids = templates(lines)
@@ -251,11 +266,11 @@ def main():
     # carries them. That dependence is derated here around the operating point.
     before, slews = run_black_box(args, raw, "raw")
     for pin, first, last, kind, related in groups:
-        if kind == "rising_edge" and pin not in UNCALIBRATED:
+        if kind == "rising_edge" and pin not in uncalibrated:
             late = is_late(pin, first, last)
             slew = slews[related][0 if late else 1]
             scale_group(lines, first, last, grids, slew, load, late_derate if late else early_derate)
-    derated = os.path.join(args.view_dir, f"{args.top}_{args.corner}_derated.lib")
+    derated = os.path.join(args.view_dir, f"{args.top}_{view_tag(args)}_derated.lib")
     with open(derated, "w") as handle:
         handle.write("\n".join(lines))
     before, slews = run_black_box(args, derated, "derated")
@@ -263,7 +278,7 @@ def main():
     # shift of each port's arcs, by side and transition
     shifts = defaultdict(dict)
     for port, (direction, values) in before.items():
-        if port in UNCALIBRATED or port not in target:
+        if port in uncalibrated or port not in target:
             continue
         for key, value in values.items():
             if key in target[port][1]:
@@ -286,9 +301,10 @@ def main():
                             if (side, transition) in shifts[pin]}
         else:
             continue
+        largest = LARGEST_RESET_SHIFT if pin in UNCALIBRATED["func"] else LARGEST_SHIFT
         for transition, value in group_shifts.items():
-            if abs(value) > LARGEST_SHIFT:
-                raise CalibrationError(f"{pin} {side} {transition}: a move of {value:.1f} ps is beyond {LARGEST_SHIFT:g} ps")
+            if abs(value) > largest:
+                raise CalibrationError(f"{pin} {side} {transition}: a move of {value:.1f} ps is beyond {largest:g} ps")
             moved[(side, ports_direction(pin, before))].append(value)
             calibrated.add((pin, (side, transition)))
         shift_group(lines, first, last, group_shifts)
@@ -303,9 +319,9 @@ def main():
             raise CalibrationError(f"{port} {key[0]} {key[1]}: no slack in the written model")
         worst = max(worst, abs(after[port][1][key] - target[port][1][key] + MARGIN_PS))
     for (side, direction), values in sorted(moved.items()):
-        print(f"{args.corner} {direction} {side}: {len(values)} arcs moved, median {statistics.median(values):+.1f} ps, "
+        print(f"{view_tag(args)} {direction} {side}: {len(values)} arcs moved, median {statistics.median(values):+.1f} ps, "
               f"from {min(values):+.1f} to {max(values):+.1f}")
-    print(f"{args.corner}: {len(calibrated)} arcs by port and transition; largest difference from the block's own slack "
+    print(f"{view_tag(args)}: {len(calibrated)} arcs by port and transition; largest difference from the block's own slack "
           f"less {MARGIN_PS:g} ps after calibration {worst:.3f} ps")
     if worst > 0.05:
         raise CalibrationError(f"the written model differs from the block's own slack less {MARGIN_PS:g} ps by {worst:.3f} ps")

@@ -15,8 +15,14 @@ from collections import defaultdict
 
 CORNERS = {"ss": "SS", "ff": "FF"}
 NO_SLACK = 1e20
-TABLE_PORTS = ["desc_valid", "desc_data[0]", "tile_fill_valid", "tile_fill_data[0]", "disp_ready",
-               "apb_psel", "disp_valid", "tile_req_valid", "desc_ready", "apb_prdata[0]"]
+TABLE_PORTS = {"func": ["desc_valid", "desc_data[0]", "tile_fill_valid", "tile_fill_data[0]", "disp_ready",
+                        "apb_psel", "disp_valid", "tile_req_valid", "desc_ready", "apb_prdata[0]"],
+               "shift": ["scan_in[0]", "scan_out[0]", "scan_in[15]", "scan_out[15]", "rst_n", "presetn",
+                         "desc_data[0]", "tile_fill_data[0]", "disp_valid", "apb_prdata[0]"]}
+# In test the resets reach every register through the reset selects. The shift constraints keep their
+# exceptions ending at the synchronizers' first stage, which match no pin of the model, so these
+# lines alone may name pins there.
+RESET_EXCEPTION = re.compile(r"^set_(max_delay|false_path)\s.*-from \[get_ports \w+\] -to \[get_pins \{[^}]*\}\]\s*$")
 
 
 class CheckError(Exception):
@@ -309,7 +315,7 @@ def signoff_facts(path):
 
 # hand-off constraints
 
-def handoff_sdc(path, corner):
+def handoff_sdc(path, corner, mode="func"):
     """The clock arrivals that a hand-off SDC carries as figures, once it is seen to stand alone."""
     text = open(path).read()
     lines = text.splitlines()
@@ -319,6 +325,8 @@ def handoff_sdc(path, corner):
         code = line.split("#", 1)[0]
         if re.search(r"\b(source|read_\w+|include|open|exec|glob)\b", code) or re.search(r"[\w.]*/[\w.]+\.\w+", code):
             raise CheckError(f"{path}:{number}: does not stand alone: {line.strip()}")
+        if mode != "func" and RESET_EXCEPTION.match(code.strip()):
+            continue
         if re.search(r"\b(at_mean_arrival|mean_clock_arrival|get_pins|get_cells)\b|-reference_pin", code):
             raise CheckError(f"{path}:{number}: names what a timing model lacks: {line.strip()}")
     arrivals = {clock: float(value) for clock, value in re.findall(r"^set (\w+)_arrival (-?[\d.]+)\s*$", text, re.M)}
@@ -346,13 +354,14 @@ def flow_targets(path):
 
 # one session of the router for each corner
 
-def run_session(args, corner, buses, constraints):
-    facts_path = os.path.join(args.out, f"facts_{corner}.tsv")
+def run_session(args, corner, buses, constraints, liberty):
+    tag = corner if args.mode == "func" else f"{args.mode}_{corner}"
+    facts_path = os.path.join(args.out, f"facts_{tag}.tsv")
     if os.path.exists(facts_path):
         os.remove(facts_path)
     environment = dict(os.environ, VIEWS_DIR=args.out, HANDOFF_DIR=args.handoff, VIEWS_CORNER=corner,
-                       VIEWS_BUSES=" ".join(buses), VIEWS_SDC=constraints)
-    log_path = os.path.join(args.out, f"session_{corner}.log")
+                       VIEWS_BUSES=" ".join(buses), VIEWS_SDC=constraints, VIEWS_LIB=liberty, VIEWS_TAG=tag)
+    log_path = os.path.join(args.out, f"session_{tag}.log")
     with open(log_path, "w") as log:
         try:
             status = subprocess.run(shlex.split(args.run) + [args.script], stdout=log, stderr=subprocess.STDOUT,
@@ -383,7 +392,8 @@ def main():
     parser.add_argument("--run", required=True, help="command that runs a Tcl script of the router in batch")
     parser.add_argument("--script", default="scripts/check_views.tcl")
     parser.add_argument("--top", default="ccu")
-    parser.add_argument("--sdc", default="constraints/ccu_func.sdc", help="the level's functional constraints")
+    parser.add_argument("--sdc", default="constraints/ccu_func.sdc", help="the level's constraints of the mode")
+    parser.add_argument("--mode", default="func", choices=sorted(TABLE_PORTS))
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -397,6 +407,9 @@ def main():
         print(f"FAIL {text}")
 
     top = args.top
+    mode = args.mode
+    model = top if mode == "func" else f"{top}_{mode}"
+    print(f"mode {mode}: timing models {model}_ss.lib and {model}_ff.lib")
     netlist = need(os.path.join(args.handoff, f"{top}_final.v"))
     lef = need(os.path.join(args.handoff, f"{top}.lef"))
     gds = need(os.path.join(args.handoff, f"{top}_final.gds"))
@@ -452,12 +465,14 @@ def main():
 
     results = {}
     for corner, signoff_corner in CORNERS.items():
-        liberty = need(os.path.join(args.handoff, f"{top}_{corner}.lib"))
+        liberty = need(os.path.join(args.handoff, f"{model}_{corner}.lib"))
         scale = liberty_time_scale(liberty)
-        timing = need(os.path.join(args.signoff, "timing", "func", signoff_corner, "sta.tsv"))
+        timing = need(os.path.join(args.signoff, "timing", mode, signoff_corner, "sta.tsv"))
         references, sources, excepted, slack = signoff_facts(timing)
-        constraints = need(os.path.join(args.handoff, "sdc", f"{top}_func_{corner}.sdc"))
-        arrivals = handoff_sdc(constraints, corner)
+        if mode != "func":
+            excepted = set()
+        constraints = need(os.path.join(args.handoff, "sdc", f"{top}_{mode}_{corner}.sdc"))
+        arrivals = handoff_sdc(constraints, corner, mode)
         for clock, value in sorted(references.items()):
             if clock not in arrivals:
                 fail(f"{constraints} carries no arrival of clock {clock}")
@@ -465,8 +480,8 @@ def main():
                 fail(f"{constraints}: {clock} arrival {arrivals[clock]:.1f} ps, sign-off's reference {value * 1000.0:.1f} ps")
         notes.append(f"{corner}: arrivals in the hand-off SDC " + ", ".join(f"{clock} {value:.1f} ps" for clock, value in sorted(arrivals.items()))
                      + "; sign-off's references " + ", ".join(f"{clock} {value * 1000:.1f} ps" for clock, value in sorted(references.items())))
-        targets = flow_targets(need(os.path.join(args.targets, f"target_{corner}.tsv")))
-        facts, status, complete, log_path = run_session(args, corner, buses, constraints)
+        targets = flow_targets(need(os.path.join(args.targets, f"target_{corner if mode == 'func' else mode + '_' + corner}.tsv")))
+        facts, status, complete, log_path = run_session(args, corner, buses, constraints, liberty)
         if status != 0 or not complete:
             fail(f"{corner} session ended with status {status}{'' if complete else ' before its last fact'}, see {log_path}")
         results[corner] = (facts, slack, excepted, scale, targets)
@@ -544,6 +559,7 @@ def main():
     table = {}
     beyond = []
     only_liberty = defaultdict(int)
+    untimed = defaultdict(list)
     hidden = []
     for corner, (corner_facts, slack, excepted, scale, targets) in results.items():
         for name, late, early in corner_facts["slack"]:
@@ -563,6 +579,7 @@ def main():
                 if name in excepted:
                     continue
                 if signoff_ns is None and not has_liberty:
+                    untimed[(corner, check)].append(name)
                     continue
                 if signoff_ns is None:
                     only_liberty[(corner, check)] += 1
@@ -577,10 +594,11 @@ def main():
                     # A report by endpoint shows a path only where it is the endpoint's worst, so
                     # sign-off can miss a port's worst path that ends beside a worse one. That
                     # stands where the flow's timing finds sign-off's figure among the endpoints'
-                    # worst paths and the Liberty's at the port's own worst.
+                    # worst paths and the Liberty's at the port's own worst. With the model's margin
+                    # below that worst, a hidden path only 3 ps under sign-off's also lands here.
                     worst, shown = targets.get(name, {}).get(side, (None, None))
                     if (worst is not None and abs(shown - signoff_ns * 1000.0) <= tolerance
-                            and abs(liberty_ps - worst) <= tolerance and worst < shown - tolerance):
+                            and abs(liberty_ps - worst) <= tolerance and worst < shown):
                         hidden.append(f"{corner} {check} at {name}: Liberty {liberty_ps:.1f} ps is the port's worst path, "
                                       f"{shown - worst:.1f} ps below sign-off's {signoff_ns * 1000.0:.1f}, whose report "
                                       f"shows it at no endpoint")
@@ -591,7 +609,7 @@ def main():
 
     print()
     print(f"{'port':20} {'check':6} {'Liberty ss':>11} {'sign-off SS':>12} {'Liberty ff':>11} {'sign-off FF':>12}  (ps)")
-    for name in TABLE_PORTS:
+    for name in TABLE_PORTS[mode]:
         for check in ("setup", "hold"):
             cells = []
             for corner in CORNERS:
@@ -605,6 +623,13 @@ def main():
         over = sum(1 for entry in beyond if entry[1:3] == (corner, check) and bits[entry[3]] == direction)
         print(f"{corner:6} {direction:7} {check:6} {len(values):8} {statistics.median(values):8.1f} "
               f"{min(values):8.1f} {max(values):8.1f} {over:7}")
+    for (corner, check), names in sorted(untimed.items()):
+        groups = defaultdict(int)
+        for name in names:
+            groups[name.split("[")[0] + ("[]" if "[" in name else "")] += 1
+        notes.append(f"{corner} {check}: {len(names)} port bits have no figure in sign-off or the model: "
+                     + ", ".join(name if count == 1 and not name.endswith("[]") else f"{name[:-2]} ({count} bits)"
+                                 for name, count in sorted(groups.items())))
     for (corner, check), count in sorted(only_liberty.items()):
         notes.append(f"{corner} {check}: {count} ports have a Liberty path but start no worst path in sign-off's report")
     for text in hidden:

@@ -3,7 +3,7 @@ source flow/settings.tcl
 set work_dir $::env(VIEWS_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(VIEWS_CORNER)
-set facts [open $work_dir/facts_$corner.tsv w]
+set facts [open $work_dir/facts_$::env(VIEWS_TAG).tsv w]
 
 # abstract
 read_lef $tech_lef
@@ -36,7 +36,7 @@ set corner_tag [string toupper $corner]
 foreach flavor $vt_flavors {
   read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${flavor}VT_${corner_tag}_nldm_220122.lib*]
 }
-read_liberty $handoff_dir/${design_top}_$corner.lib
+read_liberty $::env(VIEWS_LIB)
 foreach lib_pin [get_lib_pins */$design_top/*] {
   puts $facts [join [list lib_pin [get_name $lib_pin] [get_property $lib_pin direction]] \t]
 }
