@@ -183,6 +183,7 @@ side-compact:
 
 # the routed layout, its views and the project's own checks
 levels-ccu: handoff
+	$(MAKE) scan-enable
 	$(MAKE) clock-report
 	$(MAKE) measure
 	$(MAKE) x-reset

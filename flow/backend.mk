@@ -74,6 +74,17 @@ views-only:
 	$(call backend_stage,views_shift_ff,views,$(BACKEND_DIR)/views/ccu_ff.spef $(shift_model_inputs),$(BACKEND_DIR)/views/ccu_shift_ff_raw.lib,VIEW_CORNER=ff VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT))
 	$(call backend_stage,calibrate_shift_ff,calibrate,$(BACKEND_DIR)/views/ccu_shift_ff_raw.lib $(BACKEND_DIR)/views/ccu_shift_ff.sdc $(BACKEND_DIR)/views/target_shift_ff.tsv $(calibrate_inputs),$(BACKEND_DIR)/views/ccu_shift_ff.lib,,,$(calibrate_run) --corner ff --mode shift)
 
+# scan_en timed in the shift mode with its constant lifted, as figures for the level above, since
+# sign-off holds it constant in both modes
+scan_enable_inputs = $(BACKEND_DIR)/ccu_final.def $(BACKEND_DIR)/views/ccu_ss.spef $(BACKEND_DIR)/views/ccu_ff.spef \
+	flow/settings.tcl flow/shift_liberty.tcl $(SDC_SHIFT) $(SDC_COMMON) scripts/scan_enable.tcl scripts/scan_enable.py
+
+.PHONY: scan-enable
+
+scan-enable:
+	$(call backend_stage,scan_enable,scan_enable,$(scan_enable_inputs),$(BACKEND_DIR)/scan_enable/scan_enable_ff.tsv,,$(OPENROAD) -version;,$(PYTHON) scripts/scan_enable.py --backend $(BACKEND_DIR) --sdc $(SDC_SHIFT) --lib-dir $(LIB_DIR) --out $(BACKEND_DIR)/scan_enable --run "$(OPENROAD_RUN)")
+	@cat $(BACKEND_DIR)/scan_enable.log
+
 clock-report: finish
 	$(PYTHON) scripts/clock_report.py --layout $(BACKEND_DIR)/ccu_final.def --run "$(PNR_RUN)" \
 	  $(addprefix --mode ,$(view_modes)) --work $(BACKEND_DIR)/clock >$(BACKEND_DIR)/clock_report.txt; \

@@ -10,7 +10,7 @@ COMPACT_HANDOFF_DIR = $(COMPACT_DIR)/handoff
 # settings, on the patched RTL of release 1.1.
 compact_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(COMPACT_SETTINGS) RTL="$(eco1_rtl)"
 
-.PHONY: compact-synth compact-place compact-kinds compact-trial compact-layout compact-equiv compact-equiv-placed compact-views-check-selftest \
+.PHONY: compact-synth compact-place compact-kinds compact-trial compact-layout compact-equiv compact-equiv-placed compact-scan-enable compact-views-check-selftest \
 	compact-handoff compact-checks compact-layout-check compact-views-check compact-lef-check compact-lef-selftest \
 	compact-picture compact-trial-picture compact-early compact-hold-margin signoff-compact ci-compact
 
@@ -52,6 +52,9 @@ compact-checks: compact-layout
 	$(compact_make) scan-shift NETLIST=$(COMPACT_BACKEND_DIR)/ccu_final.v DFT_DIR=$(COMPACT_DIR)/dft
 	$(compact_make) layout-check-final
 
+compact-scan-enable: compact-handoff
+	$(compact_make) scan-enable
+
 compact-views-check-selftest:
 	$(compact_make) views-check-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_compact
 
@@ -77,7 +80,7 @@ compact-picture: compact-layout
 # the whole sign-off of the derivative, with the project's own checks
 .PHONY: levels-compact signoff-run-compact
 
-levels-compact: compact-equiv compact-handoff compact-checks
+levels-compact: compact-equiv compact-handoff compact-checks compact-scan-enable
 
 signoff-run-compact:
 	$(SIGNOFF) run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu_compact

@@ -10,7 +10,7 @@ ECO1_CONFIG = signoff/ccu_eco1.toml
 eco1_rtl = $$( { ls $(ECO1_TREE)/rtl/ccu_pkg.sv; ls $(ECO1_TREE)/rtl/*.sv | grep -v '/ccu_pkg.sv$$' | sort; } | tr '\n' ' ')
 eco1_make = $(MAKE) --no-print-directory
 
-.PHONY: eco1-synth eco1-layout eco1-equiv eco1-equiv-selftest eco1-checks eco1-views eco1-handoff eco1-views-check eco1-views-check-selftest eco1-picture \
+.PHONY: eco1-synth eco1-layout eco1-equiv eco1-equiv-selftest eco1-checks eco1-views eco1-handoff eco1-views-check eco1-views-check-selftest eco1-scan-enable eco1-picture \
 	signoff-eco1
 
 # synthesis of the patched RTL, for equivalence and sign-off
@@ -64,6 +64,9 @@ eco1-views: eco1-layout
 eco1-handoff: eco1-views
 	$(eco1_make) handoff-only BACKEND_DIR=$(ECO1_BACKEND_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR)
 
+eco1-scan-enable: eco1-handoff
+	$(eco1_make) scan-enable BACKEND_DIR=$(ECO1_BACKEND_DIR)
+
 eco1-views-check-selftest:
 	$(eco1_make) views-check-selftest BACKEND_DIR=$(ECO1_BACKEND_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	  VIEWS_SELFTEST_DIR=$(ECO1_DIR)/views-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_eco1
@@ -75,7 +78,7 @@ eco1-views-check:
 # the whole sign-off of the ECO level, with the project's own checks
 .PHONY: levels-eco1 signoff-run-eco1
 
-levels-eco1: eco1-equiv eco1-handoff eco1-checks
+levels-eco1: eco1-equiv eco1-handoff eco1-checks eco1-scan-enable
 
 signoff-run-eco1:
 	$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu_eco1

@@ -10,7 +10,7 @@ GRADE_HANDOFF_DIR = $(GRADE_DIR)/handoff
 # settings, on the patched RTL of release 1.1.
 grade_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(GRADE_SETTINGS) RTL="$(eco1_rtl)"
 
-.PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks grade-views-check-selftest \
+.PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks grade-scan-enable grade-views-check-selftest \
 	grade-views-check grade-lef-check grade-lef-selftest grade-picture grade-early signoff-1150 ci-grade
 
 # the period of the level's settings is the one its functional constraints give clk
@@ -52,6 +52,9 @@ grade-checks: grade-layout
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan-def $(GRADE_LAYOUT_DIR)/ccu_floorplan.def \
 	  $(GRADE_BACKEND_DIR)/ccu_final.def
 
+grade-scan-enable: grade-handoff
+	$(grade_make) scan-enable
+
 grade-views-check-selftest:
 	$(grade_make) views-check-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_1150
 
@@ -67,7 +70,7 @@ grade-picture: grade-layout
 # the whole sign-off of the grade, with the project's own checks
 .PHONY: levels-1150 signoff-run-1150
 
-levels-1150: grade-equiv grade-handoff grade-checks
+levels-1150: grade-equiv grade-handoff grade-checks grade-scan-enable
 
 signoff-run-1150:
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/ccu_1150

@@ -10,7 +10,7 @@ LP_HANDOFF_DIR = $(LP_DIR)/handoff
 # settings, on the RTL of release 1.1 with the power patch.
 lp_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(LP_SETTINGS) RTL="$(lp_rtl)"
 
-.PHONY: lp-synth lp-place lp-kinds lp-trial lp-layout lp-equiv lp-equiv-placed lp-handoff lp-checks lp-views-check-selftest \
+.PHONY: lp-synth lp-place lp-kinds lp-trial lp-layout lp-equiv lp-equiv-placed lp-handoff lp-checks lp-scan-enable lp-views-check-selftest \
 	lp-layout-check lp-views-check lp-lef-check lp-picture lp-early lp-hold-margin lp-power signoff-lp ci-lp lp-equiv-release
 
 lp-synth: lp-tree
@@ -51,6 +51,9 @@ lp-checks: lp-layout
 	$(lp_make) scan-shift NETLIST=$(LP_BACKEND_DIR)/ccu_final.v DFT_DIR=$(LP_DIR)/dft
 	$(lp_make) layout-check-final
 
+lp-scan-enable: lp-handoff
+	$(lp_make) scan-enable
+
 lp-views-check-selftest:
 	$(lp_make) views-check-selftest VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_lp
 
@@ -75,7 +78,7 @@ lp-picture: lp-layout
 # the whole sign-off of the level, with the project's own checks
 .PHONY: levels-lp signoff-run-lp
 
-levels-lp: lp-equiv lp-handoff lp-checks
+levels-lp: lp-equiv lp-handoff lp-checks lp-scan-enable
 	$(MAKE) --no-print-directory lp-lockstep-netlist NETLIST=$(LP_BACKEND_DIR)/ccu_final.v
 
 signoff-run-lp:
