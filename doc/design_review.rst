@@ -499,3 +499,90 @@ level ``ccu_lp`` (Quetta-CCU specification, Release 1.4 low-power version).
      - Sign-off setup at SS of ``disp_ready`` to the dispatch skid buffer:
        +81.9 ps (``u_append.out_spare[0]``) against release 1.1's +22.4 ps
        (``u_append.out_main[35]``).
+
+Release 1.4.1
+-------------
+
+Rows J1 to J5 come from the review of the release 1.4.1 plan, which completes
+the hand-off of all five levels for the test mode and changes no layout and
+no constraint that the flow or sign-off reads (Quetta-CCU specification,
+Release 1.4.1 test mode at the hand-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - J1
+     - A first draft let each level's shift constraints time ``scan_en``
+       once it measured clean. ``constraints/ccu_shift.sdc`` is in the
+       content sum of every level's stages, the speed grade's included, so
+       every released layout would be laid out anew, and sign-off's
+       recorded exception count (12 to 11) and timed endpoints (about
+       15,000 more) would move past the record check's 2% on all five
+       levels.
+     - serious
+     - No constraint file that the flow or sign-off reads changes.
+       ``scan_en`` is timed by the project's own session with its constant
+       lifted, as figures for the level above (``make scan-enable``).
+       Timing it in sign-off is left to the next level that is laid out.
+     - The release 1.4.1 run: routed DEFs equal to their recorded sums on
+       every level and sign-off's record check passing. ``make
+       released-check`` holds the functional views, LEF, GDS, netlist,
+       SPEF and DEF of every level to their release sums.
+   * - J2
+     - In test, ``rst_n`` and ``presetn`` pass through the reset selects to
+       every reset register. The hand-off SDC writer dropped the ``-to`` of
+       the reset exceptions, so a shift SDC would carry
+       ``set_false_path -hold -from [get_ports rst_n]`` over all of them,
+       and with the reset arcs left uncalibrated a level above that
+       releases a reset at a clock edge would see no hold miss.
+     - serious
+     - In the shift models the reset pins are ordinary timed inputs,
+       calibrated and compared. The shift hand-off SDC keeps the exceptions
+       ending at the synchronizers' first stage, which match no pin of the
+       model and only the synchronizer in flat timing.
+     - Shift views check of each level, reset pins at setup and hold.
+       ``make views-check-selftest`` fails a copy whose ``rst_n`` arcs are
+       the router's uncalibrated ones (setup 5,210.1 against 5,189.3 ps,
+       hold 86.2 against 123.2 ps at SS, low-power level).
+   * - J3
+     - The crossings' ``set_false_path -hold`` holds in function, where the
+       clocks are asynchronous. A tester that pulses both clocks on one
+       capture edge meets no hold check between them, and at FF ``pclk``
+       reaches its registers about 100 ps before ``clk``, so a bridge
+       register loaded by the scan chain can change before the other
+       domain samples it.
+     - serious
+     - A capture pulses ``clk`` or ``pclk``, never both on one edge
+       (Quetta-CCU integration, Test mode).
+     - Integration notes, Test mode. Not checked by a simulation.
+   * - J4
+     - With its constant lifted, ``scan_en`` timed against ``clk`` alone
+       reaches the 86 ``pclk`` flops only as a ``clk`` to ``pclk``
+       crossing, bounded by its maximum delay and without a hold check, so
+       a ``pclk`` tree 300 ps behind ``clk`` at the level above goes
+       unseen.
+     - serious
+     - ``scan_en`` gets the shift budget from the mean arrival of both
+       clocks, and each pin is timed against the clock that captures it.
+       The ``pclk`` flops are reported apart.
+     - ``make scan-enable`` on every routed layout, figures in the
+       integration notes (Test mode) and the run record Test mode at the
+       hand-off.
+   * - J5
+     - The view sessions read only the functional SDC for the target,
+       model, black-box and calibration, and only the functional hand-off
+       SDC carried the lines that keep a level above from derating the
+       model again. A 300 ps clock-to-output arc derated 5% twice is about
+       15 ps off, outside the 5 ps check.
+     - medium
+     - Each session takes the mode's own constraint file, and every shift
+       hand-off SDC carries the lines. Their new sums are recorded for
+       release 1.4.1.
+     - Shift views check within 5 ps on every level; ``make
+       released-check`` with the new sums.

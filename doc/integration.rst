@@ -308,6 +308,9 @@ Views and corners
    * - timing model, FF, 0.77 V, 0 C
      - ``ccu_ff.lib``
      - hold at the level above
+   * - timing models of the shift mode, SS and FF
+     - ``ccu_shift_ss.lib``, ``ccu_shift_ff.lib``
+     - scan shift at the level above, setup and hold
    * - netlist
      - ``ccu_final.v``
      - flat timing and gate-level simulation, scan chains included
@@ -358,12 +361,37 @@ them it errs on the pessimistic side. Timed against the block with BUFx2 and
 BUFx12f drivers and 3 and 30 fF loads, it gave every port 0.2 to 3.6 ps
 less slack than the block. The derivation is in the specification
 (Quetta-CCU specification, Timing views), the read-back in the run record
-Hand-off views read back. The resets ``rst_n`` and ``presetn`` keep the
-uncalibrated arcs, since their bounds end inside the block, and the SDC
-bounds them from the pin instead.
+Hand-off views read back. In the functional models the resets ``rst_n`` and
+``presetn`` keep the uncalibrated arcs, since their bounds end inside the
+block, and the functional SDC bounds them from the pin instead.
 
-No timing model exists for the shift mode, so shift paths at the level above
-are timed flat, with the netlist, the parasitics and ``ccu_shift_*.sdc``.
+The shift models time the block in the shift mode and stand in a scene of
+that mode at the level above, in place of the functional models: the
+cell name (``ccu``) and the pins are the same, and each is read with the
+shift SDC of its corner (``ccu_shift_ss.sdc`` with ``ccu_shift_ss.lib`` for
+setup, ``ccu_shift_ff.sdc`` with ``ccu_shift_ff.lib`` for hold). They are
+built and calibrated as the functional models are, from the shift
+constraints, and give every port that the shift mode times sign-off's
+shift-mode slack less 2 ps at the SDC's drivers and loads:
+
+- every scan input's setup and hold to its chain's clock, and every scan
+  output's clock-to-output arcs
+- the functional inputs' setup and hold, since the scan flops' data pins
+  keep their arcs with ``scan_en`` high, and the functional outputs'
+  clock-to-output arcs
+- ``rst_n`` and ``presetn`` as ordinary inputs of ``clk`` and ``pclk``.
+  In test they reach every reset register through the reset selects, so
+  their arcs are calibrated and compared like the others. The shift SDC
+  keeps their exceptions ending at the synchronizers' first stage. Those
+  match no pin of the model and apply only when the netlist is timed flat.
+
+``scan_en`` and ``test_mode`` are constants of the mode (case analysis at 1)
+and have no arc. As in the functional models, 68 more port bits have no arc
+in either corner, because no logic reads or drives them: 56 reserved
+descriptor bits, nine constant ``disp_data`` bits (ten in release 1.0, whose
+bit 56 is constant), the two low bits of ``apb_paddr`` and ``apb_penable``.
+Shift paths may still be timed flat with the netlist, the parasitics and
+``ccu_shift_*.sdc``.
 
 Resets
 ------
@@ -469,6 +497,168 @@ Both clocks shift at 10 ns (100 MHz). In the shift mode every port has 4 ns
 of input and output delay against the mean clock arrival. Capture cycles,
 with ``scan_en`` low, run the functional paths, which are timed at 943 ps in
 the functional mode.
+
+Test mode
+---------
+
+The tester holds ``test_mode`` high for the whole test. In shift, ``scan_en``
+is high and both clocks run at 10 ns. A capture cycle brings ``scan_en``
+low and runs the functional paths, which are timed at 943 ps (870 ps for the
+speed grade) in the functional mode. The tester must keep two rules that no
+timing check of the block holds:
+
+- A capture pulses ``clk`` or ``pclk``, never both on one edge. The
+  crossings between the two clocks have no hold check, and at FF ``pclk``
+  reaches its registers about 100 ps before ``clk`` (mean arrivals of 34.3
+  to 40.6 ps against 144.0 to 147.0 ps on the five levels, FF hand-off
+  SDCs), so a bridge register loaded by the chain could change before the
+  other domain samples it.
+- ``scan_en`` changes only outside the window given below for each clock.
+
+In test, ``rst_n`` and ``presetn`` are timed inputs of ``clk`` and ``pclk``.
+Through the reset selects they reach every reset register directly, and the
+shift models and the shift SDC time them like any other input. The handshake
+outputs (``desc_ready``, ``tile_req_valid``, ``tile_fill_ready``,
+``disp_valid``, ``apb_pready``, ``apb_pslverr``) stay gated by the
+synchronizers' output registers, which the chains load in test.
+
+Sign-off holds ``scan_en`` constant in both of its modes, at 0 in ``func``
+and at 1 in ``shift``, so its network is timed in neither. The constraint
+files stay so because every layout stage of every level reads them, and a
+change would lay every released level out anew. ``make scan-enable`` times
+``scan_en`` on each routed layout instead, with the views' extraction and
+sign-off's corners, derates and uncertainty, in the shift mode with the
+constant lifted in that session alone. ``scan_en`` gets the shift budget,
+4 ns late and 0 early, from the mean arrival of ``clk`` and also from that of
+``pclk``, and every pin is timed against the clock that captures it. These
+are figures for the level above, not a sign-off check.
+
+.. list-table:: delay from the ``scan_en`` pin, shortest at FF to longest at SS (ps)
+   :header-rows: 1
+
+   * - level
+     - ``clk`` flops, SE
+     - ``clk`` clock gates, SE
+     - ``pclk`` flops, SE
+     - worst slew at SS, limit 320 ps
+   * - ``ccu``
+     - 62.4 to 278.5
+     - 41.8 to 235.2
+     - 31.2 to 120.6
+     - 141.5
+   * - ``ccu_eco1``
+     - 62.4 to 280.4
+     - 41.8 to 235.2
+     - 31.2 to 120.6
+     - 209.3
+   * - ``ccu_1150``
+     - 59.5 to 239.8
+     - 56.9 to 194.9
+     - 28.0 to 99.2
+     - 110.3
+   * - ``ccu_compact``
+     - 66.5 to 248.9
+     - 46.1 to 207.0
+     - 28.2 to 101.5
+     - 130.1
+   * - ``ccu_lp``
+     - 66.3 to 273.3
+     - 51.4 to 246.8
+     - 26.0 to 109.4
+     - 151.5
+
+Each ``clk`` group holds the level's scan flops on ``clk`` (14,757 in
+``ccu``, 14,759 in the other levels) and its clock gates (197, and 219 in
+``ccu_lp`` with the SRAM and data gates). The ``pclk`` group is the 86 flops
+of chain 15, which have no clock gate. In ``ccu_eco1`` the worst slew,
+209.3 ps, is at the scan enable of the spare flop that the release 1.1 change
+took into a chain (``spare_southeast_01_scan_flop_0``), which the change
+joined to the scan-enable net in metal alone.
+
+.. list-table:: worst slack at the ``scan_en`` pins (ps)
+   :header-rows: 1
+
+   * - level
+     - ``clk`` setup, SS
+     - ``clk`` hold, FF
+     - ``pclk`` setup, SS
+     - ``pclk`` hold, FF
+   * - ``ccu``
+     - 5,580.7
+     - 26.2
+     - 5,797.6
+     - 13.9
+   * - ``ccu_eco1``
+     - 5,581.8
+     - 26.3
+     - 5,797.6
+     - 13.9
+   * - ``ccu_1150``
+     - 5,617.0
+     - 19.1
+     - 5,818.3
+     - 8.1
+   * - ``ccu_compact``
+     - 5,591.8
+     - 26.4
+     - 5,814.3
+     - 8.3
+   * - ``ccu_lp``
+     - 5,575.1
+     - 28.3
+     - 5,790.5
+     - 7.0
+
+No figure is negative. The worst setup of ``clk`` lies at a clock gate's
+test enable on every level, the worst hold at a scan flop. The pins are named
+in the run record Test mode at the hand-off.
+
+The window follows from these figures. With S the worst setup slack, H the
+worst hold slack, the 10 ns shift period and the 4 ns budget, ``scan_en``
+must not change at the block's pin from 10,000 - 4,000 - S ps before an edge
+of the clock until -H ps after it, counted from that clock's mean arrival,
+which the shift SDC of each corner carries (``clk_arrival``,
+``pclk_arrival``). A negative figure after the edge means that the window
+closes before the edge.
+
+.. list-table:: window in which ``scan_en`` must be stable, around each edge (ps)
+   :header-rows: 1
+
+   * - level
+     - ``clk``, before
+     - ``clk``, after
+     - ``pclk``, before
+     - ``pclk``, after
+   * - ``ccu``
+     - 419.3
+     - -26.2
+     - 202.4
+     - -13.9
+   * - ``ccu_eco1``
+     - 418.2
+     - -26.3
+     - 202.4
+     - -13.9
+   * - ``ccu_1150``
+     - 383.0
+     - -19.1
+     - 181.7
+     - -8.1
+   * - ``ccu_compact``
+     - 408.2
+     - -26.4
+     - 185.7
+     - -8.3
+   * - ``ccu_lp``
+     - 424.9
+     - -28.3
+     - 209.5
+     - -7.0
+
+The level above must therefore drive ``scan_en`` from a register or tester
+channel of the clock that it changes against, give it settled at least the
+"before" figure ahead of the edge, and keep the shift budget: at most 4 ns
+late after the edge that launches it, as the shift SDC states.
 
 Spare cells
 -----------
@@ -909,5 +1099,10 @@ Known limitations
   of the frames before and after it use the same bank and cannot be told
   apart by the bit alone.
 - The timing models are exact only at the hand-off constraints' drivers and
-  loads, and were compared with the block from BUFx2 to BUFx12f drivers and
-  from 3 to 30 fF loads (see Views and corners). The shift mode has no model.
+  loads, and the functional ones were compared with the block from BUFx2 to
+  BUFx12f drivers and from 3 to 30 fF loads (see Views and corners). The
+  shift models were compared at the hand-off constraints' drivers and loads
+  only.
+- Sign-off holds ``scan_en`` constant in both modes. Its network is timed
+  only by the project's own session, whose figures are given under Test
+  mode.

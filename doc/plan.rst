@@ -280,9 +280,11 @@ pin net is 15 fF long) and 1.2 ps at outputs. The margin of 2 ps covers
 this, so the model errs on the pessimistic side at every timed port, by
 2 ps at the operating point and by 0.2 to 3.6 ps over that range. The
 reset inputs keep the router's arcs, because their bounds end at the first
-stage of their synchronizers inside the block. How the level above reads the
-views is stated in the integration notes (Quetta-CCU integration, Views and
-corners).
+stage of their synchronizers inside the block. The shift mode has models of
+its own, built the same way from the shift constraints, in which the reset
+inputs are calibrated like every other input (Release 1.4.1 test mode at the
+hand-off). How the level above reads the views is stated in the integration
+notes (Quetta-CCU integration, Views and corners).
 
 Size
 ----
@@ -1336,6 +1338,82 @@ gates in the tree stage in place of the twin buffers, synthesis in LVT,
 a new layout with the ECO stage's hold margin of 9 ps. The outline, pins,
 pin order, supply grid, macro kinds and orientations, constraints, budgets,
 scan chains, spare groups and tree settings are release 1.1's.
+
+Release 1.4.1 test mode at the hand-off
+---------------------------------------
+
+Release 1.4.1 completes the hand-off of all five levels (``ccu``,
+``ccu_eco1``, ``ccu_1150``, ``ccu_compact``, ``ccu_lp``) for the test mode. It
+adds a timing model of the shift mode at SS and at FF to each level's views,
+and gives the level above the figures of the scan-enable network that
+sign-off does not time. No layout, RTL or constraint file that the flow or
+sign-off reads changes.
+
+The constraints stay because every stage of every level sums the mode files
+(``constraints/ccu_shift.sdc`` among them, the speed grade's included). Any
+change to them lays every level out anew and moves sign-off's recorded
+exception count and timed endpoints past its record check. ``scan_en`` is
+therefore held by case analysis in both modes of sign-off, at 0 in
+``func`` and at 1 in ``shift``, and timing it in sign-off is a change for the
+next level that is laid out.
+
+Scan enable. ``make scan-enable`` times each level's routed netlist with the
+views' extraction, sign-off's corners, derates and uncertainty, in the shift
+mode with the case analysis on ``scan_en`` lifted in that session alone.
+``scan_en`` gets the shift budget, 4 ns late and 0 early, from the mean
+arrival of ``clk`` and also from that of ``pclk``, and each pin that it
+reaches is timed against the clock that captures it, so the ``pclk`` flops of
+chain 15 are not seen as a crossing. At SS and at FF the session gives, for
+the scan-enable pins of the ``clk`` flops, the test-enable pins of the ``clk``
+clock gates and the scan-enable pins of the ``pclk`` flops apart, the delay
+from the port (shortest and longest), the worst slew against the Liberty
+limit and the worst setup and hold slack with their pins. With S the worst
+setup slack and H the worst hold slack of a clock over both corners, the
+shift period T and the budget B, a change of ``scan_en`` at the block's pin
+must lie outside the window from T - B - S before each edge of that clock to
+-H after it, counted from the clock's mean arrival at the registers, which
+the hand-off constraints carry. The figures are in the integration notes
+(Quetta-CCU integration, Test mode), and a negative one is an open item of
+that level's released layout.
+
+Capture. Capture cycles run the functional paths with ``test_mode`` high.
+The crossings between ``clk`` and ``pclk`` have no hold check, and at FF
+``pclk`` reaches its registers about 100 ps before ``clk``, so a capture
+pulses one clock only. In test the reset pins reach every reset register
+through the reset selects and are timed inputs of their own clock.
+
+Shift-mode models. Each level's views hold ``ccu_shift_ss.lib`` and
+``ccu_shift_ff.lib``, with the cell name ``ccu`` of the functional models,
+built from the routed database by the same four sessions as those (Timing
+views), each of which takes the shift constraints: the block's own port
+slack, the router's model, the black box and the calibration. Every port
+that the shift mode times has arcs moved to the block's shift-mode slack
+less 2 ps: the scan inputs' setup and hold to their chain's clock, the
+functional inputs' setup and hold (the scan flops' data pins keep their
+arcs), every output's clock-to-output arcs, and ``rst_n`` and ``presetn`` as
+ordinary inputs of ``clk`` and ``pclk``. ``scan_en`` and ``test_mode`` are
+constants of the mode and have no arc. The shift hand-off SDC of every level
+carries the lines that keep the level above from derating the model's arcs
+again, and its reset exceptions keep their end at the synchronizers' first
+stage, which matches no pin of the model and only the synchronizer when the
+netlist is timed flat. Only the shift SDCs among the released views change,
+and their new sums and those of the shift models are recorded for release
+1.4.1.
+
+The kit's clock gates condition their falling clock arc on
+``(ENA) + (!ENA * SE)``, and with the test enable held at 1 the timer passes
+no clock through them. The shift sessions therefore read a copy of the
+sequential libraries without that condition, made at run time, which gives
+sign-off's shift-mode slack exactly. The router's model of the shift mode
+also times the resets into their synchronizers' first stage, whose hold
+check the constraints take out, so a reset arc may move up to 120 ps in the
+calibration and any other arc up to 60 ps.
+
+Each level's views check reads the shift models back against that level's
+last whole sign-off in the shift mode within 5 ps, the reset pins included,
+and ``make views-check-selftest`` shows it failing on a copy with the setup
+arcs of ``scan_in[0]`` moved 6 ps and on a copy whose ``rst_n`` arcs are the
+router's uncalibrated ones.
 
 Verification
 ------------

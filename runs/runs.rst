@@ -387,3 +387,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631, 12,631, 13,004, 12,783 and 12,801
+   * - release 1.4.1, views of both modes and ``scan_en`` timing on the five released layouts, shift views checks against each level's last whole sign-off
+     - Test mode at the hand-off
+     - views written and read back, every shift port within 5 ps; no negative ``scan_en`` figure
+     - layouts unchanged
+     - 0
+     - layouts unchanged
+     - 0
+     - 0
+     - layouts unchanged

@@ -349,11 +349,12 @@ Not checked
 
 - The GDS and SPEF are not read, and the GDS is compared with sign-off's
   record by its hash alone. The netlist is read for its ports only.
-- Shift mode and the typical corner are not compared. The shift-mode SDCs
-  are handed over but no model is written for them.
-- ``rst_n`` and ``presetn`` keep the router's arcs and are not compared,
-  because sign-off bounds them with exceptions that end at the first stage
-  of their synchronizers.
+- The typical corner is not compared. Until release 1.4.1 the shift-mode
+  SDCs were handed over with no model. The shift models of release 1.4.1
+  and their read-back are in the run record Test mode at the hand-off.
+- In the functional models ``rst_n`` and ``presetn`` keep the router's arcs
+  and are not compared, because sign-off bounds them with exceptions that
+  end at the first stage of their synchronizers.
 - 45 inputs at setup and 3 at hold have a Liberty path but start no worst
   path in sign-off's report, so they have no sign-off figure. Among them is
   the hold of ``apb_psel``.
