@@ -206,7 +206,7 @@ a figure that the level's records do not give.
 | `clk` skew at SS | 25 ps in the tree stage | 23.4 ps | 23.3 ps | 23.0 ps | 24.4 ps | 25.8 ps |
 | `clk` latency at SS | | 244.6 to 268.0 ps | 244.8 to 268.1 ps | 251.3 to 274.3 ps | 249.1 to 273.5 ps | 244.7 to 270.5 ps |
 | clock-network slew, worst pin | 50 ps | 47.0 ps | 47.0 ps | 45.8 ps | 48.3 ps | 43.2 ps |
-| router markers, final check | 0 | 0 | 0 | 0 | 0 | - |
+| router markers, final check | 0 | 0 | 0 | 0 | 0 | 0 |
 | DRC, LVS | clean | clean | clean | clean | clean | clean |
 | equivalence with the RTL | proved | placed netlist | ECO netlist | placed and final netlists | placed and final netlists | placed and final netlists |
 | ports in every cycle against release 1.1 | equal, for 1.4 | - | - | - | - | equal on all 12 runs |
@@ -234,8 +234,8 @@ a figure that the level's records do not give.
   run of `9df50ac` (routed DEF SHA-256 `f006e75e00850ba8`), and
   runs/compact.rst.
 - (e) Whole sign-off run of `ccu_lp` at commit `89a0827` (runs/signoff.rst,
-  Release 1.4 level, routed DEF SHA-256 `f8abb8829c2a0d84`) and runs/lp.rst,
-  which records no router markers for the final layout.
+  Release 1.4 level, routed DEF SHA-256 `f8abb8829c2a0d84`), runs/lp.rst
+  and its row in runs/runs.rst, which gives the router's DRC count.
 - (f) The views checks after the release 1.4 run (runs/signoff.rst,
   Release 1.4 run).
 - (g) The views and scan-enable stages of commits `e231c2c` and `63a09dd`
