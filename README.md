@@ -15,7 +15,9 @@ at 870 ps (1.15 GHz), laid out anew on the same outline and pins.
 `ccu_compact` is release 1.3, release 1.1's function at 943 ps on 85% of
 the box. `ccu_lp` is release 1.4, release 1.1's function at 943 ps on
 release 1.1's outline, pins and grid, with the power on the sustained
-workload cut from 60.6 to 49.8 mW (estimates).
+workload cut from 60.6 to 49.8 mW (estimates). Release 1.4.1 adds timing
+models of the shift mode and the figures of the scan-enable network to the
+hand-off of all five levels, with no change to any layout.
 
 ![routed layout](runs/ccu_routed.png)
 
