@@ -530,10 +530,11 @@ Release 1.4.1 test mode at the hand-off).
        ``scan_en`` is timed by the project's own session with its constant
        lifted, as figures for the level above (``make scan-enable``).
        Timing it in sign-off is left to the next level that is laid out.
-     - The release 1.4.1 run: routed DEFs equal to their recorded sums on
-       every level and sign-off's record check passing. ``make
-       released-check`` holds the functional views, LEF, GDS, netlist,
-       SPEF and DEF of every level to their release sums.
+     - The release 1.4.1 run: SIGNOFF PASS on all five levels, every routed
+       DEF equal to its recorded sum and sign-off's record check passing
+       on every level. ``make released-check`` then gave 70 of 70 files as
+       recorded, the functional views, LEF, GDS, netlist, SPEF and DEF of
+       every level among them.
    * - J2
      - In test, ``rst_n`` and ``presetn`` pass through the reset selects to
        every reset register. The hand-off SDC writer dropped the ``-to`` of
@@ -584,5 +585,6 @@ Release 1.4.1 test mode at the hand-off).
      - Each session takes the mode's own constraint file, and every shift
        hand-off SDC carries the lines. Their new sums are recorded for
        release 1.4.1.
-     - Shift views check within 5 ps on every level; ``make
-       released-check`` with the new sums.
+     - Shift views check within 5 ps on every level, passing in the
+       release 1.4.1 run; ``make released-check`` with the new sums, 70 of
+       70.

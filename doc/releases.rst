@@ -869,6 +869,10 @@ that records its run.
      - ``a280568ccab4d77a0dfb717520eb80231aef6e73``
      - ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of ``01ee9f431f0845a374744607e1fb3afa535093bc`` with the lock beside it gave SIGNOFF PASS for ``ccu`` (29 checks, routed DEF SHA-256 9fc7d255c2a9ab1b), ``ccu_eco1`` (30 checks, ECO DEF 4c2e01807ff6a2df), ``ccu_1150`` (30 checks, routed DEF a217f2e0d821343d), ``ccu_compact`` (30 checks, routed DEF f006e75e00850ba8) and ``ccu_lp`` (30 checks, routed DEF f8abb8829c2a0d84, 49.84 mW), lock included, with the project's checks on all five layouts passed, in 240 minutes with the rebuild
      - ``make released-check views-check eco1-views-check grade-views-check compact-views-check lp-views-check grade-lef-check compact-lef-check compact-lef-selftest lp-lef-check``, the 1.0 to 1.3 views and DEFs equal to all 48 recorded sums
+   * - 1.4.1
+     - the commit that adds its row to ``7313fad2921ece6e0977d94a8233b7dae10c2957``
+     - ``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of ``7313fad2921ece6e0977d94a8233b7dae10c2957`` with the lock beside it gave SIGNOFF PASS for ``ccu`` (29 checks), ``ccu_eco1``, ``ccu_1150``, ``ccu_compact`` and ``ccu_lp`` (30 checks each, 49.84 mW), lock included, routed DEFs ``9fc7d255c2a9ab1b``, ``4c2e01807ff6a2df``, ``a217f2e0d821343d``, ``f006e75e00850ba8`` and ``f8abb8829c2a0d84`` unchanged, with the project's checks and ``scan_en`` timing on all five layouts passed, in 262 minutes with the rebuild, at a peak of 30.8 GB in use
+     - ``make views-check eco1-views-check grade-views-check compact-views-check lp-views-check`` (both modes each) as each sign-off ended, then ``make released-check grade-lef-check compact-lef-check compact-lef-selftest lp-lef-check views-check-selftest lp-views-check-selftest``, all 70 recorded sums equal
 
 The commit of release 1.0 adds to the commit of its release run only the
 Releases table, run records and one paragraph of the specification, and
@@ -886,7 +890,9 @@ levels and compared each with its own rows of runs/signoff.csv. The commit
 of release 1.3 adds its row, run records and documentation. The 1.4 run was
 made the same way with all five levels, and the commit of release 1.4 adds
 its row, run records and documentation (run record Whole sign-off runs,
-Release 1.4 run). What stays open is listed in the README, section Status.
+Release 1.4 run). The 1.4.1 run was made the same way, and the commit of
+release 1.4.1 adds its row, run records and documentation (Release 1.4.1
+run). What stays open is listed in the README, section Status.
 
 Each release delivers the following.
 
@@ -932,3 +938,9 @@ Each release delivers the following.
        file, sign-off level, views and their check, the LEF comparison with
        1.1, and the cycle-by-cycle comparison with release 1.1. The tree
        stage's handling of gated SRAM clocks.
+   * - 1.4.1
+     - Timing models of the shift mode at SS and FF for all five levels,
+       shift SDCs that keep the reset exceptions' end and carry the model's
+       derate lines, the ``scan_en`` figures and windows of every level in
+       the integration notes, and the README as a summary with this
+       release history.

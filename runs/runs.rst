@@ -396,3 +396,12 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - layouts unchanged
+   * - release 1.4.1, make signoff with the release bars from a clean checkout with the lock beside it, all five levels, then the views checks of both modes, LEF comparisons and the released views
+     - whole sign-off runs, Release 1.4.1 run
+     - SIGNOFF PASS at ``ccu``, ``ccu_eco1``, ``ccu_1150``, ``ccu_compact`` and ``ccu_lp``, checks passed
+     - +35.6, +22.4, +21.4, +35.7 and +32.9
+     - 0
+     - +7.6, +7.6, +7.1, +4.4 and +9.1
+     - 0
+     - 0
+     - 12,631, 12,631, 13,004, 12,783 and 12,801

@@ -805,3 +805,62 @@ passed:
    sign-off run ccu_lp: verdict PASS
    views check: PASS, 0 failures
    views: 48 of 48 files as recorded in runs/released_views.sha256
+
+Release 1.4.1 run
+-----------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of
+``7313fad`` in a folder of its own, with the locked files beside it, built
+the five levels side by side in 57 minutes, their shift-mode views and
+``scan_en`` timing included, with the CI run of the same commit beside it
+for its first 18 minutes, and signed them off one after another in
+262 minutes in all. The routed DEFs came out with SHA-256
+``9fc7d255c2a9ab1b``, ``4c2e01807ff6a2df``, ``a217f2e0d821343d``,
+``f006e75e00850ba8`` and ``f8abb8829c2a0d84``, unchanged. The project's
+checks on each layout passed before the sign-offs, and ``make scan-enable``
+gave on each layout the figures recorded in Test mode at the hand-off, to
+the last digit. The lock check passed on every level, and each level's
+figures matched its rows of runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_1150: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ccu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=49.837 period_ns=0.943 setup_slack_ns=0.032929 hold_slack_ns=0.009052 ...
+   SIGNOFF PASS ccu_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The whole sign-offs took 46, 44, 52, 29 and 32 minutes. The machine's
+memory in use, sampled every 5 s over the whole run, peaked at 30.8 GB
+(31,563 MiB) of its 47 GB, six minutes into the sign-off of ``ccu_1150``
+with the views check of ``ccu_eco1`` beside it; the largest single process
+held 14.1 GB. In that clone each level's
+views check of both modes ran as soon as its sign-off ended, and
+``make released-check grade-lef-check compact-lef-check
+compact-lef-selftest lp-lef-check views-check-selftest
+lp-views-check-selftest`` ran after the last. All passed:
+
+.. code-block:: text
+
+   sign-off run ccu: verdict PASS
+   views check: PASS, 0 failures
+   sign-off run ccu: verdict PASS
+   views check: PASS, 0 failures
+   ... the same two pairs for ccu_eco1, ccu_1150, ccu_compact and ccu_lp, functional then shift mode
+   views: 70 of 70 files as recorded in runs/released_views.sha256
+   lef: build/ccu_1150/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef
+   lef: build/ccu_compact/handoff/ccu.lef has the pins, pin order and supply straps of build/eco1/handoff/ccu.lef on its own box
+   lef: build/ccu_lp/handoff/ccu.lef has the size, pins and supply pins of build/eco1/handoff/ccu.lef
+   FAIL ss setup: 1 port slacks differ from sign-off's by over 5 ps, worst scan_in[0] at 5738.8 against 5746.8
+   FAIL ss setup: 1 port slacks differ from sign-off's by over 5 ps, worst rst_n at 4906.0 against 4898.5
+   FAIL ss hold: 1 port slacks differ from sign-off's by over 5 ps, worst rst_n at 79.7 against 126.9
+
+The three FAIL lines are the self-test of ``ccu`` failing its two edited
+copies, as it must; that of ``ccu_lp`` gave the lines of the run record Test
+mode at the hand-off again. ``make compact-lef-selftest`` failed its edited
+copies as before. The release run rebuilt every view that the released
+record lists, the 20 shift views of release 1.4.1 among them, to the
+recorded sums.

@@ -8,6 +8,10 @@ hand-off). No layout, RTL or constraint file changed. The figures below come
 from the views and scan-enable stages of commit ``e231c2c`` (``63a09dd`` for
 ``make scan-enable``), run in the working build on the released layouts,
 and from the views checks against each level's last whole sign-off run.
+The release 1.4.1 run rebuilt the same views, to the recorded sums, and the
+same ``scan_en`` figures from a clean checkout, and its views checks of both
+modes passed on every level (run record Whole sign-off runs, Release 1.4.1
+run).
 
 Shift-mode port slack
 ---------------------
@@ -124,7 +128,7 @@ and ``ccu_compact`` also reported that the GDS differs from the one their
 last sign-off run read. Those GDS files were merged again after those runs,
 and equal the recorded sums once their dates are left out. That identity is
 checked in the release run, where the views and sign-off come from one
-build.
+build, and it passed there on every level.
 
 ``make views-check-selftest`` on the low-power level failed both edited
 copies, as it must:

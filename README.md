@@ -24,7 +24,8 @@ hand-off of all five levels, with no change to any layout.
 ## Status
 
 Every level gives SIGNOFF PASS in its own whole sign-off run and again in
-the release 1.4 run of all five levels (runs/signoff.rst, Release 1.4 run).
+the release 1.4.1 run of all five levels (runs/signoff.rst, Release 1.4.1
+run), with every routed DEF unchanged since its release.
 The closed work is listed in full in Release history, section Closed work
 by release. Each open item below names the record that holds it.
 
@@ -158,14 +159,12 @@ calibrated, read back against each level's shift mode within 5 ps and seen
 to fail on two edited copies; shift SDCs that carry the model's derate lines
 and keep the reset exceptions ending at the synchronizers' first stage; the
 scan-enable figures and windows of every level; the capture rules; review
-rows J1 to J5; this summary with the release history.
+rows J1 to J5; this summary with the release history; and the release
+1.4.1 run of all five levels, in which every views check of both modes,
+every LEF comparison and the released record passed.
 
 Open items:
 
-- The release run of 1.4.1, `make signoff` with the release bars on a clean
-  checkout of `7313fad` with the lock beside it, then the released-check,
-  the views checks of both modes and the LEF comparisons, is not yet
-  recorded (runs/signoff.rst).
 - Sign-off times `scan_en` in neither mode, because the constraint files
   that would time it are read by every layout stage of every level. Its
   figures come from the project's own session (runs/test_mode.rst, Scan
@@ -242,7 +241,8 @@ a figure that the level's records do not give.
   Release 1.4 run).
 - (g) The views and scan-enable stages of commits `e231c2c` and `63a09dd`
   on the released layouts, and the shift views checks against each level's
-  last whole sign-off run (runs/test_mode.rst). The window is the time
+  last whole sign-off run (runs/test_mode.rst), repeated to the same figures
+  by the release 1.4.1 run (runs/signoff.rst, Release 1.4.1 run). The window is the time
   before and after each edge, counted from the clock's mean arrival, in
   which `scan_en` must not change at the block's pin (integration notes,
   Test mode).
@@ -269,6 +269,7 @@ its own rows of runs/signoff.csv (Release history, section Release runs).
 | 1.2 | `83e23fbc8898007ae0d3914d5edc7cff0e571dff` | clean checkout of `24d970364d892a7e8ae47998f359b7888c05d2bb`: SIGNOFF PASS on 3 levels, 153 minutes | `ccu_1150`, the 1.15 GHz speed grade |
 | 1.3 | `892146d0bda1d3531a5c38394ee056e1f08c72d0` | clean checkout of `9df50ace57ddb345966e722015d86d2af718c0d3`: SIGNOFF PASS on 4 levels, 197 minutes | `ccu_compact`, the compact derivative |
 | 1.4 | `a280568ccab4d77a0dfb717520eb80231aef6e73` | clean checkout of `01ee9f431f0845a374744607e1fb3afa535093bc`: SIGNOFF PASS on 5 levels, 240 minutes | `ccu_lp`, the low-power version |
+| 1.4.1 | the commit that adds this row to `7313fad2921ece6e0977d94a8233b7dae10c2957` | clean checkout of `7313fad2921ece6e0977d94a8233b7dae10c2957`: SIGNOFF PASS on 5 levels, 262 minutes, 30.8 GB peak | shift-mode timing models and `scan_en` figures for all five levels, the README as a summary |
 
 ## Running
 
@@ -278,9 +279,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs its parts three at a time, each in its own build folder, once the
 patched trees are built. With `.ci/run` and an empty HOME it passed in 16.4
-minutes on a fresh clone of `32e6f43` with the machine otherwise idle, and
-in 19.9 minutes on `df17a61` beside two mutant draws and a rebuild of the
-released views, so no part moved to `make signoff`.
+minutes on a fresh clone of `32e6f43` with the machine otherwise idle, in
+19.9 minutes on `df17a61` beside two mutant draws and a rebuild of the
+released views, and in 18.0 minutes on `7313fad` beside the build half of
+the release 1.4.1 run, so no part moved to `make signoff`.
 
 | level | parts of `make ci` |
 |---|---|
