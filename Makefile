@@ -36,6 +36,7 @@ sizes: $(SIZES_DIR)/sizes.txt
 -include flow/lp.mk
 include tests/tests.mk
 include eco/eco.mk
+include eco/bank.mk
 include eco/lp.mk
 include eco/lp_unit.mk
 include tests/lockstep/lockstep.mk
@@ -64,13 +65,15 @@ model:
 
 # continuous integration: function, also of the ECO level, rounding, layout through placement, equivalence,
 # early sign-off, the lock, design and flow through placement of the speed grade and the compact derivative,
-# and the function, unit tests, cycle-by-cycle comparison and flow through placement of the low-power version
-# The parts run three at a time, each with its own build folder, once the patched tree that several of them
-# read is built. The output of each part is kept together.
-CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact ci-lp
+# and the function, unit tests, cycle-by-cycle comparison and flow through placement of the low-power version,
+# and the bank choice's tests on its own tree and on release 1.1's
+# The parts run three at a time, each with its own build folder, once the patched trees that several of them
+# read are built. The output of each part is kept together.
+CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact ci-lp bank-selftest
 
 ci:
 	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory bank-tree
 	$(MAKE) --no-print-directory lp-tree
 	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_PARTS)
 
@@ -164,6 +167,7 @@ views-check-selftest:
 
 signoff:
 	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory bank-tree
 	$(MAKE) --no-print-directory lp-tree
 	$(MAKE) --no-print-directory -j 3 side-ccu side-1150 side-compact
 	$(MAKE) --no-print-directory signoff-run-ccu

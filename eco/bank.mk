@@ -1,0 +1,58 @@
+# release 1.5: the bank chosen at the descriptor handshake, and PYRAMID reset to 0 in the model, applied after
+# release 1.1's patch to a copy of the patched tree
+BANK_TREE = $(BUILD_DIR)/bank/tree
+BANK_PATCH = eco/ccu_bank.patch
+BANK_CHECK_DIR = $(BUILD_DIR)/bank-check
+
+bank_rtl = $$( { ls $(BANK_TREE)/rtl/ccu_pkg.sv; ls $(BANK_TREE)/rtl/*.sv | grep -v '/ccu_pkg.sv$$' | sort; } | tr '\n' ' ')
+
+.PHONY: bank-tree bank-unit bank-selftest
+
+# As for release 1.1's copy, the tree is rebuilt only when the content of its inputs differs from what it
+# was built from. The cases are made again, since the patch changes the model and the bank_swap case.
+bank-tree: eco-tree
+	@mkdir -p $(BANK_CHECK_DIR)
+	@sum=$$({ cat $(ECO_TREE)/inputs.sum; sha256sum $(BANK_PATCH) eco/bank.mk; } | sha256sum | cut -c1-64); \
+	if [ -f $(BANK_TREE)/inputs.sum ] && [ "$$(cat $(BANK_TREE)/inputs.sum)" = "$$sum" ]; then \
+	  echo "bank: $(BANK_TREE) is up to date"; \
+	else \
+	  rm -rf $(BANK_TREE) && mkdir -p $(BANK_TREE) && cp -r $(ECO_TREE)/. $(BANK_TREE)/ && rm -f $(BANK_TREE)/inputs.sum || exit 1; \
+	  rm -rf $(BANK_TREE)/tests/cases/*; \
+	  patch -p1 -d $(BANK_TREE) --no-backup-if-mismatch --forward <$(BANK_PATCH) >$(BANK_CHECK_DIR)/patch.log 2>&1 || \
+	    { cat $(BANK_CHECK_DIR)/patch.log; exit 1; }; \
+	  ( cd $(BANK_TREE) && $(eco_cases) ) >$(BANK_CHECK_DIR)/cases.log 2>&1 || { tail -20 $(BANK_CHECK_DIR)/cases.log; exit 1; }; \
+	  cat $(BANK_CHECK_DIR)/cases.log; \
+	  echo $$sum >$(BANK_TREE)/inputs.sum; \
+	  echo "bank: $(BANK_TREE) built"; \
+	fi
+
+bank_unit_files = $(shell cat $(BANK_TREE)/tests/unit/control/intake.f)
+bank_unit_pass = ^tb_ccu_intake .* errors=0$$
+bank_unit_runs = $(addprefix bank-unit-,$(ECO_UNIT_SLOTS))
+
+.PHONY: $(bank_unit_runs)
+
+bank-unit: $(bank_unit_runs)
+
+$(bank_unit_runs): bank-unit-%: bank-tree
+	$(call eco_list,$(BANK_CHECK_DIR)/intake-$*.f,$(addprefix $(BANK_TREE)/,$(bank_unit_files)))
+	$(call eco_run,intake-$*,$(BANK_CHECK_DIR)/intake-$*.log,$(call unit_sim,$(BANK_CHECK_DIR)/intake-$*.f,tb_ccu_intake,DRAW_SLOTS=$*,1),$(bank_unit_pass),pass)
+
+# The patched bench case, unit test and model check pass on the patched tree and fail on release 1.1's.
+# The case's first miss on release 1.1's RTL is the frame start held behind the stalled dispatch port.
+bank_bench_args = +test=bank_swap +cases=$(BANK_TREE)/tests/cases +period_ns=0.943
+bank_bench_fail = dispatch entry 942 is 01000002000003c7, expected 00000002000003c7
+bank_unit_fail = frame_swap=0 for push=1 frame=1 committed=1
+bank_model_fail = PYRAMID of the shadow bank after reset reads 00110000, expected 0
+
+bank-selftest: bank-unit
+	$(call eco_list,$(BANK_CHECK_DIR)/bench_patched.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(BANK_TREE)/,$(RTL)) \
+	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_bench_args))
+	$(call eco_list,$(BANK_CHECK_DIR)/bench_release.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(ECO_TREE)/,$(RTL)) \
+	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_bench_args))
+	$(call eco_list,$(BANK_CHECK_DIR)/intake_release.f,$(foreach file,$(bank_unit_files),$(if $(filter rtl/%,$(file)),$(ECO_TREE)/$(file),$(BANK_TREE)/$(file))))
+	$(call eco_run,bank_swap on the patched RTL,$(BANK_CHECK_DIR)/bench_patched.log,$(call unit_sim,$(BANK_CHECK_DIR)/bench_patched.f,ccu_tb,,1),^BENCH PASS,pass)
+	$(call eco_run,bank_swap on release 1.1's RTL,$(BANK_CHECK_DIR)/bench_release.log,$(call unit_sim,$(BANK_CHECK_DIR)/bench_release.f,ccu_tb,,1),^BENCH PASS,fail,$(bank_bench_fail))
+	$(call eco_run,intake-16 on release 1.1's RTL,$(BANK_CHECK_DIR)/intake_release.log,$(call unit_sim,$(BANK_CHECK_DIR)/intake_release.f,tb_ccu_intake,DRAW_SLOTS=16,1),$(bank_unit_pass),fail,$(bank_unit_fail))
+	$(call eco_run,model check on the patched model,$(BANK_CHECK_DIR)/model_patched.log,python3 tests/model/check_pyramid.py $(BANK_TREE)/model,^model check passed,pass)
+	$(call eco_run,model check on release 1.1's model,$(BANK_CHECK_DIR)/model_release.log,python3 tests/model/check_pyramid.py $(ECO_TREE)/model,^model check passed,fail,$(bank_model_fail))
