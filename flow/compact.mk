@@ -1,4 +1,4 @@
-# release 1.3: the compact derivative, release 1.1's RTL laid out anew at 943 ps on 85% of the box
+# release 1.3: the compact derivative, release 1.1's function laid out anew at 943 ps on 85% of the box
 COMPACT_SETTINGS = flow/ccu_compact.mk
 COMPACT_DIR := $(shell sed -n 's/^BUILD_DIR = //p' $(COMPACT_SETTINGS))
 COMPACT_CONFIG = signoff/ccu_compact.toml
@@ -7,14 +7,14 @@ COMPACT_BACKEND_DIR = $(COMPACT_DIR)/backend
 COMPACT_HANDOFF_DIR = $(COMPACT_DIR)/handoff
 
 # The shared stages run in a make of their own that reads the derivative's
-# settings, on the patched RTL of release 1.1.
-compact_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(COMPACT_SETTINGS) RTL="$(eco1_rtl)"
+# settings, on the RTL of release 1.1 with the bank choice of release 1.5.
+compact_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(COMPACT_SETTINGS) RTL="$(bank_rtl)"
 
 .PHONY: compact-synth compact-place compact-kinds compact-trial compact-layout compact-equiv compact-equiv-placed compact-scan-enable compact-views-check-selftest \
 	compact-handoff compact-checks compact-layout-check compact-views-check compact-lef-check compact-lef-selftest \
 	compact-picture compact-trial-picture compact-early compact-hold-margin signoff-compact ci-compact
 
-compact-synth: eco-tree
+compact-synth: bank-tree
 	$(compact_make) level-check
 	$(compact_make) synth
 
@@ -48,7 +48,7 @@ compact-checks: compact-layout
 	$(compact_make) clock-report
 	$(compact_make) measure
 	$(compact_make) x-reset NETLIST=$(COMPACT_BACKEND_DIR)/ccu_final.v DFT_DIR=$(COMPACT_DIR)/dft \
-	  XRESET_RTL="$$(ls tb/models/*.v | sort | tr '\n' ' ') $(eco1_rtl)"
+	  XRESET_RTL="$$(ls tb/models/*.v | sort | tr '\n' ' ') $(bank_rtl)"
 	$(compact_make) scan-shift NETLIST=$(COMPACT_BACKEND_DIR)/ccu_final.v DFT_DIR=$(COMPACT_DIR)/dft
 	$(compact_make) layout-check-final
 

@@ -1,4 +1,4 @@
-# release 1.2: the 1.15 GHz speed grade, release 1.1's RTL laid out anew on the same outline and pins
+# release 1.2: the 1.15 GHz speed grade, release 1.1's function laid out anew on the same outline and pins
 GRADE_SETTINGS = flow/ccu_1150.mk
 GRADE_DIR := $(shell sed -n 's/^BUILD_DIR = //p' $(GRADE_SETTINGS))
 GRADE_CONFIG = signoff/ccu_1150.toml
@@ -7,8 +7,8 @@ GRADE_BACKEND_DIR = $(GRADE_DIR)/backend
 GRADE_HANDOFF_DIR = $(GRADE_DIR)/handoff
 
 # The shared stages run in a make of their own that reads the grade's
-# settings, on the patched RTL of release 1.1.
-grade_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(GRADE_SETTINGS) RTL="$(eco1_rtl)"
+# settings, on the RTL of release 1.1 with the bank choice of release 1.5.
+grade_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(GRADE_SETTINGS) RTL="$(bank_rtl)"
 
 .PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks grade-scan-enable grade-views-check-selftest \
 	grade-views-check grade-lef-check grade-lef-selftest grade-picture grade-early signoff-1150 ci-grade
@@ -20,7 +20,7 @@ level-check:
 	  { echo "level: $(SDC_FUNC) does not give clk the $(CLOCK_PERIOD_PS) ps of $(LEVEL_SETTINGS)"; exit 1; }
 	@echo "level: $(LEVEL_SETTINGS): clk $(CLOCK_PERIOD_PS) ps in $(SDC_FUNC), build folder $(BUILD_DIR)"
 
-grade-synth: eco-tree
+grade-synth: bank-tree
 	$(grade_make) level-check
 	$(grade_make) synth
 
@@ -47,7 +47,7 @@ grade-checks: grade-layout
 	$(grade_make) clock-report
 	$(grade_make) measure
 	$(grade_make) x-reset NETLIST=$(GRADE_BACKEND_DIR)/ccu_final.v DFT_DIR=$(GRADE_DIR)/dft \
-	  XRESET_RTL="$$(ls tb/models/*.v | sort | tr '\n' ' ') $(eco1_rtl)"
+	  XRESET_RTL="$$(ls tb/models/*.v | sort | tr '\n' ' ') $(bank_rtl)"
 	$(grade_make) scan-shift NETLIST=$(GRADE_BACKEND_DIR)/ccu_final.v DFT_DIR=$(GRADE_DIR)/dft
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan-def $(GRADE_LAYOUT_DIR)/ccu_floorplan.def \
 	  $(GRADE_BACKEND_DIR)/ccu_final.def

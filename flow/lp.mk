@@ -103,9 +103,9 @@ ci-lp: lp-equiv-placed lp-early
 lp-lef-check:
 	python3 scripts/compare_lef.py $(ECO1_HANDOFF_DIR)/ccu.lef $(LP_HANDOFF_DIR)/ccu.lef
 
-# release 1.1's RTL against the power patch's synthesized netlist, as far as the check decides
+# the RTL without the power patch against the power patch's synthesized netlist, as far as the check decides
 lp-equiv-release: lp-synth
-	$(lp_make) -o $(LP_DIR)/synth/ccu.v equiv RTL="$(eco1_rtl)" NETLIST=$(LP_DIR)/synth/ccu.v \
+	$(lp_make) -o $(LP_DIR)/synth/ccu.v equiv RTL="$(bank_rtl)" NETLIST=$(LP_DIR)/synth/ccu.v \
 	  EQUIV_DIR=$(LP_DIR)/synth/equiv-release
 
 # The power patch's SRAM gates alone, with release 1.1's datapath, for a layout that measures that lever

@@ -2,9 +2,9 @@ include tools/sim_lockstep.mk
 
 LOCKSTEP_CANDIDATE_TREE ?= $(BUILD_DIR)/lp/tree
 LOCKSTEP_DIR ?= $(BUILD_DIR)/lockstep
-LOCKSTEP_REFERENCE_TREE = $(ECO_TREE)
-LOCKSTEP_BENCH = $(ECO_TREE)/tb/ccu_tb.sv
-LOCKSTEP_DESIGN = eco/ccu_eco1.json
+LOCKSTEP_REFERENCE_TREE = $(BANK_TREE)
+LOCKSTEP_BENCH = $(BANK_TREE)/tb/ccu_tb.sv
+LOCKSTEP_DESIGN = eco/ccu_lp.json
 LOCKSTEP_MODELS = $(sort $(wildcard tb/models/*.v))
 LOCKSTEP_GENERATE = python3 tests/lockstep/lockstep.py
 
