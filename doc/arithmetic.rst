@@ -104,7 +104,7 @@ Inputs
      - 20-bit
    * - wlog, hlog
      - ``PYRAMID`` size fields
-     - integers 1 to 12
+     - integers, 0 until the first ``PYRAMID`` write, else 1 to 12
 
 The cone axis and cutoff stand for k/127. The datapath uses the integers and
 compares 127 times both sides of the cone condition, which avoids rounding

@@ -418,9 +418,15 @@ Software sequence
 -----------------
 
 After ``rst_n``, every constant and capacity is 0 and bank 0 is active.
-Software writes the shadow bank, writes ``COMMIT``, and then task fetch sends
-the first frame start, which swaps the banks. A frame start without a commit
-keeps the active bank.
+After ``rst_n`` rises, software waits 3 ``clk`` cycles plus 2 ``pclk``
+cycles before the setup phase of its first access, since an earlier access
+can meet the core still in reset and complete with ``apb_pslverr``
+(Quetta-CCU interface, Resets). Software then writes the shadow bank, writes
+``COMMIT``, and then task fetch sends the first frame start, which swaps the
+banks. A frame start without a commit keeps the active bank. A frame start
+takes the commit only when the ``COMMIT`` write completed before the frame
+start's handshake at the descriptor port, from release 1.5 (Quetta-CCU
+interface, Releases).
 
 Dispatch bank
 -------------
@@ -1094,6 +1100,12 @@ Known limitations
 - Capture is not constrained as a mode of its own. Whether the paths from
   ``rst_n`` and ``presetn`` through the reset selects, with ``test_mode``
   high and ``scan_en`` low, are timed was not checked.
+- In releases 1.0 and 1.1 (``ccu``, ``ccu_eco1``) a frame start tests the
+  lock and takes its bank when it leaves the two-entry intake buffer, not at
+  its handshake (Quetta-CCU interface, Releases). Behind a stalled datapath
+  it can take a commit written after its handshake, and a commit written
+  while a committed frame start waits there has no effect. Their layouts
+  carry no mend, and no metal change for it has been made.
 - Bit 56 of the dispatch entry changes only where entries of one bank
   follow entries of the other. When a frame appends no entry, the entries
   of the frames before and after it use the same bank and cannot be told

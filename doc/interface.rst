@@ -16,7 +16,8 @@ Ports
 
 Every port but the APB group and ``pclk``/``presetn`` is timed by ``clk``.
 All transfers are valid/ready: a beat moves at a rising edge of ``clk`` at which
-both are high. A sender holds valid and data until the beat moves.
+both are high. A sender holds valid and data until the beat moves. Either
+clock may run slower than its rated period, at any ratio to the other.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +128,7 @@ Dispatch entry
    * - 63:57
      - reserved, 0
 
-Bit 56 is the bank that the cluster took at intake, and so the bank whose
+Bit 56 is the bank that the cluster took at its handshake, and so the bank whose
 capacity the append stage checked (Constant banks). The entry at the port
 sits in an output register with one skid entry behind it, and the bank bit
 is stored in both and moves with its entry:
@@ -176,6 +177,10 @@ and y from 0 to 7, is at bits ``16*(8*(y mod 2) + x) + 15`` down to
 depth (65535 at the near plane, 0 at infinity) and holds the farthest depth
 beneath it. Beats of different requests never interleave.
 
+Only a cluster that reaches the depth test requests tiles, and only the
+tiles that its lookup misses. The first beat of a request may come at any
+``clk`` edge after the request moves, and the beats of a tile may have gaps.
+
 ``tile_fill_ready`` is high at all times outside reset. A fill beat that
 arrives with no request outstanding is dropped and counted (``CNT_STRAY``).
 
@@ -211,10 +216,10 @@ Frame start
 
 A descriptor with the frame-start bit set begins a frame.
 
-- At intake it swaps the constant banks if software has committed the shadow
-  bank, and then uses the new active bank, as does every later cluster. A
-  frame start without a commit keeps the active bank and is counted
-  (``CNT_NOCOMMIT``).
+- At its handshake at the descriptor port it swaps the constant banks if
+  software has committed the shadow bank, and then uses the new active bank,
+  as does every later cluster. A frame start without a commit keeps the
+  active bank and is counted (``CNT_NOCOMMIT``).
 - It is never dropped. Where step 1, 2 or 3 would drop it, it continues as a
   marker that is never appended.
 - When it reaches the append stage, every slot's count is copied to the
@@ -230,8 +235,9 @@ Registers
 Registers are 32 bits wide at word addresses (``apb_paddr[1:0]`` is ignored).
 All are reset by ``rst_n``. Each access takes one transfer across the clock
 crossing. An access completes with ``apb_pslverr`` high, and with no effect,
-when the address is not mapped, when the core is in reset, or when it writes
-the shadow bank while the bank is locked or busy. Writes to read-only
+when the address is not mapped, when the core is in reset (Resets gives
+when that is at the pins), or when it writes the shadow bank while the bank
+is locked or busy. Writes to read-only
 registers are ignored and complete without error. Read data is 0 when
 ``apb_pslverr`` is high.
 
@@ -310,7 +316,9 @@ registers are ignored and complete without error. Read data is 0 when
      - ``PYRAMID``
      - RW shadow
      - bits 15:0 handle, bits 19:16 log2 of the level-0 width, bits 23:20
-       log2 of the level-0 height; a size field is stored clamped to 1 to 12
+       log2 of the level-0 height. A size field is stored clamped to 1 to
+       12. The register resets to 0, and with a size field of 0 no level is
+       usable, so every cluster that reaches the depth test is kept
    * - 0x200 + 4s
      - ``CAPACITY[s]``
      - RW shadow
@@ -325,10 +333,13 @@ registers are ignored and complete without error. Read data is 0 when
      - R
      - bits 15:0, slot s's count at the last frame start
 
+Bits that the table does not name read 0, and writes to them are ignored.
+``CAM_X`` to ``CAM_Z`` store and read back the FP32 bits as written.
 ``ROTij``, ``ZNEAR``, ``SCALE_X`` and ``SCALE_Y`` are stored rounded to the
 20-bit format of the arithmetic specification, and read back as FP32 with the
-low 12 fraction bits 0. Counters wrap at 2^32. Every constant and capacity
-resets to 0, bank 0 is active and the shadow bank is unlocked.
+low 12 fraction bits 0. Counters wrap at 2^32. Every
+constant and capacity resets to 0, bank 0 is active and the shadow bank is
+unlocked.
 
 Constant banks
 --------------
@@ -338,14 +349,15 @@ the shadow. Reads and writes at the shadow addresses reach the shadow bank.
 
 1. Software writes the shadow bank, then writes ``COMMIT``. The shadow bank
    is then locked.
-2. The next frame start accepted at intake swaps the banks. The old active
-   bank becomes the shadow and is busy until every cluster that used it has
-   left the append stage.
+2. The next frame start whose handshake at the descriptor port follows the
+   commit swaps the banks. The old active bank becomes the shadow and is busy
+   until every cluster that used it has been appended or dropped.
 3. A write to the shadow bank while it is locked or busy has no effect and
    completes with ``apb_pslverr``. ``STATUS`` bit 3 shows when it is free.
 
-Every cluster carries its bank from intake to the append stage, so constants
-and capacities never change under a cluster that uses them. The capacity
+Every cluster takes its bank at its handshake and carries it to the append
+stage, so constants and capacities never change under a cluster that uses
+them. The capacity
 check uses the bank of the cluster being appended, and from release 1.1 the
 dispatch entry gives that bank in bit 56. Note that the old bank becomes free
 when its last cluster leaves the append stage, while up to two of its entries
@@ -362,19 +374,48 @@ of its own clock, including on entry to reset. From the second rising edge of
 edge of ``pclk`` after ``presetn`` falls until the second after it rises,
 ``apb_pready`` and ``apb_pslverr`` are low. A beat
 that moves at the first of these edges is taken into logic that the reset
-then clears, as happens to all work in flight.
+then clears, as happens to all work in flight. ``desc_ready`` and
+``tile_fill_ready`` are high from the second rising edge of ``clk`` after
+``rst_n`` rises. Where a reset pin changes too close to an edge for the
+synchronizer's first stage to take the new level, each of these edges can
+come one cycle of that clock later.
 
 A core reset clears every valid bit, the tile tags, the in-flight buffer, the
 slot counts, all registers, and the core side of the APB crossing. It also
 resets the APB side of the crossing through a synchronized copy: an APB
-access that is in progress then completes with ``apb_pslverr``. While the
-core is in reset, every APB access completes with ``apb_pslverr``.
+access that is in progress then completes with ``apb_pslverr``. The copy is
+a two-flop synchronizer of ``pclk`` behind the core's own, so the APB side
+sees each edge of the core reset between 1 ``clk`` cycle plus 1 ``pclk``
+cycle and 3 ``clk`` cycles plus 3 ``pclk`` cycles after the edge of
+``rst_n``, with one edge allowed at each first stage for a level that
+changes too close to it. At the pins this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - APB access
+     - outcome
+   * - completes within 3 ``clk`` cycles plus 5 ``pclk`` cycles after
+       ``rst_n`` falls
+     - either normally or with ``apb_pslverr`` and no effect
+   * - completes later, until ``rst_n`` rises
+     - ``apb_pslverr``, no effect
+   * - setup phase starts less than 1 ``clk`` cycle after ``rst_n`` rises
+     - ``apb_pslverr``, no effect
+   * - setup phase starts from 1 ``clk`` cycle to 3 ``clk`` cycles plus
+       2 ``pclk`` cycles after ``rst_n`` rises
+     - either normally or with ``apb_pslverr`` and no effect
+   * - setup phase starts 3 ``clk`` cycles plus 2 ``pclk`` cycles or more
+       after ``rst_n`` rises
+     - normally
 
 An APB reset alone clears the APB protocol machine and the APB side of the
 crossing, and through a synchronized copy the core side of the crossing. It
 leaves the core and its registers running. The APB requester is reset by the
 same ``presetn`` and abandons an access in progress. A core access that has
-already started is finished but its answer is discarded.
+already started is finished but its answer is discarded. A write cut by
+``presetn`` may or may not take effect, because that depends on whether its
+request had crossed, which the ports do not show.
 
 Minimum reset lengths, which cover both synchronizers, the copy in the other
 domain and the four-phase handshake:
@@ -390,9 +431,10 @@ domain and the four-phase handshake:
      - 4 ``pclk`` cycles and 8 ``clk`` cycles, whichever is longer
 
 The first transfer after a reset may be offered at the first edge after
-release, and is taken when its ready is high. An APB access whose setup
-phase falls before the APB side has left reset starts at its access phase
-and completes normally.
+release, and is taken when its ready is high. After ``rst_n`` an APB access
+is taken in this way but completes as the table above gives. An APB access
+whose setup phase falls before the APB side has left ``presetn`` starts at
+its access phase and completes normally.
 
 Where requests meet
 -------------------
@@ -417,6 +459,10 @@ Where requests meet
      - returns the count before the increment of that cycle
    * - ``COMMIT`` in the cycle of a swap
      - applied after the swap: the new shadow bank is locked
+   * - ``COMMIT`` against a frame start's handshake
+     - the frame start takes the commit when the write completed before the
+       handshake, and not when the write's setup phase starts after it.
+       Between the two the order is free
    * - survivor of a slot at capacity
      - dropped, counted in ``CNT_FULL``; no position is used
    * - descriptor with a slot out of range
@@ -432,6 +478,17 @@ Release 1.1 added the constant bank in bit 56 of the dispatch entry
 (Dispatch entry). Releases 1.2 and 1.3 keep release 1.1's interface at
 other clocks or on another outline. Release 1.4, the low-power version,
 changes nothing at the ports or registers: in every cycle each output shows
-what release 1.1 shows, and the project's cycle-by-cycle comparison holds
-every output of its RTL and of its final netlist to release 1.1's RTL at
-every ``clk`` and ``pclk`` edge of the testbench's twelve runs.
+what the same RTL without its power patch shows, and the project's
+cycle-by-cycle comparison holds every output of its RTL and of its final
+netlist to that RTL at every ``clk`` and ``pclk`` edge of the testbench's
+twelve runs.
+
+Release 1.5 brings the speed grade, the compact derivative and the
+low-power version (``ccu_1150``, ``ccu_compact``, ``ccu_lp``) to the rule of
+Frame start and Constant banks, in which a frame start tests the lock and
+takes its bank at its handshake. In releases 1.0 and 1.1 (``ccu``,
+``ccu_eco1``) a frame start does so when it leaves the two-entry intake
+buffer. Behind a stalled datapath such a frame start takes a commit written
+after its handshake, and a commit written while a committed frame start
+waits there has no effect. The two rules differ only while a frame start
+waits in that buffer.
