@@ -1104,8 +1104,11 @@ Known limitations
   lock and takes its bank when it leaves the two-entry intake buffer, not at
   its handshake (Quetta-CCU interface, Releases). Behind a stalled datapath
   it can take a commit written after its handshake, and a commit written
-  while a committed frame start waits there has no effect. Their layouts
-  carry no mend, and no metal change for it has been made.
+  while a committed frame start waits there has no effect. Software avoids
+  both by writing ``COMMIT`` only before task fetch sends the frame start
+  that is to take it, and only after every write of the new shadow bank has
+  completed without ``apb_pslverr``. Their layouts carry no mend, and no
+  metal change for it has been made.
 - Bit 56 of the dispatch entry changes only where entries of one bank
   follow entries of the other. When a frame appends no entry, the entries
   of the frames before and after it use the same bank and cannot be told

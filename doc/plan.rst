@@ -1415,6 +1415,54 @@ and ``make views-check-selftest`` shows it failing on a copy with the setup
 arcs of ``scan_in[0]`` moved 6 ps and on a copy whose ``rst_n`` arcs are the
 router's uncalibrated ones.
 
+Release 1.5 bank choice at the handshake
+----------------------------------------
+
+Release 1.5 brings the levels that are laid out from RTL (``ccu_1150``,
+``ccu_compact``, ``ccu_lp``) to the interface's rule that a frame start tests
+the lock and takes its bank at its handshake at the descriptor port, and it
+corrects the reference model's reset value of ``PYRAMID``. The change is a
+patch of its own in ``eco/``, applied to a copy of release 1.1's patched
+tree, and the power patch follows it on the low-power version. Each of the
+three levels is laid out anew with its own settings, since its flow starts
+from RTL. The released layouts of ``ccu`` and ``ccu_eco1`` are not changed.
+
+Intake. The frame start's lock test and swap are formed from the handshake
+at the pins (``desc_valid`` and ``desc_ready``) and the descriptor's
+frame-start bit, and the bank that the handshake chooses is stored with each
+entry of the two-entry intake buffer and carried with the cluster. The
+in-flight count of the chosen bank rises for every descriptor that is not
+dropped for its slot, and ``CNT_NOCOMMIT`` counts, both from a register one
+edge after the handshake. One edge is soon enough, because a bank becomes the
+shadow bank no earlier than the edge at which a later beat moves, so a
+cluster waiting in the buffer keeps its bank busy. The new combinational
+path runs from ``desc_valid``, ``desc_ready``'s register and
+``desc_data[200]`` through two gates to the active-bank and lock registers
+and to the buffer's bank bits, inside the 377 ps input budget (348 ps on the
+speed grade). No timing exception is added.
+
+Model. Both banks reset ``PYRAMID`` to 0, and the datapath finds no usable
+level while a size field is 0, so such a cluster is kept with no tile
+request, as the RTL does. The model's notes and the case generator state the
+ordering rule that the testbench relies on: a frame start takes a commit
+exactly when the ``COMMIT`` write completed before its handshake, and the
+active-bank and lock bits of ``STATUS`` may be compared with clusters in
+flight.
+
+Tests. The ``bank_swap`` case gains a ``PYRAMID`` read after reset, a bank
+committed without a ``PYRAMID`` write whose clusters would be culled by a
+depth test at level 0, and two sequences in which 561 clusters and a frame
+start fill the unit behind a stalled dispatch port, with a ``COMMIT`` written
+after the frame start's handshake, without and with an earlier commit. The
+intake unit test checks the lock test, the swap pulse and the chosen bank at
+the handshake, and the in-flight and ``CNT_NOCOMMIT`` pulses one edge later.
+``make bank-selftest`` shows the case, the unit test and a model check of
+``PYRAMID`` passing on the patched tree and failing on release 1.1's.
+
+Releases 1.0 and 1.1 keep the rule of their layouts, and the integration
+notes list it as a known limitation with the software sequence that avoids
+it.
+
 Verification
 ------------
 
