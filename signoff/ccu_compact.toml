@@ -1,6 +1,11 @@
 include = "signoff/ccu_compact.limits.toml"
 design = "eco/ccu_compact.json"
 
+# The constraint audit of the speed grade's timing checks did not finish in
+# its 60 minutes beside a layout build, so every tool's time-out is five
+# times its base, not three.
+patience = 5
+
 [files]
 synth = "build/ccu_compact/synth/ccu.v"
 def = "build/ccu_compact/backend/ccu_final.def"

@@ -1,6 +1,11 @@
 include = "signoff/ccu_lp.limits.toml"
 design = "eco/ccu_lp.json"
 
+# The constraint audit of the speed grade's timing checks did not finish in
+# its 60 minutes beside a layout build, so every tool's time-out is five
+# times its base, not three.
+patience = 5
+
 [files]
 synth = "build/ccu_lp/synth/ccu.v"
 def = "build/ccu_lp/backend/ccu_final.def"
