@@ -72,8 +72,7 @@ model:
 CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact ci-lp bank-selftest
 
 ci:
-	$(MAKE) --no-print-directory eco-tree
-	$(MAKE) --no-print-directory bank-tree
+	$(MAKE) --no-print-directory -j 2 eco-tree bank-tree
 	$(MAKE) --no-print-directory lp-tree
 	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_PARTS)
 
@@ -166,8 +165,7 @@ views-check-selftest:
 .PHONY: levels-ccu signoff-ccu signoff-run-ccu side-ccu side-1150 side-compact
 
 signoff:
-	$(MAKE) --no-print-directory eco-tree
-	$(MAKE) --no-print-directory bank-tree
+	$(MAKE) --no-print-directory -j 2 eco-tree bank-tree
 	$(MAKE) --no-print-directory lp-tree
 	$(MAKE) --no-print-directory -j 3 side-ccu side-1150 side-compact
 	$(MAKE) --no-print-directory signoff-run-ccu

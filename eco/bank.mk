@@ -9,16 +9,19 @@ bank_rtl = $$( { ls $(BANK_TREE)/rtl/ccu_pkg.sv; ls $(BANK_TREE)/rtl/*.sv | grep
 .PHONY: bank-tree bank-unit bank-selftest
 
 # As for release 1.1's copy, the tree is rebuilt only when the content of its inputs differs from what it
-# was built from. The cases are made again, since the patch changes the model and the bank_swap case.
-bank-tree: eco-tree
+# was built from. It is made from the frozen tree with both patches, so that it can be built beside release
+# 1.1's copy, and its cases are made anew, since the patch changes the model and the bank_swap case.
+bank-tree:
 	@mkdir -p $(BANK_CHECK_DIR)
-	@sum=$$({ cat $(ECO_TREE)/inputs.sum; sha256sum $(BANK_PATCH) eco/bank.mk; } | sha256sum | cut -c1-64); \
+	@sum=$$({ $(eco_inputs); sha256sum $(ECO_PATCH) eco/eco.mk $(BANK_PATCH) eco/bank.mk; python3 --version; } | sha256sum | cut -c1-64); \
 	if [ -f $(BANK_TREE)/inputs.sum ] && [ "$$(cat $(BANK_TREE)/inputs.sum)" = "$$sum" ]; then \
 	  echo "bank: $(BANK_TREE) is up to date"; \
 	else \
-	  rm -rf $(BANK_TREE) && mkdir -p $(BANK_TREE) && cp -r $(ECO_TREE)/. $(BANK_TREE)/ && rm -f $(BANK_TREE)/inputs.sum || exit 1; \
+	  rm -rf $(BANK_TREE) && mkdir -p $(BANK_TREE) && cp -r $(ECO_FROZEN) $(BANK_TREE)/ || exit 1; \
 	  rm -rf $(BANK_TREE)/tests/cases/*; \
-	  patch -p1 -d $(BANK_TREE) --no-backup-if-mismatch --forward <$(BANK_PATCH) >$(BANK_CHECK_DIR)/patch.log 2>&1 || \
+	  find $(BANK_TREE) -name __pycache__ -prune -exec rm -rf {} +; \
+	  patch -p1 -d $(BANK_TREE) --no-backup-if-mismatch --forward <$(ECO_PATCH) >$(BANK_CHECK_DIR)/patch.log 2>&1 && \
+	  patch -p1 -d $(BANK_TREE) --no-backup-if-mismatch --forward <$(BANK_PATCH) >>$(BANK_CHECK_DIR)/patch.log 2>&1 || \
 	    { cat $(BANK_CHECK_DIR)/patch.log; exit 1; }; \
 	  ( cd $(BANK_TREE) && $(eco_cases) ) >$(BANK_CHECK_DIR)/cases.log 2>&1 || { tail -20 $(BANK_CHECK_DIR)/cases.log; exit 1; }; \
 	  cat $(BANK_CHECK_DIR)/cases.log; \
@@ -45,7 +48,7 @@ bank_bench_fail = dispatch entry 942 is 01000002000003c7, expected 0000000200000
 bank_unit_fail = frame_swap=0 for push=1 frame=1 committed=1
 bank_model_fail = PYRAMID of the shadow bank after reset reads 00110000, expected 0
 
-bank-selftest: bank-unit
+bank-selftest: bank-unit eco-tree
 	$(call eco_list,$(BANK_CHECK_DIR)/bench_patched.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(BANK_TREE)/,$(RTL)) \
 	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_bench_args))
 	$(call eco_list,$(BANK_CHECK_DIR)/bench_release.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(ECO_TREE)/,$(RTL)) \

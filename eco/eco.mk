@@ -6,10 +6,10 @@ ECO_UNIT_SLOTS = 16 32 48
 
 .PHONY: eco-tree eco-unit eco-selftest ci-function-eco1
 
-# the same cases as the frozen tree's, and bank_swap
-eco_cases = python3 model/make_cases.py && \
-	python3 model/make_cases.py --draw-slots 32 --suffix _32 frames capacity && \
-	python3 model/make_cases.py --draw-slots 48 --suffix _48 frames capacity
+# the same cases as the frozen tree's, and bank_swap, each case in a process of its own
+eco_case_names = python3 -c 'import sys; sys.path.insert(0, "model"); import make_cases; print(*make_cases.CASES, sep="\n")'
+eco_cases = $(eco_case_names) | xargs -P 8 -I CASE python3 model/make_cases.py CASE && \
+	printf '32\n48\n' | xargs -P 2 -I SLOTS python3 model/make_cases.py --draw-slots SLOTS --suffix _SLOTS frames capacity
 
 # The copy is rebuilt only when the content of the frozen tree, the patch or this file differs from what it
 # was built from, as for the layout stages. The frozen cases are left out, since the copy makes its own.
