@@ -558,24 +558,24 @@ are figures for the level above, not a sign-off check.
      - 31.2 to 120.6
      - 209.3
    * - ``ccu_1150``
-     - 59.5 to 239.8
-     - 56.9 to 194.9
-     - 28.0 to 99.2
-     - 110.3
+     - 59.3 to 251.2
+     - 53.6 to 207.5
+     - 30.3 to 82.6
+     - 137.5
    * - ``ccu_compact``
-     - 66.5 to 248.9
-     - 46.1 to 207.0
-     - 28.2 to 101.5
-     - 130.1
+     - 64.5 to 250.9
+     - 44.1 to 227.6
+     - 26.5 to 92.0
+     - 156.4
    * - ``ccu_lp``
-     - 66.3 to 273.3
-     - 51.4 to 246.8
-     - 26.0 to 109.4
-     - 151.5
+     - 63.1 to 265.6
+     - 47.0 to 210.1
+     - 28.0 to 114.3
+     - 104.1
 
 Each ``clk`` group holds the level's scan flops on ``clk`` (14,757 in
-``ccu``, 14,759 in the other levels) and its clock gates (197, and 219 in
-``ccu_lp`` with the SRAM and data gates). The ``pclk`` group is the 86 flops
+``ccu``, 14,759 in ``ccu_eco1`` and 14,764 in the levels of release 1.5) and
+its clock gates (197, and 219 in ``ccu_lp`` with the SRAM and data gates). The ``pclk`` group is the 86 flops
 of chain 15, which have no clock gate. In ``ccu_eco1`` the worst slew,
 209.3 ps, is at the scan enable of the spare flop that the release 1.1 change
 took into a chain (``spare_southeast_01_scan_flop_0``), which the change
@@ -600,24 +600,25 @@ joined to the scan-enable net in metal alone.
      - 5,797.6
      - 13.9
    * - ``ccu_1150``
-     - 5,617.0
-     - 19.1
-     - 5,818.3
-     - 8.1
+     - 5,613.7
+     - 24.1
+     - 5,836.1
+     - 11.7
    * - ``ccu_compact``
-     - 5,591.8
-     - 26.4
-     - 5,814.3
-     - 8.3
+     - 5,591.4
+     - 25.4
+     - 5,827.6
+     - 5.5
    * - ``ccu_lp``
-     - 5,575.1
-     - 28.3
-     - 5,790.5
-     - 7.0
+     - 5,584.9
+     - 21.9
+     - 5,805.5
+     - 10.5
 
 No figure is negative. The worst setup of ``clk`` lies at a clock gate's
 test enable on every level, the worst hold at a scan flop. The pins are named
-in the run record Test mode at the hand-off.
+in the run records Test mode at the hand-off and, for the levels of release
+1.5, Bank choice at the handshake.
 
 The window follows from these figures. With S the worst setup slack, H the
 worst hold slack, the 10 ns shift period and the 4 ns budget, ``scan_en``
@@ -646,20 +647,20 @@ closes before the edge.
      - 202.4
      - -13.9
    * - ``ccu_1150``
-     - 383.0
-     - -19.1
-     - 181.7
-     - -8.1
+     - 386.3
+     - -24.1
+     - 163.9
+     - -11.7
    * - ``ccu_compact``
-     - 408.2
-     - -26.4
-     - 185.7
-     - -8.3
+     - 408.6
+     - -25.4
+     - 172.4
+     - -5.5
    * - ``ccu_lp``
-     - 424.9
-     - -28.3
-     - 209.5
-     - -7.0
+     - 415.1
+     - -21.9
+     - 194.5
+     - -10.5
 
 The level above must therefore drive ``scan_en`` from a register or tester
 channel of the clock that it changes against, give it settled at least the
@@ -789,7 +790,7 @@ fractions of the period as at 1.06 GHz:
      - 4 ns
 
 The grade's clock tree is its own (clock report of the grade's routed
-layout):
+layout of release 1.5):
 
 .. list-table::
    :header-rows: 1
@@ -801,24 +802,24 @@ layout):
      - mean arrival at the port registers, as the hand-off SDC carries it
    * - ``clk``
      - SS
-     - 251.3 / 262.3 / 274.3 ps
-     - 23.0 ps
-     - 238.2 ps
+     - 271.3 / 281.1 / 294.6 ps
+     - 23.3 ps
+     - 254.8 ps
    * - ``clk``
      - FF
-     - 154.8 / 163.4 / 173.2 ps
-     - 18.3 ps
-     - 147.0 ps
+     - 165.2 / 174.8 / 184.5 ps
+     - 19.3 ps
+     - 157.2 ps
    * - ``pclk``
      - SS
-     - 65.8 / 67.4 / 68.2 ps
-     - 2.4 ps
-     - 60.6 ps
+     - 72.5 / 73.2 / 73.8 ps
+     - 1.3 ps
+     - 66.0 ps
    * - ``pclk``
      - FF
-     - 40.4 / 42.0 / 43.1 ps
-     - 2.7 ps
-     - 37.6 ps
+     - 44.0 / 44.8 / 45.6 ps
+     - 1.6 ps
+     - 40.2 ps
 
 Supplies. The straps and their connection are those of release 1.0
 (Supplies). Power rises with the clock and with the grade's SLVT cells, and
@@ -964,8 +965,8 @@ them on Pad as for release 1.0 and must connect every one of them.
      - y = 2.151 to 111.860 um, below the notch
 
 The derivative's clock tree is its own (clock report of the derivative's
-routed layout, and the mean arrival at the registers of the port paths
-from its whole sign-off run, which the hand-off SDC carries):
+routed layout of release 1.5, and the mean arrival at the registers of the
+port paths, which the hand-off SDC carries):
 
 .. list-table::
    :header-rows: 1
@@ -977,24 +978,24 @@ from its whole sign-off run, which the hand-off SDC carries):
      - mean arrival at the port registers
    * - ``clk``
      - SS
-     - 249.1 / 261.9 / 273.5 ps
-     - 24.4 ps
-     - 237.6 ps
+     - 261.9 / 270.9 / 280.1 ps
+     - 18.3 ps
+     - 245.8 ps
    * - ``clk``
      - FF
-     - 154.1 / 163.2 / 170.4 ps
-     - 16.3 ps
-     - 146.4 ps
+     - 161.1 / 170.0 / 177.6 ps
+     - 16.5 ps
+     - 153.0 ps
    * - ``pclk``
      - SS
-     - 63.3 / 64.4 / 65.9 ps
-     - 2.7 ps
-     - 58.1 ps
+     - 63.5 / 64.3 / 65.2 ps
+     - 1.7 ps
+     - 57.9 ps
    * - ``pclk``
      - FF
-     - 39.1 / 40.0 / 41.3 ps
-     - 2.2 ps
-     - 35.9 ps
+     - 38.8 / 39.8 / 40.6 ps
+     - 1.7 ps
+     - 35.7 ps
 
 The static IR drop at TT on the sustained workload, each rail held ideal at
 its eight M9 straps, with the specification's SRAM figures of 3 and 2 mW

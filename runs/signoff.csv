@@ -20,19 +20,19 @@ ccu_1150,bench_clusters_per_cycle,0.9989
 ccu_1150,bench_hit_clusters_per_cycle,1
 ccu_1150,bench_miss_clusters_per_cycle,0.7295
 ccu_1150,bench_misses_per_cluster,0.0924
-ccu_1150,cell_area_um2,13003.5
+ccu_1150,cell_area_um2,13168.1
 ccu_1150,core_area_um2,43281.8
 ccu_1150,die_area_um2,45117.3
 ccu_1150,excepted_endpoints,328
 ccu_1150,exceptions,12
-ccu_1150,hold_slack_ns,0.007054
+ccu_1150,hold_slack_ns,0.007018
 ccu_1150,max_delays_ns,10.87
 ccu_1150,period_ns,0.87
-ccu_1150,power_mw,64.8062
-ccu_1150,setup_slack_ns,0.021356
-ccu_1150,synth_cells,77270
-ccu_1150,timed_endpoints,61032
-ccu_1150,wire_length_um,457714
+ccu_1150,power_mw,65.278
+ccu_1150,setup_slack_ns,0.021047
+ccu_1150,synth_cells,78457
+ccu_1150,timed_endpoints,61052
+ccu_1150,wire_length_um,455399
 ccu_compact,bench_clusters_per_cycle,0.9989
 ccu_compact,bench_hit_clusters_per_cycle,1
 ccu_compact,bench_miss_clusters_per_cycle,0.73
