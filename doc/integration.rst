@@ -826,7 +826,7 @@ Supplies. The straps and their connection are those of release 1.0
 the SRAM figures of the specification scale with the access rate, to 3.25
 mW for each 256x128 and 2.17 mW for each 256x64 macro. The static IR drop at
 TT on the sustained workload, each rail held ideal at its M9 straps (sign-off
-power and ir checks of ``ccu_1150``), is
+power and ir checks of ``ccu_1150`` on release 1.5's layout), is
 
 .. list-table::
    :header-rows: 1
@@ -837,19 +837,19 @@ power and ir checks of ``ccu_1150``), is
      - left for the level above
      - release 1.0
    * - ``VDD``
-     - 5.23 mV, 0.75%
-     - ``u_tile_bank1.u_macro`` at (173.512, 90.288)
-     - 8.77 mV, 1.25%
+     - 5.29 mV, 0.76%
+     - ``u_tile_bank2_u_macro_clock_buffer`` at (125.280, 58.050)
+     - 8.71 mV, 1.24%
      - 4.83 mV, 0.69%
    * - ``VSS``
-     - 5.37 mV, 0.77%
-     - ``u_tile_bank2_u_macro_clock_buffer`` at (125.280, 60.480)
-     - 8.63 mV, 1.23%
+     - 4.60 mV, 0.66%
+     - ``u_tile_bank1.u_macro`` at (173.512, 89.904)
+     - 9.40 mV, 1.34%
      - 4.34 mV, 0.62%
 
-The grade draws 64.8 mW on the sustained workload, 34.6 mW of it in the
+The grade draws 65.3 mW on the sustained workload, 34.6 mW of it in the
 SRAMs, against 60.6 mW and 32.0 mW for release 1.0 at 943 ps (sign-off
-power check). The level above must keep its own drop to each rail within
+power check of release 1.5's layout). The level above must keep its own drop to each rail within
 the share left above.
 
 All of these figures rest on the SRAMs' typical-only models and are
@@ -999,7 +999,8 @@ port paths, which the hand-off SDC carries):
 
 The static IR drop at TT on the sustained workload, each rail held ideal at
 its eight M9 straps, with the specification's SRAM figures of 3 and 2 mW
-(sign-off power and ir checks of ``ccu_compact``):
+(sign-off power and ir checks of ``ccu_compact`` on the layout of release
+1.3, since the whole sign-off of release 1.5's layout has not finished):
 
 .. list-table::
    :header-rows: 1
@@ -1039,15 +1040,17 @@ release 1.1's, so the outline, pin and strap tables above hold for it, and
 its obstructions. The budgets, constraints, clocks, resets, scan pins and
 spare cells are release 1.1's. Its views are written by
 ``make lp-handoff`` into ``build/ccu_lp/handoff``, in the files and form
-of release 1.0, with mean clock arrivals at the port registers of 233.5 ps
-for ``clk`` and 56.1 ps for ``pclk`` at SS, and 144.0 and 34.3 ps at FF
-(release 1.1: 233.9 and 67.0 ps, 144.3 and 40.6 ps).
+of release 1.0, with mean clock arrivals at the port registers of 259.7 ps
+for ``clk`` and 56.7 ps for ``pclk`` at SS, and 161.0 and 34.5 ps at FF on
+the layout of release 1.5 (release 1.1: 233.9 and 67.0 ps, 144.3 and
+40.6 ps).
 
-The unit draws 49.84 mW on the sustained workload at TT, 10.75 mW less than
+The unit draws 50.44 mW on the sustained workload at TT, 10.15 mW less than
 release 1.1, because each SRAM's clock is gated by a clock gate in front of
 its clock pin and the late datapath stages stay closed for clusters that
-fail the cone test (whole sign-off run of ``ccu_lp``; release 1.1 from
-sign-off's power check alone on its layout):
+fail the cone test (whole sign-off run of ``ccu_lp`` on the layout of release
+1.5; release 1.4 from its own whole sign-off; release 1.1 from sign-off's
+power check alone on its layout):
 
 .. list-table::
    :header-rows: 1
@@ -1055,31 +1058,38 @@ sign-off's power check alone on its layout):
    * - part
      - release 1.1
      - release 1.4
+     - release 1.5
    * - total
      - 60.59 mW
      - 49.84 mW
+     - 50.44 mW
    * - SRAMs, Liberty and the specification's 3 and 2 mW each
      - 31.96 mW
+     - 23.68 mW
      - 23.68 mW
    * - clock network (tree buffers and gates)
      - 9.12 mW
      - 7.69 mW
+     - 7.71 mW
    * - flops
      - 11.92 mW
      - 11.21 mW
+     - 11.72 mW
    * - other logic, repair and hold buffers
      - 7.59 mW
      - 7.26 mW
+     - 7.33 mW
    * - leakage, counted in the parts above
      - 0.97 mW
      - 0.94 mW
+     - 0.99 mW
 
 The SRAM figure is the kit's SRAM models' clock-pin energy, charged on
 every clock edge that reaches the macro, and a compiled SRAM's own model
 would give a different saving. With the rails held ideal at their M9
-straps as for release 1.0, the static IR drop at TT is 4.41 mV (0.63%) on
-``VDD`` and 3.73 mV (0.53%) on ``VSS``, which leaves the level above 9.59
-and 10.27 mV of the 2% per rail. These figures rest on the SRAMs'
+straps as for release 1.0, the static IR drop at TT on the layout of
+release 1.5 is 4.35 mV (0.62%) on ``VDD`` and 4.30 mV (0.61%) on ``VSS``,
+which leaves the level above 9.65 and 9.70 mV of the 2% per rail. These figures rest on the SRAMs'
 typical-only models and are estimates.
 
 Known limitations

@@ -755,6 +755,62 @@ edge and 181.7 to 209.5 ps before a ``pclk`` edge on the five levels
 hand-off). The README became a summary, and the per-release sections moved
 here.
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults against the interface. A frame start tested
+the lock and chose its bank when it left the two-entry intake buffer, so
+behind a stalled datapath it took a commit written after its handshake, and
+a commit written while a committed frame start waited there was lost. The
+reference model reset ``PYRAMID``'s size fields to 1, where the RTL resets
+the register to 0 and keeps every cluster that reaches the depth test until
+the first ``PYRAMID`` write. The mend is a patch of its own,
+``eco/ccu_bank.patch``, applied after release 1.1's to a copy of the frozen
+tree (``make bank-tree``), and the power patch follows it on the low-power
+version (Quetta-CCU specification, Release 1.5 bank choice at the
+handshake). ``ccu_1150``, ``ccu_compact`` and ``ccu_lp`` are laid out anew
+from it under their own settings, which are unchanged. ``ccu`` and
+``ccu_eco1`` keep their released layouts and the rule of release 1.1, which
+the integration notes list under Known limitations.
+
+The three levels keep their settings, outline, pins and supply straps, so
+their abstracts equal those of release 1.4.1. Their figures on the new
+layouts, against release 1.4.1's (sign-off, with the run named in the
+README's target table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ccu_1150`` (870 ps)
+     - ``ccu_compact``
+     - ``ccu_lp``
+   * - setup at SS, both modes
+     - +21.0 ps (+21.4)
+     - +29.1 ps, slack check alone (+35.7)
+     - +33.4 ps (+32.9)
+   * - hold at FF, both modes
+     - +7.0 ps (+7.1)
+     - +8.0 ps, slack check alone (+4.4)
+     - +8.8 ps (+9.1)
+   * - power, sustained workload (estimate)
+     - 65.3 mW (64.8)
+     - not yet measured (59.5)
+     - 50.4 mW (49.8, goal 54.5)
+   * - cells, synthesized and routed
+     - 78,457 and 90,841 (77,270 and 88,961)
+     - 85,319 routed (76,573 and 85,600)
+     - 76,237 and 89,417 (76,640 and 87,381)
+   * - routed DEF, SHA-256
+     - ``11025fa29331727e``
+     - ``2a062f6bedbc58fc``
+     - ``cd9e4495524d2632``
+
+Throughput is release 1.4.1's on ``ccu_1150`` and ``ccu_lp`` (1.0000,
+0.9989 and 0.7295 or 0.730 clusters a cycle), since the change moves no beat
+at any port. The whole sign-off of ``ccu_compact`` on its new layout has not
+finished.
+
 Closed work by release
 ----------------------
 
@@ -826,6 +882,17 @@ Release 1.4
    and scan simulations), review rows I1 to I5, the whole sign-off of
    ``ccu_lp`` at 49.84 mW, and the release 1.4 run of all five levels from
    a clean checkout with the lock beside it.
+
+Release 1.5
+   The patch that chooses the bank at the frame start's handshake and
+   resets ``PYRAMID`` to 0 in the model, with its bench case, intake unit
+   test and model check, each seen to fail on release 1.1's tree (``make
+   bank-selftest``). The interface and integration notes on ports,
+   registers, resets and the bank rule. The layouts of ``ccu_1150``,
+   ``ccu_compact`` and ``ccu_lp`` on the patched tree, their equivalence,
+   views, own checks and ``scan_en`` timing, the cycle-by-cycle comparison of
+   the low-power version's RTL and final netlist, the released record of the
+   new views and DEFs, and the whole sign-offs named in the README.
 
 Release runs
 ------------

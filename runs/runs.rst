@@ -405,3 +405,39 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,631, 12,631, 13,004, 12,783 and 12,801
+   * - release 1.5, ``ccu_1150`` laid out anew on the bank choice's tree; whole sign-off with the record
+     - Bank choice at the handshake; whole sign-off runs, Release 1.5 levels
+     - SIGNOFF FAIL, four timing checks out of time in the constraint audit
+     - +21.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 13,168
+   * - release 1.5, ``ccu_1150``, the same layout, whole sign-off with the record at patience 5
+     - Bank choice at the handshake; whole sign-off runs, Release 1.5 levels
+     - SIGNOFF PASS, 65.28 mW; own checks, views check and LEF comparison passed
+     - +21.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 13,168
+   * - release 1.5, ``ccu_lp`` laid out anew on the power patch after the bank choice; whole sign-off with the record
+     - Bank choice at the handshake; whole sign-off runs, Release 1.5 levels
+     - SIGNOFF PASS, 50.44 mW; own checks, cycle-by-cycle comparison, views check and LEF comparison passed
+     - +33.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 13,003
+   * - release 1.5, ``ccu_compact`` laid out anew on the bank choice's tree; sign-off's slack and electrical checks alone
+     - Bank choice at the handshake
+     - slack and electrical passed; own checks passed; whole sign-off not finished
+     - +29.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,670

@@ -71,16 +71,16 @@ ccu_lp,bench_clusters_per_cycle,0.9989
 ccu_lp,bench_hit_clusters_per_cycle,1
 ccu_lp,bench_miss_clusters_per_cycle,0.73
 ccu_lp,bench_misses_per_cluster,0.0917
-ccu_lp,cell_area_um2,12800.9
+ccu_lp,cell_area_um2,13003.4
 ccu_lp,core_area_um2,43281.8
 ccu_lp,die_area_um2,45117.3
 ccu_lp,excepted_endpoints,328
 ccu_lp,exceptions,12
-ccu_lp,hold_slack_ns,0.009052
+ccu_lp,hold_slack_ns,0.008827
 ccu_lp,max_delays_ns,10.943
 ccu_lp,period_ns,0.943
-ccu_lp,power_mw,49.8366
-ccu_lp,setup_slack_ns,0.032929
-ccu_lp,synth_cells,76640
-ccu_lp,timed_endpoints,61076
-ccu_lp,wire_length_um,437792
+ccu_lp,power_mw,50.4357
+ccu_lp,setup_slack_ns,0.033447
+ccu_lp,synth_cells,76237
+ccu_lp,timed_endpoints,61096
+ccu_lp,wire_length_um,440955

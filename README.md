@@ -17,15 +17,25 @@ the box. `ccu_lp` is release 1.4, release 1.1's function at 943 ps on
 release 1.1's outline, pins and grid, with the power on the sustained
 workload cut from 60.6 to 49.8 mW (estimates). Release 1.4.1 adds timing
 models of the shift mode and the figures of the scan-enable network to the
-hand-off of all five levels, with no change to any layout.
+hand-off of all five levels, with no change to any layout. Release 1.5
+lays out `ccu_1150`, `ccu_compact` and `ccu_lp` anew with the constant bank
+chosen at the frame start's descriptor handshake, and corrects the
+reference model's reset value of `PYRAMID`. `ccu` and `ccu_eco1` keep their
+released layouts and release 1.1's bank choice.
 
 ![routed layout](runs/ccu_routed.png)
 
 ## Status
 
-Every level gives SIGNOFF PASS in its own whole sign-off run and again in
-the release 1.4.1 run of all five levels (runs/signoff.rst, Release 1.4.1
-run), with every routed DEF unchanged since its release.
+`ccu` and `ccu_eco1` give SIGNOFF PASS in their own whole sign-off runs and
+again in the release 1.4.1 run of all five levels (runs/signoff.rst,
+Release 1.4.1 run), and their routed DEFs and views are unchanged since
+their release (`make released-check` on the build of `fc54c37`).
+`ccu_1150`, `ccu_compact` and `ccu_lp` are laid out anew for release 1.5
+(runs/bank.rst). `ccu_1150` and `ccu_lp` give SIGNOFF PASS in their whole
+sign-off runs on the new layouts. The whole sign-off of `ccu_compact` on its
+new layout has not finished, so that level is not signed off at release
+1.5. Release 1.5 has had no release run.
 The closed work is listed in full in Release history, section Closed work
 by release. Each open item below names the record that holds it.
 
@@ -47,6 +57,10 @@ Open items:
   (runs/drc.rst). ASAP7's LVS traces metal only, without device extraction
   (runs/signoff.rst, Second run). The SRAMs are drawn from their LEF
   (runs/closure.rst, DRC at the SRAM pins).
+- A frame start tests the lock and takes its bank when it leaves the
+  intake buffer, not at its handshake, as in `ccu_eco1`. No metal change
+  mends it, and the integration notes give it with the software rule that
+  avoids it (Known limitations).
 - The timing models are moved to the block's own slack at the hand-off
   SDC's drivers and loads. Between BUFx2 and BUFx12f drivers and 3 and
   30 fF loads the functional models gave 0.2 to 3.6 ps less slack than the
@@ -79,44 +93,57 @@ Open items:
 - The layout check lets a used spare gate keep an input tied where its
   other inputs still change its output (runs/eco1.rst, Checks on the ECO
   layout).
+- The frame start's bank choice is that of release 1.1, at the head of the
+  intake buffer. A mend in metal would rebuild the lock test, the swap and
+  the in-flight counts of the register bank from spare cells. It was not
+  made (integration notes, Known limitations).
 
 ### `ccu_1150` (release 1.2)
 
 Closed: settings, constraints and sign-off configuration, the shared stages,
 the layout, equivalence, views, the LEF comparison with 1.1, and the whole
-sign-off in the run of `81a32ec`.
+sign-off in the run of `81a32ec`. For release 1.5, the layout on the bank
+choice's tree, its equivalence, views and views check, the LEF comparison,
+own checks, and the whole sign-off at `fc54c37` (runs/bank.rst).
 
 Open items:
 
 - The grade's bench is `ccu_eco1`'s twelve runs, so `random +seed=1` runs
   only at the `ccu` level. The surviving mutant is that of releases 1.0 and
   1.1, a clock gate's clock inverted (runs/signoff.rst, Release 1.2 level).
-- The grade was laid out once. The levers that the plan held for
+- The grade's layout was made by the same settings for release 1.5. The
+  levers that the plan held for
   `disp_ready` to `u_append.out_main` (entry registers and enables at the
   dispatch pins, a strong `disp_ready` tree, the select at the last gate)
   and for the constant banks to the camera subtraction (their placement)
-  were not made, because both paths meet 870 ps with +53.1 and +33.8 ps
-  (runs/grade.rst, Trial and Not run or not checked).
+  were not made, because both paths met 870 ps with +53.1 and +33.8 ps in
+  the trial of release 1.2 (runs/grade.rst, Trial and Not run or not
+  checked).
 - The ECO stage's hold margin of 7 ps rests on the 2 ps by which sign-off
-  read four descriptor inputs below the flow's extraction on this layout,
-  and it was not derived for other layouts (runs/grade.rst, What failed
-  first).
+  read four descriptor inputs below the flow's extraction on release 1.2's
+  layout, and it was not derived again for release 1.5's, where sign-off
+  reads +7.0 ps of hold (runs/grade.rst, What failed first).
 
 ### `ccu_compact` (release 1.3)
 
 Closed: the scan reorder's fix, settings and sign-off configuration, the
 trial, the layout, equivalence, views, own checks, the LEF comparison with
 1.1, review rows H1 to H6, and the whole sign-off in the run of `7660596`.
+For release 1.5, the layout on the bank choice's tree, its equivalence,
+views, own checks and sign-off's slack and electrical checks
+(runs/bank.rst). Its whole sign-off on the new layout has not finished
+(runs/signoff.rst, Release 1.5 levels).
 
-Open items (runs/compact.rst, Final layout and Figures):
+Open items (runs/compact.rst, Final layout and Figures, and runs/bank.rst):
 
-- The northwest quadrant is at the layout check's 70% limit (69.99% with
-  taps) and above the plan's aim of about 65% routed. Moving logic out of
-  the northwest was not tried.
-- The hold margin script derives 14 ps on the final layout, but hold
-  buffers of 14 ps take the northwest to 70.0%, over the limit. The ECO
-  stage therefore keeps the 10 ps derived on the first layout, and sign-off
-  reads +4.4 ps of hold.
+- The northwest quadrant is at 69.5% with taps on release 1.5's layout,
+  under the layout check's 70% limit and above the plan's aim of about 65%
+  routed. Moving logic out of the northwest was not tried.
+- On release 1.3's layout the hold margin script derived 14 ps, but hold
+  buffers of 14 ps took the northwest to 70.0%, over the limit. The ECO
+  stage therefore keeps the 10 ps derived on the first layout. Sign-off
+  read +4.4 ps of hold on release 1.3's layout and reads +8.0 ps on release
+  1.5's, where the script was not run again.
 - The congestion map is an estimate from the global route's guides without
   the supply grid.
 - The derivative's bench is `ccu_eco1`'s twelve runs, and its surviving
@@ -129,27 +156,57 @@ Closed: the power patch and its tests, the cycle-by-cycle comparison with
 release 1.1, each lever measured on a layout of its own (8.80 and 1.95 mW),
 the layout, equivalence, views, the LEF comparison with 1.1, own checks,
 review rows I1 to I5, the whole sign-off at 49.84 mW in the run of
-`89a0827`, and the release 1.4 run.
+`89a0827`, and the release 1.4 run. For release 1.5, the power patch on the
+bank choice's tree, the layout, its equivalence, views, own checks, and the
+cycle-by-cycle comparison of the RTL and the final netlist with the RTL
+without the power patch on all 12 runs, and the whole sign-off at
+`fc54c37` with SIGNOFF PASS at 50.44 mW, its views check and LEF comparison
+(runs/bank.rst).
 
 Open items:
 
-- Equivalence of release 1.1's RTL with the power patch's netlist ends
+- Equivalence of release 1.1's RTL with the power patch's netlist ended
   NOT-EQUIVALENT at the six gated SRAM clock pins, which the check compares
   as box pins. The lockstep comparison, the wrappers' assertions and the
-  gated-SRAM unit test stand in (tools/README.rst, Equivalence).
+  gated-SRAM unit test stand in (tools/README.rst, Equivalence). That
+  comparison was not run again on release 1.5's trees.
 - The data gates' saving is the difference between the layout with the
-  SRAM gates alone and the level's layout. 0.93 mW of its 1.95 mW lies in a
-  clock tree with 271 fewer buffers, for a cause that was not traced
-  (runs/lp.rst, The SRAM gates alone).
+  SRAM gates alone and release 1.4's layout. 0.93 mW of its 1.95 mW lies in
+  a clock tree with 271 fewer buffers, for a cause that was not traced
+  (runs/lp.rst, The SRAM gates alone). Neither was measured again on
+  release 1.5's layout.
 - The levers not needed for the goal (enable flops, the clock tree, hold
   cells, sizing) were not built (Quetta-CCU specification, Release 1.4
   low-power version).
-- The tree's skew over all registers is 25.8 ps at SS, 0.8 ps over the
-  tree stage's aim (runs/lp.rst, Final layout).
+- The tree's skew over all registers was 25.8 ps at SS on release 1.4's
+  layout, 0.8 ps over the tree stage's aim (runs/lp.rst, Final layout). On
+  release 1.5's layout it is 22.5 ps.
 - The level's bench is `ccu_eco1`'s twelve runs, and its mutant survivors
   over the three draws are those of the frozen RTL. The data gates' edge
   count, which catches a gate held open for culled clusters, reads RTL
   names and so runs on the RTL alone (runs/mutants.rst, Release 1.4 draws).
+
+### Release 1.5, `ccu_1150`, `ccu_compact` and `ccu_lp`
+
+Closed: the bank choice at the frame start's handshake and the model's
+`PYRAMID` reset, as a patch after release 1.1's (`eco/ccu_bank.patch`);
+its bench case, unit test and model check, each seen to fail on release
+1.1's tree (`make bank-selftest`, also in CI); the interface and
+integration notes on the ports, registers, resets and the bank rule; the
+three layouts, their views and own checks, and the released record of their
+views and DEFs (runs/bank.rst).
+
+Open items:
+
+- No release run of release 1.5 was made, so the new layouts and views
+  were not yet rebuilt from a clean checkout.
+- `ccu` and `ccu_eco1` keep release 1.1's bank choice (above).
+- The three levels were laid out anew for the bank choice alone, so
+  `scan_en` is still held constant in both sign-off modes (release 1.4.1,
+  below).
+- The case of the second stalled sequence was seen to fail alone on
+  release 1.1's RTL once, by hand, and not by a make target
+  (runs/bank.rst, Tests before and after).
 
 ### Release 1.4.1, all five levels
 
@@ -168,8 +225,9 @@ Open items:
 - Sign-off times `scan_en` in neither mode, because the constraint files
   that would time it are read by every layout stage of every level. Its
   figures come from the project's own session (runs/test_mode.rst, Scan
-  enable), and timing it in sign-off is left to the next level that is laid
-  out.
+  enable, and runs/bank.rst for the layouts of release 1.5). Timing it in
+  sign-off was left out of release 1.5, which changes the bank choice
+  alone.
 - The capture rule, one clock per capture edge, is a requirement on the
   tester in the integration notes (Test mode). No simulation or timing run
   checks it, and capture is not constrained as a mode of its own.
@@ -190,35 +248,35 @@ a figure that the level's records do not give.
 | target | specification | `ccu` (a) | `ccu_eco1` (b) | `ccu_1150` (c) | `ccu_compact` (d) | `ccu_lp` (e) |
 |---|---|---|---|---|---|---|
 | clock period at SS | | 943 ps | 943 ps | 870 ps | 943 ps | 943 ps |
-| setup WNS at SS, both modes | at least 0 | +35.6 ps | +22.4 ps | +21.4 ps | +35.7 ps | +32.9 ps |
+| setup WNS at SS, both modes | at least 0 | +35.6 ps | +22.4 ps | +21.0 ps | +29.1 ps | +33.4 ps |
 | setup TNS at SS | 0 | 0 | 0 | 0 | 0 | 0 |
-| hold WNS at FF, both modes | at least 0 | +7.6 ps | +7.6 ps | +7.1 ps | +4.4 ps | +9.1 ps |
-| hit throughput, test=all_hits | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | 1.0000 | 1.0000 |
-| sustained throughput, test=workload | 0.8 cluster a cycle | 0.9989 at 0.012 misses a cluster | 0.9989 | 0.9989 | 0.9989 | 0.9989 |
-| miss-path throughput, test=misses | | 0.730 at 0.092 misses a cluster | 0.73 at 0.0917 | 0.7295 at 0.0924 | 0.73 at 0.0917 | 0.73 at 0.0917 |
-| power, sustained workload (estimate) | at most 54.5 mW for 1.4 | 60.6 mW | 60.6 mW | 64.8 mW | 59.5 mW | 49.8 mW |
-| static IR drop, `VDD` and `VSS` (estimate) | 2% per rail | 0.69%, 0.62% | - | 0.75%, 0.77% | 0.81%, 0.80% | 0.63%, 0.53% |
-| cells, synthesized and routed | 100,000 locked | 73,293, 84,916 | 73,860, 84,916 | 77,270, 88,961 | 76,573, 85,600 | 76,640, 87,381 |
-| SLVT share, routed | at most 35% of cells | 15.2% | 15.2% | 17.1% | 10.3% | 11.8% |
+| hold WNS at FF, both modes | at least 0 | +7.6 ps | +7.6 ps | +7.0 ps | +8.0 ps | +8.8 ps |
+| hit throughput, test=all_hits | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | pending | 1.0000 |
+| sustained throughput, test=workload | 0.8 cluster a cycle | 0.9989 at 0.012 misses a cluster | 0.9989 | 0.9989 | pending | 0.9989 |
+| miss-path throughput, test=misses | | 0.730 at 0.092 misses a cluster | 0.73 at 0.0917 | 0.7295 at 0.0924 | pending | 0.73 at 0.0917 |
+| power, sustained workload (estimate) | at most 54.5 mW for 1.4 | 60.6 mW | 60.6 mW | 65.3 mW | pending | 50.4 mW |
+| static IR drop, `VDD` and `VSS` (estimate) | 2% per rail | 0.69%, 0.62% | - | 0.76%, 0.66% | pending | 0.62%, 0.61% |
+| cells, synthesized and routed | 100,000 locked | 73,293, 84,916 | 73,860, 84,916 | 78,457, 90,841 | pending, 85,319 | 76,237, 89,417 |
+| SLVT share, routed | at most 35% of cells | 15.2% | 15.2% | 15.8% | 12.3% | 13.4% |
 | box of the L | 45,118 um2, 38,350 um2 for 1.3 | 45,117 um2 | 45,117 um2 | 45,117 um2 | 38,273 um2 | 45,117 um2 |
-| utilization over the L | 53% at the floorplan, 63% for 1.3 | 53.03% at the floorplan, 57.42% routed | 57.42% routed | 58.58% routed | 62.82% at the floorplan, 68.11% routed | 57.55% placed |
-| density, northwest, southwest, southeast | under 70% | 56.6%, 55.6%, 46.0% routed | 57.1%, 56.2%, 46.6% without filler | - | 69.5%, 66.3%, 52.4% routed | 58.0%, 56.6%, 47.2% of the rows |
-| hold buffers | | 3,344 | 3,344 | 2,916 | 3,062 | 3,174 |
-| `clk` skew at SS | 25 ps in the tree stage | 23.4 ps | 23.3 ps | 23.0 ps | 24.4 ps | 25.8 ps |
-| `clk` latency at SS | | 244.6 to 268.0 ps | 244.8 to 268.1 ps | 251.3 to 274.3 ps | 249.1 to 273.5 ps | 244.7 to 270.5 ps |
-| clock-network slew, worst pin | 50 ps | 47.0 ps | 47.0 ps | 45.8 ps | 48.3 ps | 43.2 ps |
+| utilization over the L | 53% at the floorplan, 63% for 1.3 | 53.03% at the floorplan, 57.42% routed | 57.42% routed | 53.03% at the floorplan, 59.10% routed | 62.82% at the floorplan, 68.14% routed | 53.03% at the floorplan, 58.58% routed |
+| density, northwest, southwest, southeast | under 70% | 56.6%, 55.6%, 46.0% routed | 57.1%, 56.2%, 46.6% without filler | 58.7%, 58.4%, 48.1% of the rows | 69.0%, 65.7%, 51.8% of the rows | 58.8%, 56.7%, 47.0% of the rows |
+| hold buffers | | 3,344 | 3,344 | 3,788 | 2,651 | 3,362 |
+| `clk` skew at SS | 25 ps in the tree stage | 23.4 ps | 23.3 ps | 23.3 ps | 18.3 ps | 22.5 ps |
+| `clk` latency at SS | | 244.6 to 268.0 ps | 244.8 to 268.1 ps | 271.3 to 294.6 ps | 261.9 to 280.1 ps | 274.5 to 297.0 ps |
+| clock-network slew, worst pin | 50 ps | 47.0 ps | 47.0 ps | 47.1 ps | 46.3 ps | 41.2 ps |
 | router markers, final check | 0 | 0 | 0 | 0 | 0 | 0 |
-| DRC, LVS | clean | clean | clean | clean | clean | clean |
+| DRC, LVS | clean | clean | clean | clean | pending | clean |
 | equivalence with the RTL | proved | placed netlist | ECO netlist | placed and final netlists | placed and final netlists | placed and final netlists |
 | ports in every cycle against release 1.1 | equal, for 1.4 | - | - | - | - | equal on all 12 runs |
 | scan chains | 16, chains 0 to 14 within one flop | 15 of 983 or 984 flops on `clk`, one of 86 on `pclk` | as `ccu` | as `ccu` | as `ccu` | as `ccu` |
 | unknowns after reset | none on control outputs | none | none | none | none | none |
-| coverage, lines and branches | 90% | 99.1%, 97.5% | 99.1%, 97.5% | 99.1%, 97.5% | 99.1%, 97.5% | 98.8%, 97.2% |
-| mutants caught, all and control, default draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| timing views, functional (f) | within 5 ps of sign-off | passed | passed | passed | passed | passed |
-| timing views, shift mode (g) | within 5 ps of sign-off | passed | passed | passed | passed | passed |
-| `scan_en` window around a `clk` edge, before and after (g) | figure for the level above | 419.3, -26.2 ps | 418.2, -26.3 ps | 383.0, -19.1 ps | 408.2, -26.4 ps | 424.9, -28.3 ps |
-| `scan_en` window around a `pclk` edge, before and after (g) | figure for the level above | 202.4, -13.9 ps | 202.4, -13.9 ps | 181.7, -8.1 ps | 185.7, -8.3 ps | 209.5, -7.0 ps |
+| coverage, lines and branches | 90% | 99.1%, 97.5% | 99.1%, 97.5% | 99.3%, 98.2% | pending | 99.1%, 97.9% |
+| mutants caught, all and control, default draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | pending | 29 of 30, 20 of 20 |
+| timing views, functional (f) | within 5 ps of sign-off | passed | passed | passed | pending | passed |
+| timing views, shift mode (g) | within 5 ps of sign-off | passed | passed | passed | pending | passed |
+| `scan_en` window around a `clk` edge, before and after (g) | figure for the level above | 419.3, -26.2 ps | 418.2, -26.3 ps | 386.3, -24.1 ps | 408.6, -25.4 ps | 415.1, -21.9 ps |
+| `scan_en` window around a `pclk` edge, before and after (g) | figure for the level above | 202.4, -13.9 ps | 202.4, -13.9 ps | 163.9, -11.7 ps | 172.4, -5.5 ps | 194.5, -10.5 ps |
 
 - (a) Whole sign-off run of commit `1395a3a` at 16 draw slots
   (runs/signoff.rst, Closure run). Every release run since rebuilt its
@@ -227,20 +285,27 @@ a figure that the level's records do not give.
   Release 1.1 level) and the ECO stage's record (runs/eco1.rst). Its record
   gives the figures as equal to the released ones except setup, and lists
   no IR drop of its own.
-- (c) Whole sign-off run of `ccu_1150` at commit `81a32ec`
-  (runs/signoff.rst, Release 1.2 level) and runs/grade.rst, which gives no
-  density by quadrant.
-- (d) Whole sign-off run of `ccu_compact` at commit `7660596`
-  (runs/signoff.rst, Release 1.3 level), rebuilt unchanged by the release
-  run of `9df50ac` (routed DEF SHA-256 `f006e75e00850ba8`), and
-  runs/compact.rst.
-- (e) Whole sign-off run of `ccu_lp` at commit `89a0827` (runs/signoff.rst,
-  Release 1.4 level, routed DEF SHA-256 `f8abb8829c2a0d84`), runs/lp.rst
-  and its row in runs/runs.rst, which gives the router's DRC count.
-- (f) The views checks after the release 1.4 run (runs/signoff.rst,
-  Release 1.4 run).
-- (g) The views and scan-enable stages of commits `e231c2c` and `63a09dd`
-  on the released layouts, and the shift views checks against each level's
+- (c) Release 1.5's layout: the whole sign-off run of `ccu_1150` at commit
+  `fc54c37` with `--record`, its own checks, its views check and its
+  `make scan-enable` stage (runs/bank.rst, which also gives release 1.2's
+  figures, and runs/signoff.rst, Release 1.5 levels).
+- (d) Release 1.5's layout (routed DEF SHA-256 `2a062f6bedbc58fc`): its
+  flow, own checks and `make scan-enable` stage, and sign-off's slack and
+  electrical checks alone, run at `fc54c37` (runs/bank.rst). A figure that
+  only the whole sign-off gives is marked pending. Release 1.3's figures
+  are in runs/compact.rst and runs/signoff.rst, Release 1.3 level.
+- (e) Release 1.5's layout (routed DEF SHA-256 `cd9e4495524d2632`): the
+  whole sign-off run of `ccu_lp` at commit `fc54c37` with `--record`, its
+  own checks, views check and `make scan-enable` stage (runs/bank.rst, and
+  runs/signoff.rst, Release 1.5 levels). Release 1.4's figures are in
+  runs/lp.rst and runs/signoff.rst, Release 1.4 level.
+- (f) For the levels of release 1.5, the views checks against their
+  release 1.5 sign-offs (runs/bank.rst). For the others, the views checks
+  after the release 1.4 run (runs/signoff.rst, Release 1.4 run).
+- (g) For the levels of release 1.5, that release's views and scan-enable
+  stages and views checks (runs/bank.rst). For the others, the views and
+  scan-enable stages of commits `e231c2c` and `63a09dd` on the released
+  layouts, and the shift views checks against each level's
   last whole sign-off run (runs/test_mode.rst), repeated to the same figures
   by the release 1.4.1 run (runs/signoff.rst, Release 1.4.1 run). The window is the time
   before and after each edge, counted from the clock's mean arrival, in
@@ -271,6 +336,10 @@ its own rows of runs/signoff.csv (Release history, section Release runs).
 | 1.4 | `a280568ccab4d77a0dfb717520eb80231aef6e73` | clean checkout of `01ee9f431f0845a374744607e1fb3afa535093bc`: SIGNOFF PASS on 5 levels, 240 minutes | `ccu_lp`, the low-power version |
 | 1.4.1 | the commit that adds this row to `7313fad2921ece6e0977d94a8233b7dae10c2957` | clean checkout of `7313fad2921ece6e0977d94a8233b7dae10c2957`: SIGNOFF PASS on 5 levels, 262 minutes, 30.8 GB peak | shift-mode timing models and `scan_en` figures for all five levels, the README as a summary |
 
+Release 1.5 has no row: its three levels were signed off one at a time in
+the working build (runs/signoff.rst, Release 1.5 levels), and no release
+run has rebuilt them from a clean checkout.
+
 ## Running
 
 The test command, which CI runs through `.ci/run`:
@@ -282,13 +351,19 @@ patched trees are built. With `.ci/run` and an empty HOME it passed in 16.4
 minutes on a fresh clone of `32e6f43` with the machine otherwise idle, in
 19.9 minutes on `df17a61` beside two mutant draws and a rebuild of the
 released views, and in 18.0 minutes on `7313fad` beside the build half of
-the release 1.4.1 run, so no part moved to `make signoff`.
+the release 1.4.1 run, so no part moved to `make signoff`. For release 1.5
+it passed in 37.1 minutes on `9093caf` beside a whole sign-off, with the two
+patched trees built one after the other, and in 21.5 minutes on `23110d8`,
+which builds them side by side, at a lower priority beside the whole
+sign-off of `ccu_lp`. No run on an otherwise idle machine was made for
+release 1.5.
 
 | level | parts of `make ci` |
 |---|---|
 | `ccu`, `ccu_eco1` | sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the rounding check and the unit tests, the flow through placement with its gate checks, the layout check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the reset and scan simulations |
 | `ccu_1150`, `ccu_compact` | sign-off's lock and design checks, each level's synthesis and placement, the layout check, equivalence of its placed netlist with the patched RTL and the early sign-off run on its placed DEF |
-| `ccu_lp` | sign-off's lock, design, bench, coverage and mutants (its RTL differs from release 1.1's), the patched tree's unit tests with the gated-SRAM test (`make lp-unit`), the cycle-by-cycle comparison with release 1.1 on the RTL with the data gates' edge count (`make lp-lockstep`), synthesis and placement, the layout check, equivalence of the placed netlist and the early sign-off run |
+| `ccu_lp` | sign-off's lock, design, bench, coverage and mutants (its RTL differs from release 1.1's), the patched tree's unit tests with the gated-SRAM test (`make lp-unit`), the cycle-by-cycle comparison with the same RTL without the power patch, on the RTL with the data gates' edge count (`make lp-lockstep`), synthesis and placement, the layout check, equivalence of the placed netlist and the early sign-off run |
+| release 1.5 | `make bank-selftest`: the intake unit test at 16, 32 and 48 slots on the bank choice's tree, and the `bank_swap` bench case, the intake unit test and the model check of `PYRAMID` passing on that tree and failing on release 1.1's |
 
 `make signoff` builds and checks the five levels side by side, three makes
 of four threads each with the low-power version after the compact
@@ -302,8 +377,8 @@ do not fit side by side in its 47 GB.
 |---|---|
 | `ccu` | synthesis, layout, clock tree, routing, ECO, fill, GDS, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF for the functional and the shift mode, netlist, SPEF, and a stand-alone SDC for each mode and corner), the `scan_en` timing, the clock report, the layout measurements and the reset and scan simulations on the routed netlist |
 | `ccu_eco1` | after `ccu`, the patched tree and its synthesis, the ECO stage on the released database, equivalence of the ECO netlist, the 1.1 views (`make eco1-handoff`), the checks on the ECO layout (`make eco1-checks`) and the `scan_en` timing |
-| `ccu_1150`, `ccu_compact` | synthesis and flow under `flow/ccu_1150.mk` or `flow/ccu_compact.mk`, equivalence of the final netlist, views (`make grade-handoff`, `make compact-handoff`), own checks (`make grade-checks`, `make compact-checks`: clock report, measurements, reset and scan simulations, layout check) and the `scan_en` timing |
-| `ccu_lp` | the power patch's tree (`make lp-tree`), synthesis and flow under `flow/ccu_lp.mk`, equivalence of the final netlist, views (`make lp-handoff`), own checks (`make lp-checks`), the `scan_en` timing and the cycle-by-cycle comparison of the final netlist with release 1.1's RTL (`make lp-lockstep-netlist`) |
+| `ccu_1150`, `ccu_compact` | the bank choice's tree (`make bank-tree`), synthesis and flow under `flow/ccu_1150.mk` or `flow/ccu_compact.mk`, equivalence of the final netlist, views (`make grade-handoff`, `make compact-handoff`), own checks (`make grade-checks`, `make compact-checks`: clock report, measurements, reset and scan simulations, layout check) and the `scan_en` timing |
+| `ccu_lp` | the power patch's tree (`make lp-tree`), synthesis and flow under `flow/ccu_lp.mk`, equivalence of the final netlist, views (`make lp-handoff`), own checks (`make lp-checks`), the `scan_en` timing and the cycle-by-cycle comparison of the final netlist with the RTL without the power patch (`make lp-lockstep-netlist`) |
 
 `make signoff SIGNOFF_FLAGS=--release` is the release run, and
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves
@@ -318,14 +393,15 @@ times `scan_en` in the shift mode with its constant lifted.
 `make grade-lef-check` and `make lp-lef-check` compare the level's abstract
 with 1.1's, `make compact-lef-check` by pin edges and order and supply
 straps, and `make released-check` compares the views and routed DEFs of
-releases 1.0 to 1.4, and the shift views of release 1.4.1, with the sums in
-runs/released_views.sha256. The power breakdown of any run with
+releases 1.0 to 1.4, the shift views of release 1.4.1 and the three layouts
+of release 1.5 with the sums in runs/released_views.sha256. The power breakdown of any run with
 the power check is
 `python3 scripts/power_breakdown.py build/signoff/NAME --units`.
 
 Other targets: `synth`, `sizes`, `layout`, `equiv`, `cases`, `unit`,
 `model` (Murphi models, outside CI), `eco-tree`, `eco-unit`,
-`eco-selftest`, `eco1-equiv-selftest`, `eco1-layout-check`,
+`eco-selftest`, `bank-tree`, `bank-unit`, `eco1-equiv-selftest`,
+`eco1-layout-check`,
 `eco1-picture`, `grade-kinds`, `grade-picture`, `grade-lef-selftest`,
 `grade-840-cts`, `compact-kinds`, `compact-trial` (global route of the
 placed design and its congestion map), `compact-trial-picture`,
@@ -334,8 +410,9 @@ placed design and its congestion map), `compact-trial-picture`,
 `lp-trial`, `lp-kinds`, `lp-picture`, `lp-hold-margin`, `lp-unit-selftest`,
 `lp-lockstep-selftest`, `lp-lockstep-gate-selftest`, `lp-sram-power` (the
 layout with the SRAM gates alone and sign-off's power check on it) and
-`lp-equiv-release` (release 1.1's RTL against the power patch's netlist,
-which ends NOT-EQUIVALENT at the gated SRAM clock pins).
+`lp-equiv-release` (the RTL without the power patch against the power
+patch's netlist, which ended NOT-EQUIVALENT at the gated SRAM clock pins on
+release 1.4's trees).
 
 ## Tools
 
