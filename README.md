@@ -200,6 +200,11 @@ Open items:
 
 - No release run of release 1.5 was made, so the new layouts and views
   were not yet rebuilt from a clean checkout.
+- The whole sign-off of `ccu_compact` on its new layout had not finished
+  when this summary was written (runs/signoff.rst, Release 1.5 levels).
+- The hold margins of the three settings files (7, 10 and 9 ps) were kept
+  and not derived again on the new layouts (runs/bank.rst, Not run or not
+  checked).
 - `ccu` and `ccu_eco1` keep release 1.1's bank choice (above).
 - The three levels were laid out anew for the bank choice alone, so
   `scan_en` is still held constant in both sign-off modes (release 1.4.1,
