@@ -1000,7 +1000,7 @@ port paths, which the hand-off SDC carries):
 The static IR drop at TT on the sustained workload, each rail held ideal at
 its eight M9 straps, with the specification's SRAM figures of 3 and 2 mW
 (sign-off power and ir checks of ``ccu_compact`` on the layout of release
-1.3, since the whole sign-off of release 1.5's layout has not finished):
+1.5):
 
 .. list-table::
    :header-rows: 1
@@ -1011,17 +1011,17 @@ its eight M9 straps, with the specification's SRAM figures of 3 and 2 mW
      - left for the level above
      - release 1.0
    * - ``VDD``
-     - 5.66 mV, 0.81%
-     - ``clkbuf_3_1__f_clk`` at (49.086, 48.330)
-     - 8.34 mV, 1.19%
+     - 5.60 mV, 0.80%
+     - ``clkbuf_0_u_datapath__1580_`` at (48.870, 60.750)
+     - 8.40 mV, 1.20%
      - 4.83 mV, 0.69%
    * - ``VSS``
-     - 5.61 mV, 0.80%
-     - a filler at (132.678, 56.160)
-     - 8.39 mV, 1.20%
+     - 5.20 mV, 0.74%
+     - ``clkbuf_0_u_datapath__1583_`` at (48.870, 61.020)
+     - 8.80 mV, 1.26%
      - 4.34 mV, 0.62%
 
-The derivative draws 59.5 mW on the sustained workload, 32.0 mW of it in
+The derivative draws 59.3 mW on the sustained workload, 32.0 mW of it in
 the SRAMs, against 60.6 mW for release 1.0 (sign-off power check), on 15%
 less box, so its power density is about 16% higher. The drop rises with it
 and with the straps that the smaller outline leaves, and the level above

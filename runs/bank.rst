@@ -167,8 +167,8 @@ Sign-off
 
 The whole sign-offs ran one at a time with ``--record`` (run record Whole
 sign-off runs, Release 1.5 levels). ``ccu_1150`` passed at its second run,
-after the first ran out of time in the constraint audit, and ``ccu_lp``
-passed at its first:
+after the first ran out of time in the constraint audit, and ``ccu_lp`` and
+``ccu_compact`` at their first:
 
 .. code-block:: text
 
@@ -186,9 +186,14 @@ the other levels, with 29 of 30 caught and every control mutant caught.
 After each run, its level's views check passed in both modes and its LEF
 comparison with release 1.1 passed.
 
-``ccu_compact`` had sign-off's slack and electrical checks alone on its new
-layout, which passed with +29.1 ps of setup and +8.0 ps of hold. Its whole
-sign-off had not finished when these records were written.
+``ccu_compact`` passed at its first whole run, with +29.1 ps of setup,
++8.0 ps of hold (+4.4 ps on release 1.3's layout), 59.33 mW and IR drops of
+0.80% and 0.74%:
+
+.. code-block:: text
+
+   SIGNOFF PASS ccu_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=75329 die_area_um2=38273 ... power_mw=59.331 period_ns=0.943 setup_slack_ns=0.029137 hold_slack_ns=0.008049 ...
 
 Not run or not checked
 ----------------------

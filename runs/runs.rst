@@ -432,9 +432,9 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 13,003
-   * - release 1.5, ``ccu_compact`` laid out anew on the bank choice's tree; sign-off's slack and electrical checks alone
-     - Bank choice at the handshake
-     - slack and electrical passed; own checks passed; whole sign-off not finished
+   * - release 1.5, ``ccu_compact`` laid out anew on the bank choice's tree; whole sign-off with the record
+     - Bank choice at the handshake; whole sign-off runs, Release 1.5 levels
+     - SIGNOFF PASS, 59.33 mW; own checks, views check and LEF comparison passed
      - +29.1
      - 0
      - +8.0

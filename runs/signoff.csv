@@ -37,19 +37,19 @@ ccu_compact,bench_clusters_per_cycle,0.9989
 ccu_compact,bench_hit_clusters_per_cycle,1
 ccu_compact,bench_miss_clusters_per_cycle,0.73
 ccu_compact,bench_misses_per_cluster,0.0917
-ccu_compact,cell_area_um2,12783.2
+ccu_compact,cell_area_um2,12670.3
 ccu_compact,core_area_um2,36584.1
 ccu_compact,die_area_um2,38273.1
 ccu_compact,excepted_endpoints,328
 ccu_compact,exceptions,12
-ccu_compact,hold_slack_ns,0.004351
+ccu_compact,hold_slack_ns,0.008049
 ccu_compact,max_delays_ns,10.943
 ccu_compact,period_ns,0.943
-ccu_compact,power_mw,59.5302
-ccu_compact,setup_slack_ns,0.035697
-ccu_compact,synth_cells,76573
-ccu_compact,timed_endpoints,61032
-ccu_compact,wire_length_um,411596
+ccu_compact,power_mw,59.3308
+ccu_compact,setup_slack_ns,0.029137
+ccu_compact,synth_cells,75329
+ccu_compact,timed_endpoints,61052
+ccu_compact,wire_length_um,406435
 ccu_eco1,bench_clusters_per_cycle,0.9989
 ccu_eco1,bench_hit_clusters_per_cycle,1
 ccu_eco1,bench_miss_clusters_per_cycle,0.73

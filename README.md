@@ -32,10 +32,8 @@ again in the release 1.4.1 run of all five levels (runs/signoff.rst,
 Release 1.4.1 run), and their routed DEFs and views are unchanged since
 their release (`make released-check` on the build of `fc54c37`).
 `ccu_1150`, `ccu_compact` and `ccu_lp` are laid out anew for release 1.5
-(runs/bank.rst). `ccu_1150` and `ccu_lp` give SIGNOFF PASS in their whole
-sign-off runs on the new layouts. The whole sign-off of `ccu_compact` on its
-new layout has not finished, so that level is not signed off at release
-1.5. Release 1.5 has had no release run.
+(runs/bank.rst), and each gives SIGNOFF PASS in its whole sign-off run on
+the new layout. Release 1.5 has had no release run.
 The closed work is listed in full in Release history, section Closed work
 by release. Each open item below names the record that holds it.
 
@@ -130,9 +128,8 @@ Closed: the scan reorder's fix, settings and sign-off configuration, the
 trial, the layout, equivalence, views, own checks, the LEF comparison with
 1.1, review rows H1 to H6, and the whole sign-off in the run of `7660596`.
 For release 1.5, the layout on the bank choice's tree, its equivalence,
-views, own checks and sign-off's slack and electrical checks
-(runs/bank.rst). Its whole sign-off on the new layout has not finished
-(runs/signoff.rst, Release 1.5 levels).
+views, own checks, and the whole sign-off at `fc54c37` with SIGNOFF PASS
+at 59.33 mW, its views check and LEF comparison (runs/bank.rst).
 
 Open items (runs/compact.rst, Final layout and Figures, and runs/bank.rst):
 
@@ -200,8 +197,6 @@ Open items:
 
 - No release run of release 1.5 was made, so the new layouts and views
   were not yet rebuilt from a clean checkout.
-- The whole sign-off of `ccu_compact` on its new layout had not finished
-  when this summary was written (runs/signoff.rst, Release 1.5 levels).
 - The hold margins of the three settings files (7, 10 and 9 ps) were kept
   and not derived again on the new layouts (runs/bank.rst, Not run or not
   checked).
@@ -256,12 +251,12 @@ a figure that the level's records do not give.
 | setup WNS at SS, both modes | at least 0 | +35.6 ps | +22.4 ps | +21.0 ps | +29.1 ps | +33.4 ps |
 | setup TNS at SS | 0 | 0 | 0 | 0 | 0 | 0 |
 | hold WNS at FF, both modes | at least 0 | +7.6 ps | +7.6 ps | +7.0 ps | +8.0 ps | +8.8 ps |
-| hit throughput, test=all_hits | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | pending | 1.0000 |
-| sustained throughput, test=workload | 0.8 cluster a cycle | 0.9989 at 0.012 misses a cluster | 0.9989 | 0.9989 | pending | 0.9989 |
-| miss-path throughput, test=misses | | 0.730 at 0.092 misses a cluster | 0.73 at 0.0917 | 0.7295 at 0.0924 | pending | 0.73 at 0.0917 |
-| power, sustained workload (estimate) | at most 54.5 mW for 1.4 | 60.6 mW | 60.6 mW | 65.3 mW | pending | 50.4 mW |
-| static IR drop, `VDD` and `VSS` (estimate) | 2% per rail | 0.69%, 0.62% | - | 0.76%, 0.66% | pending | 0.62%, 0.61% |
-| cells, synthesized and routed | 100,000 locked | 73,293, 84,916 | 73,860, 84,916 | 78,457, 90,841 | pending, 85,319 | 76,237, 89,417 |
+| hit throughput, test=all_hits | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | 1.0000 | 1.0000 |
+| sustained throughput, test=workload | 0.8 cluster a cycle | 0.9989 at 0.012 misses a cluster | 0.9989 | 0.9989 | 0.9989 | 0.9989 |
+| miss-path throughput, test=misses | | 0.730 at 0.092 misses a cluster | 0.73 at 0.0917 | 0.7295 at 0.0924 | 0.73 at 0.0917 | 0.73 at 0.0917 |
+| power, sustained workload (estimate) | at most 54.5 mW for 1.4 | 60.6 mW | 60.6 mW | 65.3 mW | 59.3 mW | 50.4 mW |
+| static IR drop, `VDD` and `VSS` (estimate) | 2% per rail | 0.69%, 0.62% | - | 0.76%, 0.66% | 0.80%, 0.74% | 0.62%, 0.61% |
+| cells, synthesized and routed | 100,000 locked | 73,293, 84,916 | 73,860, 84,916 | 78,457, 90,841 | 75,329, 85,319 | 76,237, 89,417 |
 | SLVT share, routed | at most 35% of cells | 15.2% | 15.2% | 15.8% | 12.3% | 13.4% |
 | box of the L | 45,118 um2, 38,350 um2 for 1.3 | 45,117 um2 | 45,117 um2 | 45,117 um2 | 38,273 um2 | 45,117 um2 |
 | utilization over the L | 53% at the floorplan, 63% for 1.3 | 53.03% at the floorplan, 57.42% routed | 57.42% routed | 53.03% at the floorplan, 59.10% routed | 62.82% at the floorplan, 68.14% routed | 53.03% at the floorplan, 58.58% routed |
@@ -271,15 +266,15 @@ a figure that the level's records do not give.
 | `clk` latency at SS | | 244.6 to 268.0 ps | 244.8 to 268.1 ps | 271.3 to 294.6 ps | 261.9 to 280.1 ps | 274.5 to 297.0 ps |
 | clock-network slew, worst pin | 50 ps | 47.0 ps | 47.0 ps | 47.1 ps | 46.3 ps | 41.2 ps |
 | router markers, final check | 0 | 0 | 0 | 0 | 0 | 0 |
-| DRC, LVS | clean | clean | clean | clean | pending | clean |
+| DRC, LVS | clean | clean | clean | clean | clean | clean |
 | equivalence with the RTL | proved | placed netlist | ECO netlist | placed and final netlists | placed and final netlists | placed and final netlists |
 | ports in every cycle against release 1.1 | equal, for 1.4 | - | - | - | - | equal on all 12 runs |
 | scan chains | 16, chains 0 to 14 within one flop | 15 of 983 or 984 flops on `clk`, one of 86 on `pclk` | as `ccu` | as `ccu` | as `ccu` | as `ccu` |
 | unknowns after reset | none on control outputs | none | none | none | none | none |
-| coverage, lines and branches | 90% | 99.1%, 97.5% | 99.1%, 97.5% | 99.3%, 98.2% | pending | 99.1%, 97.9% |
-| mutants caught, all and control, default draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | pending | 29 of 30, 20 of 20 |
-| timing views, functional (f) | within 5 ps of sign-off | passed | passed | passed | pending | passed |
-| timing views, shift mode (g) | within 5 ps of sign-off | passed | passed | passed | pending | passed |
+| coverage, lines and branches | 90% | 99.1%, 97.5% | 99.1%, 97.5% | 99.3%, 98.2% | 99.3%, 98.2% | 99.1%, 97.9% |
+| mutants caught, all and control, default draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| timing views, functional (f) | within 5 ps of sign-off | passed | passed | passed | passed | passed |
+| timing views, shift mode (g) | within 5 ps of sign-off | passed | passed | passed | passed | passed |
 | `scan_en` window around a `clk` edge, before and after (g) | figure for the level above | 419.3, -26.2 ps | 418.2, -26.3 ps | 386.3, -24.1 ps | 408.6, -25.4 ps | 415.1, -21.9 ps |
 | `scan_en` window around a `pclk` edge, before and after (g) | figure for the level above | 202.4, -13.9 ps | 202.4, -13.9 ps | 163.9, -11.7 ps | 172.4, -5.5 ps | 194.5, -10.5 ps |
 
@@ -294,11 +289,11 @@ a figure that the level's records do not give.
   `fc54c37` with `--record`, its own checks, its views check and its
   `make scan-enable` stage (runs/bank.rst, which also gives release 1.2's
   figures, and runs/signoff.rst, Release 1.5 levels).
-- (d) Release 1.5's layout (routed DEF SHA-256 `2a062f6bedbc58fc`): its
-  flow, own checks and `make scan-enable` stage, and sign-off's slack and
-  electrical checks alone, run at `fc54c37` (runs/bank.rst). A figure that
-  only the whole sign-off gives is marked pending. Release 1.3's figures
-  are in runs/compact.rst and runs/signoff.rst, Release 1.3 level.
+- (d) Release 1.5's layout (routed DEF SHA-256 `2a062f6bedbc58fc`): the
+  whole sign-off run of `ccu_compact` at commit `fc54c37` with `--record`,
+  its own checks, views check and `make scan-enable` stage (runs/bank.rst,
+  and runs/signoff.rst, Release 1.5 levels). Release 1.3's figures are in
+  runs/compact.rst and runs/signoff.rst, Release 1.3 level.
 - (e) Release 1.5's layout (routed DEF SHA-256 `cd9e4495524d2632`): the
   whole sign-off run of `ccu_lp` at commit `fc54c37` with `--record`, its
   own checks, views check and `make scan-enable` stage (runs/bank.rst, and
@@ -360,8 +355,9 @@ the release 1.4.1 run, so no part moved to `make signoff`. For release 1.5
 it passed in 37.1 minutes on `9093caf` beside a whole sign-off, with the two
 patched trees built one after the other, and in 21.5 minutes on `23110d8`,
 which builds them side by side, at a lower priority beside the whole
-sign-off of `ccu_lp`. No run on an otherwise idle machine was made for
-release 1.5.
+sign-off of `ccu_lp`, and in 39.5 minutes on `99c91a8` beside the power,
+simulation and DRC checks of the whole sign-off of `ccu_compact`. No run on
+an otherwise idle machine was made for release 1.5.
 
 | level | parts of `make ci` |
 |---|---|
