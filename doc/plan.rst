@@ -1437,7 +1437,7 @@ edge after the handshake. One edge is soon enough, because a bank becomes the
 shadow bank no earlier than the edge at which a later beat moves, so a
 cluster waiting in the buffer keeps its bank busy. The new combinational
 path runs from ``desc_valid``, ``desc_ready``'s register and
-``desc_data[200]`` through two gates to the active-bank and lock registers
+``desc_data[200]`` through a few gates to the active-bank and lock registers
 and to the buffer's bank bits, inside the 377 ps input budget (348 ps on the
 speed grade). No timing exception is added.
 
