@@ -356,8 +356,8 @@ it passed in 37.1 minutes on `9093caf` beside a whole sign-off, with the two
 patched trees built one after the other, and in 21.5 minutes on `23110d8`,
 which builds them side by side, at a lower priority beside the whole
 sign-off of `ccu_lp`, and in 39.5 minutes on `99c91a8` beside the power,
-simulation and DRC checks of the whole sign-off of `ccu_compact`. No run on
-an otherwise idle machine was made for release 1.5.
+simulation and DRC checks of the whole sign-off of `ccu_compact`. On
+`473b189`, with the machine otherwise idle, it passed in 20.4 minutes.
 
 | level | parts of `make ci` |
 |---|---|
