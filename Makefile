@@ -23,6 +23,7 @@ SIZE_SLOTS = 16 32 48
 all: synth
 
 include tools/tools.mk
+include tools/equiv.mk
 -include flow/layout.mk
 
 synth: $(SYNTH_DIR)/ccu.v
