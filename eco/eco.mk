@@ -77,5 +77,5 @@ eco-selftest: eco-unit
 	$(call eco_run,append-16 on the frozen RTL,$(ECO_CHECK_DIR)/append_frozen.log,$(call unit_sim,$(ECO_CHECK_DIR)/append_frozen.f,tb_ccu_append,DRAW_SLOTS=16,1),$(eco_unit_pass),fail,$(eco_unit_fail))
 
 # sign-off's function checks on the ECO level
-ci-function-eco1: eco-tree
+ci-function-eco1: bank-tree
 	$(SIGNOFF) run signoff/ccu_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function-eco1

@@ -7,9 +7,9 @@ design = "eco/ccu_eco1.json"
 patience = 5
 
 [files]
-synth = "build/eco1/synth/ccu.v"
-def = "build/eco1/backend/ccu_final.def"
-gds = "build/eco1/backend/ccu_final.gds"
+synth = "build/eco1/bank/synth/ccu.v"
+def = "build/eco1/bank/backend/ccu_final.def"
+gds = "build/eco1/bank/backend/ccu_final.gds"
 
 [[mode]]
 name = "func"
@@ -89,13 +89,16 @@ what = "unread_input"
 names = ["desc_data[201]", "desc_data[202]", "desc_data[203]", "desc_data[204]", "desc_data[205]", "desc_data[206]", "desc_data[207]", "desc_data[208]", "desc_data[209]", "desc_data[210]", "desc_data[211]", "desc_data[212]", "desc_data[213]", "desc_data[214]", "desc_data[215]", "desc_data[216]", "desc_data[217]", "desc_data[218]", "desc_data[219]", "desc_data[220]", "desc_data[221]", "desc_data[222]", "desc_data[223]", "desc_data[224]", "desc_data[225]", "desc_data[226]", "desc_data[227]", "desc_data[228]", "desc_data[229]", "desc_data[230]", "desc_data[231]", "desc_data[232]", "desc_data[233]", "desc_data[234]", "desc_data[235]", "desc_data[236]", "desc_data[237]", "desc_data[238]", "desc_data[239]", "desc_data[240]", "desc_data[241]", "desc_data[242]", "desc_data[243]", "desc_data[244]", "desc_data[245]", "desc_data[246]", "desc_data[247]", "desc_data[248]", "desc_data[249]", "desc_data[250]", "desc_data[251]", "desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
 reason = "reserved bits 255 to 201 of the descriptor are ignored"
 
-# Nothing needs an except: the spare flops have been clock sinks since
-# placement, and the change moves no pin, cell or supply wire.
+# The spare flops have been clock sinks since placement, and neither change
+# moves a pin, cell or supply wire. The two spare flops that hold the intake
+# entries' banks are clocked, in metal, from a leaf of their entry's gated
+# clock, as the registers of the entries are.
 [frozen]
 start = "build/backend/ccu_final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.1 connects spare cells of the released layout in metal"
+except = ["spare_northwest_00_scan_flop_0", "spare_northwest_00_scan_flop_1"]
+reason = "release 1.1 and release 1.5 connect spare cells of the released layout in metal; the two excepted spare flops move from a clk leaf to a leaf of the gated clock of their intake entry, because each stores that entry's bank"
 
 [[goal]]
 figure = "cells_added"
