@@ -199,7 +199,7 @@ signoff-run-ccu:
 signoff-ccu: levels-ccu
 	$(MAKE) --no-print-directory signoff-run-ccu
 
-# the hand-off views and routed layouts of releases 1.0 to 1.4, the shift views of release 1.4.1 and the three
+# the hand-off views and routed layouts of releases 1.0 to 1.4, the shift views of release 1.4.1 and the four
 # layouts of release 1.5, against their record
 RELEASED_RECORD = runs/released_views.sha256
 RELEASED_SELFTEST_DIR = $(BUILD_DIR)/released-selftest

@@ -10,7 +10,7 @@ GRADE_HANDOFF_DIR = $(GRADE_DIR)/handoff
 # settings, on the RTL of release 1.1 with the bank choice of release 1.5.
 grade_make = $(MAKE) --no-print-directory LEVEL_SETTINGS=$(GRADE_SETTINGS) RTL="$(bank_rtl)"
 
-.PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-equiv grade-equiv-placed grade-handoff grade-checks grade-scan-enable grade-views-check-selftest \
+.PHONY: level-check grade-synth grade-place grade-kinds grade-layout grade-hold-margin grade-equiv grade-equiv-placed grade-handoff grade-checks grade-scan-enable grade-views-check-selftest \
 	grade-views-check grade-lef-check grade-lef-selftest grade-picture grade-early signoff-1150 ci-grade
 
 # the period of the level's settings is the one its functional constraints give clk
@@ -60,6 +60,11 @@ grade-views-check-selftest:
 
 grade-views-check:
 	$(grade_make) views-check VIEWS_SIGNOFF_DIR=$(BUILD_DIR)/signoff/ccu_1150
+
+# the ECO stage's hold margin from the flow's and sign-off's hold slack on the same pins
+grade-hold-margin:
+	python3 scripts/hold_margin.py --flow $(GRADE_BACKEND_DIR)/ccu_routed_hold.tsv \
+	  --signoff $(BUILD_DIR)/signoff/ccu_1150 --aim 5
 
 # the routed layout, in 64 colours to keep the committed file small
 grade-picture: grade-layout

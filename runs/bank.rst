@@ -204,11 +204,23 @@ Not run or not checked
   the working build, and their recorded sums were not yet rebuilt from a
   clean checkout.
 - The hold margins of the three settings files (7, 10 and 9 ps) were kept
-  and not derived again on the new layouts.
+  when the layouts were made. Derived afterwards on the new layouts from
+  each flow's routed hold report and its release 1.5 sign-off (``make
+  grade-hold-margin``, ``compact-hold-margin`` and ``lp-hold-margin``),
+  the script gives 9 ps for ``ccu_1150`` (the flow read 3.07 ps above
+  sign-off at ``u_datapath.g_meta[4].meta[17]`` SI), 13 ps for
+  ``ccu_compact`` (7.19 ps at ``u_tile_tags.fill_data_q[50]``) and 9 ps for
+  ``ccu_lp`` (3.23 ps at ``u_datapath.g_meta[4].meta[8]``). Sign-off met
+  hold on all three (+7.0, +8.0 and +8.8 ps), so the layouts were not made
+  again with the derived figures, and the settings of ``ccu_1150`` and
+  ``ccu_compact`` stay below them.
 - ``make lp-equiv-release``, the RTL without the power patch against the
-  power patch's netlist, and the layout with the SRAM gates alone were not
-  run again.
+  power patch's netlist, was run again on release 1.5's trees after the
+  sign-offs and ended ``NOT-EQUIVALENT`` at the six gated SRAM clock pins,
+  as on release 1.4's. The layout with the SRAM gates alone was not run
+  again.
 - The bounds of the APB outcomes around a core reset in the interface were
   derived from the RTL and were not measured in a simulation.
-- ``ccu`` and ``ccu_eco1`` were not changed, so their layouts keep release
-  1.1's bank choice.
+- ``ccu`` was not changed, so its layout keeps release 1.0's bank choice.
+  ``ccu_eco1`` takes the change in metal (run record Bank choice in metal on
+  release 1.1's layout).

@@ -441,3 +441,39 @@ clocks. Area is standard-cell area without the six SRAMs.
      - 0
      - 0
      - 12,670
+   * - release 1.5, ``ccu_eco1``, the bank choice by a second metal change on release 1.1's layout, first try: three groups beside the bank register, the frame bit after its hold buffers
+     - Bank choice in metal on release 1.1's layout, What failed first
+     - ECO stage, its own timing; not kept
+     - -105.0
+     -
+     - -3.7
+     -
+     - 0
+     - 12,631
+   * - the same, handshake terms between the entry gates and the bank register, the handshake from the entry gates' enables
+     - Bank choice in metal on release 1.1's layout, What failed first
+     - ECO stage, its own timing; not kept
+     - -28.2
+     -
+     - +7.5
+     -
+     - 0
+     - 12,631
+   * - the same, the frame start's term as one AO22 of both enables with the frame bit, driven by a spare buffer
+     - Bank choice in metal on release 1.1's layout, What failed first
+     - ECO stage, its own timing; not kept
+     - +12.9
+     -
+     - +7.4
+     -
+     - 0
+     - 12,631
+   * - the same, the frame start's term as one AO22 with a spare buffer, the bank inverted in each group; whole sign-off with the record
+     - Bank choice in metal on release 1.1's layout; whole sign-off runs, Release 1.5 levels
+     - SIGNOFF PASS, 60.60 mW; own checks, equivalence and its self-test, views check passed
+     - +20.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,631

@@ -59,14 +59,14 @@ ccu_eco1,core_area_um2,43281.8
 ccu_eco1,die_area_um2,45117.3
 ccu_eco1,excepted_endpoints,328
 ccu_eco1,exceptions,12
-ccu_eco1,hold_slack_ns,0.007583
+ccu_eco1,hold_slack_ns,0.00759
 ccu_eco1,max_delays_ns,10.943
 ccu_eco1,period_ns,0.943
-ccu_eco1,power_mw,60.5871
-ccu_eco1,setup_slack_ns,0.022421
-ccu_eco1,synth_cells,73860
-ccu_eco1,timed_endpoints,61032
-ccu_eco1,wire_length_um,435819
+ccu_eco1,power_mw,60.595
+ccu_eco1,setup_slack_ns,0.020736
+ccu_eco1,synth_cells,73163
+ccu_eco1,timed_endpoints,61052
+ccu_eco1,wire_length_um,436883
 ccu_lp,bench_clusters_per_cycle,0.9989
 ccu_lp,bench_hit_clusters_per_cycle,1
 ccu_lp,bench_miss_clusters_per_cycle,0.73
