@@ -588,3 +588,104 @@ Release 1.4.1 test mode at the hand-off).
      - Shift views check within 5 ps on every level, passing in the
        release 1.4.1 run; ``make released-check`` with the new sums, 70 of
        70.
+
+Release 1.5
+-----------
+
+Rows K1 to K7 come from a review of the release 1.5 plan (Quetta-CCU
+specification, Release 1.5 bank choice at the handshake) with the
+interface, made after the change was built and signed off, by reviewers
+who had only the requirements and those two documents. One hunted the
+bank rule in ordinary operation and at its limits, the other the metal
+change of ``ccu_eco1`` and its budgets. Each fault below was in the text of
+the documents; the layouts already did what the fix states, and the fixes
+are to the plan and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - The plan said that a frame start takes a commit exactly when the
+       ``COMMIT`` write completed before its handshake, while the interface
+       leaves the order free from completion back to the setup phase. A
+       ``COMMIT`` whose lock is set at a ``clk`` edge before a handshake
+       but whose acknowledge completes after it is taken by the RTL and,
+       by that rule, not by the model.
+     - minor
+     - The plan states that the testbench offers each descriptor until it
+       is taken and completes each access before the next descriptor, so
+       no case places a ``COMMIT`` in the free window.
+     - Every bench run; the ``bank_swap`` case writes ``COMMIT`` 1,000
+       cycles after a held frame start's handshake, and before another's.
+   * - K2
+     - The metal change named no slot-range term for the entering
+       descriptor. A slot-20 descriptor at 16 slots, taken behind a head
+       of slot 3, would raise its bank's in-flight count and never lower
+       it, and after the next swap every shadow write would fail.
+     - serious as written
+     - The plan states the term: bits 199 to 196 at the first entry's D
+       pins, OR the frame bit, with the handshake into ``enter_valid``,
+       which replaces the head's load at the in-flight count logic.
+     - Intake unit test (``enter_valid`` one edge after a kept handshake
+       only, at 16, 32 and 48 slots); equivalence of the level's netlist
+       with the RTL (``make eco1-equiv`` and sign-off's equiv check).
+   * - K3
+     - A shadow-bank write or a ``STATUS`` read around a swapping
+       handshake: the interface said the write fails, but one that meets
+       the edge after the swap reaches the new shadow bank, which is free
+       at once when none of its clusters are in flight.
+     - minor
+     - The interface gives both outcomes with the same window as for
+       ``COMMIT``, and a ``STATUS`` read in the window may show the bits
+       before or after the swap.
+     - No test places an access inside the window; every bench case
+       places its accesses outside it (row K1).
+   * - K4
+     - An out-of-range frame start: the interface left open whether
+       ``CNT_RANGE`` counts it, and said that the old bank is busy until
+       its clusters are appended or dropped, which a marker never is.
+     - minor
+     - ``CNT_RANGE`` does not count a frame start, and the old bank is
+       busy until every descriptor that took it has been dropped or has
+       left the append stage, markers included.
+     - Case ``frames``: frames 5 and 6 start out of range, and ``STATUS``
+       and the counters are compared with the model after the drain.
+   * - K5
+     - The plan gave no hold figure at FF for the new D and scan pins of
+       the metal change, two of them on the intake's gated clock, though
+       descriptor inputs are the block's tightest hold ports.
+     - minor
+     - The run record gives them: +64.8 ps or more at the new flops' D
+       pins, +10.8 ps or more at their scan inputs, +35.4 and +23.7 ps at
+       the active-bank and lock registers (the stage's timing).
+     - Whole sign-off of ``ccu_eco1``: hold +7.6 ps at FF in both modes.
+   * - K6
+     - Counter 3's enable gate read the released term and the lock's
+       complement. Had only the term been moved to ``frame_nocommit``, a
+       ``COMMIT`` that sets the lock at the edge of a handshake without
+       commit would gate off the count one edge later, and the frame start
+       would be neither swapped nor counted.
+     - serious as written
+     - Both AND inputs of the gate read ``frame_nocommit``, so its enable
+       is ``frame_nocommit`` or reset. The plan says so.
+     - Equivalence of the level's netlist with the RTL, which proves the
+       gate as an enable; intake unit test (``frame_nocommit`` one edge
+       after a frame start without commit).
+   * - K7
+     - The plan's cell count for release 1.5 left out the buffer that
+       drives the swap term, the group that holds both entry banks has two
+       buffers and needs them for its scan links, and neither the spare
+       cells left nor the way equivalence pairs the spare flops was
+       stated.
+     - minor
+     - The plan names the next free group for that buffer, gives 64 of
+       1,176 spare cells and 7 of 112 flops used after both changes, and
+       the register map of the equivalence.
+     - Layout check and scan shift simulation with the used spare flops
+       listed; ``make eco1-equiv-selftest``.

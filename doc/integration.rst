@@ -18,6 +18,15 @@ and its mean clock arrivals and skew differ from the tables below by
 SS in place of 35.6 ps, and ``disp_data[56]``, constant in release 1.0, has
 arcs of its own in the 1.1 timing models.
 
+Release 1.5 changes ``ccu_eco1`` in metal once more, on M1 to M7, for the
+bank choice at the handshake (Quetta-CCU specification, Release 1.5 bank
+choice at the handshake), and ``make eco1-handoff`` writes its views from
+that layout. Two of the spare flops that it uses hold the intake entries'
+banks and hang on the entries' gated clocks, so the latest ``clk`` register
+arrives at 272.2 ps at SS and the spread over all registers is 27.4 ps
+(clock report of the release 1.5 layout). The mean arrivals stay within
+0.2 ps of the tables below. Its LEF and hand-off SDCs equal release 1.1's.
+
 Release 1.2 is a speed grade of release 1.1 at 1.15 GHz on the same
 outline, pins and supply straps, laid out anew. Its own figures stand in
 Speed grade 1.15 GHz, below. Release 1.3 is release 1.1's function at 943
@@ -554,7 +563,7 @@ are figures for the level above, not a sign-off check.
      - 141.5
    * - ``ccu_eco1``
      - 62.4 to 280.4
-     - 41.8 to 235.2
+     - 41.8 to 235.4
      - 31.2 to 120.6
      - 209.3
    * - ``ccu_1150``
@@ -574,7 +583,7 @@ are figures for the level above, not a sign-off check.
      - 104.1
 
 Each ``clk`` group holds the level's scan flops on ``clk`` (14,757 in
-``ccu``, 14,759 in ``ccu_eco1`` and 14,764 in the levels of release 1.5) and
+``ccu`` and 14,764 in the levels of release 1.5, ``ccu_eco1`` among them) and
 its clock gates (197, and 219 in ``ccu_lp`` with the SRAM and data gates). The ``pclk`` group is the 86 flops
 of chain 15, which have no clock gate. In ``ccu_eco1`` the worst slew,
 209.3 ps, is at the scan enable of the spare flop that the release 1.1 change
@@ -595,8 +604,8 @@ joined to the scan-enable net in metal alone.
      - 5,797.6
      - 13.9
    * - ``ccu_eco1``
-     - 5,581.8
-     - 26.3
+     - 5,580.1
+     - 26.1
      - 5,797.6
      - 13.9
    * - ``ccu_1150``
@@ -618,7 +627,8 @@ joined to the scan-enable net in metal alone.
 No figure is negative. The worst setup of ``clk`` lies at a clock gate's
 test enable on every level, the worst hold at a scan flop. The pins are named
 in the run records Test mode at the hand-off and, for the levels of release
-1.5, Bank choice at the handshake.
+1.5, Bank choice at the handshake and, for ``ccu_eco1``, Bank choice in metal
+on release 1.1's layout.
 
 The window follows from these figures. With S the worst setup slack, H the
 worst hold slack, the 10 ns shift period and the 4 ns budget, ``scan_en``
@@ -642,8 +652,8 @@ closes before the edge.
      - 202.4
      - -13.9
    * - ``ccu_eco1``
-     - 418.2
-     - -26.3
+     - 419.9
+     - -26.1
      - 202.4
      - -13.9
    * - ``ccu_1150``
@@ -746,7 +756,14 @@ two-input mux, so an AO22 with a spare inverter on its select makes one.
      - west of the tile banks
 
 The layout check and the scan trace list the spares and fail where an input
-is not tied off or a spare flop is on a chain.
+is not tied off or a spare flop is on a chain, but for the flops that a
+metal change lists as used. In ``ccu_eco1`` the change of release 1.1 uses
+32 spare cells, most of them in ``spare_southeast_00`` and ``_01``, and that
+of release 1.5 another 32, most of them in
+``spare_northwest_00``, ``spare_inner_corner_12`` and
+``spare_inner_corner_00``, so 1,112 are left (run records Release 1.1 change
+on the released layout and Bank choice in metal on release 1.1's layout).
+The other levels keep all 1,176.
 
 Speed grade 1.15 GHz
 --------------------
@@ -1111,15 +1128,16 @@ Known limitations
 - Capture is not constrained as a mode of its own. Whether the paths from
   ``rst_n`` and ``presetn`` through the reset selects, with ``test_mode``
   high and ``scan_en`` low, are timed was not checked.
-- In releases 1.0 and 1.1 (``ccu``, ``ccu_eco1``) a frame start tests the
-  lock and takes its bank when it leaves the two-entry intake buffer, not at
-  its handshake (Quetta-CCU interface, Releases). Behind a stalled datapath
-  it can take a commit written after its handshake, and a commit written
-  while a committed frame start waits there has no effect. Software avoids
-  both by writing ``COMMIT`` only before task fetch sends the frame start
-  that is to take it, and only after every write of the new shadow bank has
-  completed without ``apb_pslverr``. Their layouts carry no mend, and no
-  metal change for it has been made.
+- In release 1.0 (``ccu``) a frame start tests the lock and takes its bank
+  when it leaves the two-entry intake buffer, not at its handshake
+  (Quetta-CCU interface, Releases), as it did in release 1.1 before its
+  second metal change. Behind a stalled datapath it can take a commit
+  written after its handshake, and a commit written while a committed frame
+  start waits there has no effect. Software avoids both by writing
+  ``COMMIT`` only before task fetch sends the frame start that is to take
+  it, and only after every write of the new shadow bank has completed
+  without ``apb_pslverr``. ``ccu`` is the frozen design from which the metal
+  changes of ``ccu_eco1`` start, so its layout carries no mend.
 - Bit 56 of the dispatch entry changes only where entries of one bank
   follow entries of the other. When a frame appends no entry, the entries
   of the frames before and after it use the same bank and cannot be told

@@ -351,7 +351,8 @@ the shadow. Reads and writes at the shadow addresses reach the shadow bank.
    is then locked.
 2. The next frame start whose handshake at the descriptor port follows the
    commit swaps the banks. The old active bank becomes the shadow and is busy
-   until every cluster that used it has been appended or dropped.
+   until every descriptor that took it has been dropped or has left the
+   append stage, markers included.
 3. A write to the shadow bank while it is locked or busy has no effect and
    completes with ``apb_pslverr``. ``STATUS`` bit 3 shows when it is free.
 
@@ -453,8 +454,11 @@ Where requests meet
    * - back-to-back survivors of one slot
      - consecutive list positions, in descriptor order
    * - APB write to the shadow bank against the frame-start swap
-     - a swap happens only while the bank is locked, so the write fails;
-       after the swap the bank is busy until its clusters have left
+     - a write that completed before the frame start's handshake meets the
+       locked bank and fails. A write whose setup phase starts after it
+       reaches the new shadow bank, the old active one, which is busy until
+       its clusters have left. Between the two either may happen, and a
+       ``STATUS`` read there returns the bits before or after the swap
    * - APB read of a count being incremented
      - returns the count before the increment of that cycle
    * - ``COMMIT`` in the cycle of a swap
@@ -466,8 +470,8 @@ Where requests meet
    * - survivor of a slot at capacity
      - dropped, counted in ``CNT_FULL``; no position is used
    * - descriptor with a slot out of range
-     - dropped at intake, counted in ``CNT_RANGE``; a frame start continues
-       as a marker and still swaps the banks
+     - dropped at intake and counted in ``CNT_RANGE``. A frame start is not
+       counted, continues as a marker and still swaps the banks
    * - fill beat with no request outstanding
      - dropped, counted in ``CNT_STRAY``
 
@@ -483,12 +487,12 @@ cycle-by-cycle comparison holds every output of its RTL and of its final
 netlist to that RTL at every ``clk`` and ``pclk`` edge of the testbench's
 twelve runs.
 
-Release 1.5 brings the speed grade, the compact derivative and the
-low-power version (``ccu_1150``, ``ccu_compact``, ``ccu_lp``) to the rule of
-Frame start and Constant banks, in which a frame start tests the lock and
-takes its bank at its handshake. In releases 1.0 and 1.1 (``ccu``,
-``ccu_eco1``) a frame start does so when it leaves the two-entry intake
-buffer. Behind a stalled datapath such a frame start takes a commit written
+Release 1.5 brings release 1.1's level, the speed grade, the compact
+derivative and the low-power version (``ccu_eco1``, ``ccu_1150``,
+``ccu_compact``, ``ccu_lp``) to the rule of Frame start and Constant banks, in which a frame
+start tests the lock and takes its bank at its handshake. In release 1.0
+(``ccu``), and in release 1.1 before it, a frame start does so when it leaves
+the two-entry intake buffer. Behind a stalled datapath such a frame start takes a commit written
 after its handshake, and a commit written while a committed frame start
 waits there has no effect. The two rules differ only while a frame start
 waits in that buffer.

@@ -1418,14 +1418,17 @@ router's uncalibrated ones.
 Release 1.5 bank choice at the handshake
 ----------------------------------------
 
-Release 1.5 brings the levels that are laid out from RTL (``ccu_1150``,
-``ccu_compact``, ``ccu_lp``) to the interface's rule that a frame start tests
-the lock and takes its bank at its handshake at the descriptor port, and it
-corrects the reference model's reset value of ``PYRAMID``. The change is a
-patch of its own in ``eco/``, applied to a copy of release 1.1's patched
-tree, and the power patch follows it on the low-power version. Each of the
-three levels is laid out anew with its own settings, since its flow starts
-from RTL. The released layouts of ``ccu`` and ``ccu_eco1`` are not changed.
+Release 1.5 brings ``ccu_eco1``, ``ccu_1150``, ``ccu_compact`` and
+``ccu_lp`` to the interface's rule that a frame start tests the lock and
+takes its bank at its handshake at the descriptor port, and it corrects the
+reference model's reset value of ``PYRAMID``. The change is a patch of its
+own in ``eco/``, applied to a copy of release 1.1's patched tree, and the
+power patch follows it on the low-power version. The three levels whose flow
+starts from RTL are laid out anew with their own settings. ``ccu_eco1``
+takes the change as a second metal-only change on release 1.1's routed
+database, described below. ``ccu`` is the frozen design from which both
+metal changes start, so its RTL, scripts and layout stay those of release
+1.0.
 
 Intake. The frame start's lock test and swap are formed from the handshake
 at the pins (``desc_valid`` and ``desc_ready``) and the descriptor's
@@ -1447,7 +1450,11 @@ request, as the RTL does. The model's notes and the case generator state the
 ordering rule that the testbench relies on: a frame start takes a commit
 exactly when the ``COMMIT`` write completed before its handshake, and the
 active-bank and lock bits of ``STATUS`` may be compared with clusters in
-flight.
+flight. The testbench offers each descriptor until it is taken and
+completes each access before it offers the next descriptor, so no case
+places a ``COMMIT`` in the window where the interface leaves the order
+free, and the rule gives exactly the two outcomes that the interface
+fixes.
 
 Tests. The ``bank_swap`` case gains a ``PYRAMID`` read after reset, a bank
 committed without a ``PYRAMID`` write whose clusters would be culled by a
@@ -1459,9 +1466,56 @@ the handshake, and the in-flight and ``CNT_NOCOMMIT`` pulses one edge later.
 ``make bank-selftest`` shows the case, the unit test and a model check of
 ``PYRAMID`` passing on the patched tree and failing on release 1.1's.
 
-Releases 1.0 and 1.1 keep the rule of their layouts, and the integration
-notes list it as a known limitation with the software sequence that avoids
-it.
+Metal change of ``ccu_eco1``. Synthesis merged the released bank choice
+into the logic around the bank registers, so the change is made at the nets
+that this logic has in common with the RTL's signals: the term of a frame
+start moving into the datapath (read by the frame swap gate and by the
+enable of counter 3, which is ``CNT_NOCOMMIT``), the load of the head (read
+by the in-flight count logic) and the complement of the bank that the head
+takes (read by the in-flight count logic, and through an inverter by the
+active-bank register and bit 38 of the datapath's meta register). Five
+spare flops become the RTL's new registers, ``frame_nocommit``,
+``enter_valid``, ``enter_bank`` and the bank of each intake entry, and 27
+spare gates and buffers form their inputs and the scan links. The two entry
+banks are clocked from a leaf of their entry's gated clock, as the entry's
+other registers are, so the change keeps the RTL's clock structure and
+``[frozen]`` lists those two flops under ``except``.
+
+The handshake is taken as the OR of the two entries' gate enables, which
+have more than 200 ps to spare at SS, because the NAND2 of ``desc_valid``
+and ``desc_ready``'s register leads the intake's worst input path
+(+80.8 ps) and does not take a long wire. The frame bit is read at its input
+buffer, ahead of its hold buffers, since a hold buffer cannot drive a wire of
+tens of microns within the 320 ps slew limit. The slot range of the
+entering descriptor, bits 199 to 196 all 0 at 16 draw slots, is read at the
+first entry's D pins after their hold buffers, and ``enter_valid`` is the
+handshake with that range or the frame bit, so a descriptor dropped for its
+slot never raises a count. The in-flight count logic reads ``enter_valid``
+in place of the head's load, which carried the head's own range term. The
+enable gate of counter 3 read the released term and the lock's
+complement, and both of those inputs now read ``frame_nocommit``, so that
+the count follows the lock as the handshake saw it. The frame swap's term
+is one AO22 of both enables with the frame bit, driven by a buffer of the
+next free group over the 65 um to the swap gate, and each group that holds
+a bank register inverts the released complement, whose AO22x2 has no other
+load left, so that the new wires stay off the inverter in front of the
+active-bank register. The spare groups are chosen by distance: one between
+the entry gates and the bank register for the handshake terms, the entry
+banks and the head's bank select, one beside the bank register for the two
+registers that follow the handshake, and one beside the in-flight count
+logic for ``enter_bank``. Each new flop joins a ``clk`` chain of the
+shorter length, one flop a chain, through spare buffers at both ends of
+each link as in release 1.1, so 11 of the 32 cells serve the scan links and
+the swap term's wire. After both changes 64 of the 1,176 spare cells and 7
+of the 112 spare flops are used.
+
+Equivalence names each used spare flop as the register that it implements,
+as for release 1.1, and compares the level's netlist with the synthesized
+RTL with both patches. The setup and hold figures of the new paths stand in
+the run record Bank choice in metal on release 1.1's layout.
+
+Release 1.0 keeps the rule of its layout, and the integration notes list it
+as a known limitation with the software sequence that avoids it.
 
 Verification
 ------------

@@ -769,11 +769,21 @@ the first ``PYRAMID`` write. The mend is a patch of its own,
 tree (``make bank-tree``), and the power patch follows it on the low-power
 version (Quetta-CCU specification, Release 1.5 bank choice at the
 handshake). ``ccu_1150``, ``ccu_compact`` and ``ccu_lp`` are laid out anew
-from it under their own settings, which are unchanged. ``ccu`` and
-``ccu_eco1`` keep their released layouts and the rule of release 1.1, which
-the integration notes list under Known limitations.
+from it under their own settings, which are unchanged. ``ccu_eco1`` takes
+it as a second metal-only change on release 1.1's routed database, with 32
+spare cells and no cell added, removed, moved or resized (run record Bank
+choice in metal on release 1.1's layout). ``ccu`` is the frozen design from
+which both metal changes start, so it keeps release 1.0's layout and rule,
+which the integration notes list under Known limitations.
 
-The three levels keep their settings, outline, pins and supply straps, so
+.. image:: ../runs/ccu_eco1_bank.png
+   :alt: nets of the release 1.5 change of ccu_eco1
+
+The picture shows the nets that the change of ``ccu_eco1`` routed against
+release 1.1's layout, with the used spare groups in orange and the SRAMs in
+grey (``make eco1-bank-picture``).
+
+The four levels keep their settings, outline, pins and supply straps, so
 their abstracts equal those of release 1.4.1. Their figures on the new
 layouts, against release 1.4.1's (sign-off, with the run named in the
 README's target table):
@@ -782,29 +792,39 @@ README's target table):
    :header-rows: 1
 
    * - figure
+     - ``ccu_eco1``
      - ``ccu_1150`` (870 ps)
      - ``ccu_compact``
      - ``ccu_lp``
    * - setup at SS, both modes
+     - +20.7 ps (+22.4)
      - +21.0 ps (+21.4)
      - +29.1 ps (+35.7)
      - +33.4 ps (+32.9)
    * - hold at FF, both modes
+     - +7.6 ps (+7.6)
      - +7.0 ps (+7.1)
      - +8.0 ps (+4.4)
      - +8.8 ps (+9.1)
    * - power, sustained workload (estimate)
+     - 60.6 mW (60.6)
      - 65.3 mW (64.8)
      - 59.3 mW (59.5)
      - 50.4 mW (49.8, goal 54.5)
    * - cells, synthesized and routed
+     - 73,163 and 84,916 (73,860 and 84,916)
      - 78,457 and 90,841 (77,270 and 88,961)
      - 75,329 and 85,319 (76,573 and 85,600)
      - 76,237 and 89,417 (76,640 and 87,381)
    * - routed DEF, SHA-256
+     - ``aadc644904075e45``
      - ``11025fa29331727e``
      - ``2a062f6bedbc58fc``
      - ``cd9e4495524d2632``
+
+The routed cell count of ``ccu_eco1`` does not move, since its change
+connects spare cells, and its synthesized count is that of the RTL with
+both patches, which sign-off's equivalence compares with its netlist.
 
 Throughput is release 1.4.1's on every level (1.0000, 0.9989 and 0.7295 or
 0.730 clusters a cycle), since the change moves no beat at any port.
@@ -886,8 +906,11 @@ Release 1.5
    resets ``PYRAMID`` to 0 in the model, with its bench case, intake unit
    test and model check, each seen to fail on release 1.1's tree (``make
    bank-selftest``). The interface and integration notes on ports,
-   registers, resets and the bank rule. The layouts of ``ccu_1150``,
-   ``ccu_compact`` and ``ccu_lp`` on the patched tree, their equivalence,
+   registers, resets and the bank rule. The second metal change of
+   ``ccu_eco1`` on release 1.1's layout, its equivalence (seen to fail on
+   two edited copies), own checks, views and ``scan_en`` timing. The
+   layouts of ``ccu_1150``, ``ccu_compact`` and ``ccu_lp`` on the patched
+   tree, their equivalence,
    views, own checks and ``scan_en`` timing, the cycle-by-cycle comparison of
    the low-power version's RTL and final netlist, the released record of the
    new views and DEFs, and the whole sign-offs named in the README.

@@ -18,22 +18,24 @@ release 1.1's outline, pins and grid, with the power on the sustained
 workload cut from 60.6 to 49.8 mW (estimates). Release 1.4.1 adds timing
 models of the shift mode and the figures of the scan-enable network to the
 hand-off of all five levels, with no change to any layout. Release 1.5
-lays out `ccu_1150`, `ccu_compact` and `ccu_lp` anew with the constant bank
-chosen at the frame start's descriptor handshake, and corrects the
-reference model's reset value of `PYRAMID`. `ccu` and `ccu_eco1` keep their
-released layouts and release 1.1's bank choice.
+chooses the constant bank at the frame start's descriptor handshake and
+corrects the reference model's reset value of `PYRAMID`. It lays out
+`ccu_1150`, `ccu_compact` and `ccu_lp` anew, and `ccu_eco1` takes it as a
+second metal-only change on release 1.1's layout. `ccu`, the frozen design
+from which both metal changes start, keeps release 1.0's bank choice.
 
 ![routed layout](runs/ccu_routed.png)
 
 ## Status
 
-`ccu` and `ccu_eco1` give SIGNOFF PASS in their own whole sign-off runs and
-again in the release 1.4.1 run of all five levels (runs/signoff.rst,
-Release 1.4.1 run), and their routed DEFs and views are unchanged since
-their release (`make released-check` on the build of `fc54c37`).
-`ccu_1150`, `ccu_compact` and `ccu_lp` are laid out anew for release 1.5
-(runs/bank.rst), and each gives SIGNOFF PASS in its whole sign-off run on
-the new layout. Release 1.5 has had no release run.
+`ccu` gives SIGNOFF PASS in its own whole sign-off run and again in the
+release 1.4.1 run of all five levels (runs/signoff.rst, Release 1.4.1 run),
+and its routed DEF and views are unchanged since its release (`make
+released-check` on the build of `2bc81f1`). `ccu_1150`, `ccu_compact` and
+`ccu_lp` are laid out anew for release 1.5 (runs/bank.rst), `ccu_eco1` is
+changed in metal on release 1.1's layout (runs/eco1_bank.rst), and each of
+the four gives SIGNOFF PASS in its whole sign-off run on the new layout.
+Release 1.5 has had no release run.
 The closed work is listed in full in Release history, section Closed work
 by release. Each open item below names the record that holds it.
 
@@ -56,8 +58,9 @@ Open items:
   (runs/signoff.rst, Second run). The SRAMs are drawn from their LEF
   (runs/closure.rst, DRC at the SRAM pins).
 - A frame start tests the lock and takes its bank when it leaves the
-  intake buffer, not at its handshake, as in `ccu_eco1`. No metal change
-  mends it, and the integration notes give it with the software rule that
+  intake buffer, not at its handshake. `ccu` is the frozen design from
+  which the metal changes of `ccu_eco1` start, so its layout keeps that
+  rule, and the integration notes give it with the software rule that
   avoids it (Known limitations).
 - The timing models are moved to the block's own slack at the hand-off
   SDC's drivers and loads. Between BUFx2 and BUFx12f drivers and 3 and
@@ -70,11 +73,14 @@ Open items:
   not in the top testbench, which cannot override parameters
   (tests/unit/control, runs/sizes.rst).
 
-### `ccu_eco1` (release 1.1)
+### `ccu_eco1` (releases 1.1 and 1.5)
 
 Closed: the patch and its tests, the ECO stage, its equivalence, scan and
 layout checks, the 1.1 views, the whole sign-off in the run of `c1f1046`,
-and the release 1.1 run.
+and the release 1.1 run. For release 1.5, the second metal change on
+release 1.1's layout, its equivalence with the RTL with both patches (seen
+to fail on two edited copies), own checks, views and views check, and the
+whole sign-off at `2bc81f1` (runs/eco1_bank.rst).
 
 Open items:
 
@@ -91,10 +97,11 @@ Open items:
 - The layout check lets a used spare gate keep an input tied where its
   other inputs still change its output (runs/eco1.rst, Checks on the ECO
   layout).
-- The frame start's bank choice is that of release 1.1, at the head of the
-  intake buffer. A mend in metal would rebuild the lock test, the swap and
-  the in-flight counts of the register bank from spare cells. It was not
-  made (integration notes, Known limitations).
+- The two spare flops that hold the intake entries' banks since release
+  1.5 hang on the entries' gated clocks, 33 um from their leaves. The
+  latest `clk` register then arrives at 272.2 ps at SS and the spread over
+  all registers is 27.4 ps, over the tree stage's aim of 25 ps
+  (runs/eco1_bank.rst).
 
 ### `ccu_1150` (release 1.2)
 
@@ -165,8 +172,8 @@ Open items:
 - Equivalence of release 1.1's RTL with the power patch's netlist ended
   NOT-EQUIVALENT at the six gated SRAM clock pins, which the check compares
   as box pins. The lockstep comparison, the wrappers' assertions and the
-  gated-SRAM unit test stand in (tools/README.rst, Equivalence). That
-  comparison was not run again on release 1.5's trees.
+  gated-SRAM unit test stand in (tools/README.rst, Equivalence). On
+  release 1.5's trees it ended the same way, at the same six pins.
 - The data gates' saving is the difference between the layout with the
   SRAM gates alone and release 1.4's layout. 0.93 mW of its 1.95 mW lies in
   a clock tree with 271 fewer buffers, for a cause that was not traced
@@ -183,27 +190,29 @@ Open items:
   count, which catches a gate held open for culled clusters, reads RTL
   names and so runs on the RTL alone (runs/mutants.rst, Release 1.4 draws).
 
-### Release 1.5, `ccu_1150`, `ccu_compact` and `ccu_lp`
+### Release 1.5, `ccu_eco1`, `ccu_1150`, `ccu_compact` and `ccu_lp`
 
 Closed: the bank choice at the frame start's handshake and the model's
 `PYRAMID` reset, as a patch after release 1.1's (`eco/ccu_bank.patch`);
 its bench case, unit test and model check, each seen to fail on release
 1.1's tree (`make bank-selftest`, also in CI); the interface and
 integration notes on the ports, registers, resets and the bank rule; the
-three layouts, their views and own checks, and the released record of their
-views and DEFs (runs/bank.rst).
+three layouts and the metal change of `ccu_eco1`, their views and own
+checks, and the released record of their views and DEFs (runs/bank.rst,
+runs/eco1_bank.rst); review rows K1 to K7, from a review made after the
+change was built, whose fixes are to the plan and the interface.
 
 Open items:
 
 - No release run of release 1.5 was made, so the new layouts and views
   were not yet rebuilt from a clean checkout.
-- The hold margins of the three settings files (7, 10 and 9 ps) were kept
-  and not derived again on the new layouts (runs/bank.rst, Not run or not
-  checked).
-- `ccu` and `ccu_eco1` keep release 1.1's bank choice (above).
-- The three levels were laid out anew for the bank choice alone, so
-  `scan_en` is still held constant in both sign-off modes (release 1.4.1,
-  below).
+- The hold margins of the three settings files (7, 10 and 9 ps) were kept.
+  Derived afterwards on the new layouts, the script gives 9, 13 and 9 ps,
+  and sign-off met hold on all three, so the layouts were not made again
+  (runs/bank.rst, Not run or not checked).
+- `ccu` keeps release 1.0's bank choice (above).
+- The four levels were changed for the bank choice alone, so `scan_en` is
+  still held constant in both sign-off modes (release 1.4.1, below).
 - The case of the second stalled sequence was seen to fail alone on
   release 1.1's RTL once, by hand, and not by a make target
   (runs/bank.rst, Tests before and after).
@@ -248,43 +257,45 @@ a figure that the level's records do not give.
 | target | specification | `ccu` (a) | `ccu_eco1` (b) | `ccu_1150` (c) | `ccu_compact` (d) | `ccu_lp` (e) |
 |---|---|---|---|---|---|---|
 | clock period at SS | | 943 ps | 943 ps | 870 ps | 943 ps | 943 ps |
-| setup WNS at SS, both modes | at least 0 | +35.6 ps | +22.4 ps | +21.0 ps | +29.1 ps | +33.4 ps |
+| setup WNS at SS, both modes | at least 0 | +35.6 ps | +20.7 ps | +21.0 ps | +29.1 ps | +33.4 ps |
 | setup TNS at SS | 0 | 0 | 0 | 0 | 0 | 0 |
 | hold WNS at FF, both modes | at least 0 | +7.6 ps | +7.6 ps | +7.0 ps | +8.0 ps | +8.8 ps |
 | hit throughput, test=all_hits | 1.0 cluster a cycle | 1.0000 | 1.0000 | 1.0000 | 1.0000 | 1.0000 |
 | sustained throughput, test=workload | 0.8 cluster a cycle | 0.9989 at 0.012 misses a cluster | 0.9989 | 0.9989 | 0.9989 | 0.9989 |
 | miss-path throughput, test=misses | | 0.730 at 0.092 misses a cluster | 0.73 at 0.0917 | 0.7295 at 0.0924 | 0.73 at 0.0917 | 0.73 at 0.0917 |
 | power, sustained workload (estimate) | at most 54.5 mW for 1.4 | 60.6 mW | 60.6 mW | 65.3 mW | 59.3 mW | 50.4 mW |
-| static IR drop, `VDD` and `VSS` (estimate) | 2% per rail | 0.69%, 0.62% | - | 0.76%, 0.66% | 0.80%, 0.74% | 0.62%, 0.61% |
-| cells, synthesized and routed | 100,000 locked | 73,293, 84,916 | 73,860, 84,916 | 78,457, 90,841 | 75,329, 85,319 | 76,237, 89,417 |
+| static IR drop, `VDD` and `VSS` (estimate) | 2% per rail | 0.69%, 0.62% | 0.69%, 0.62% | 0.76%, 0.66% | 0.80%, 0.74% | 0.62%, 0.61% |
+| cells, synthesized and routed | 100,000 locked | 73,293, 84,916 | 73,163, 84,916 | 78,457, 90,841 | 75,329, 85,319 | 76,237, 89,417 |
 | SLVT share, routed | at most 35% of cells | 15.2% | 15.2% | 15.8% | 12.3% | 13.4% |
 | box of the L | 45,118 um2, 38,350 um2 for 1.3 | 45,117 um2 | 45,117 um2 | 45,117 um2 | 38,273 um2 | 45,117 um2 |
 | utilization over the L | 53% at the floorplan, 63% for 1.3 | 53.03% at the floorplan, 57.42% routed | 57.42% routed | 53.03% at the floorplan, 59.10% routed | 62.82% at the floorplan, 68.14% routed | 53.03% at the floorplan, 58.58% routed |
 | density, northwest, southwest, southeast | under 70% | 56.6%, 55.6%, 46.0% routed | 57.1%, 56.2%, 46.6% without filler | 58.7%, 58.4%, 48.1% of the rows | 69.0%, 65.7%, 51.8% of the rows | 58.8%, 56.7%, 47.0% of the rows |
 | hold buffers | | 3,344 | 3,344 | 3,788 | 2,651 | 3,362 |
-| `clk` skew at SS | 25 ps in the tree stage | 23.4 ps | 23.3 ps | 23.3 ps | 18.3 ps | 22.5 ps |
-| `clk` latency at SS | | 244.6 to 268.0 ps | 244.8 to 268.1 ps | 271.3 to 294.6 ps | 261.9 to 280.1 ps | 274.5 to 297.0 ps |
+| `clk` skew at SS | 25 ps in the tree stage | 23.4 ps | 27.4 ps | 23.3 ps | 18.3 ps | 22.5 ps |
+| `clk` latency at SS | | 244.6 to 268.0 ps | 244.8 to 272.2 ps | 271.3 to 294.6 ps | 261.9 to 280.1 ps | 274.5 to 297.0 ps |
 | clock-network slew, worst pin | 50 ps | 47.0 ps | 47.0 ps | 47.1 ps | 46.3 ps | 41.2 ps |
 | router markers, final check | 0 | 0 | 0 | 0 | 0 | 0 |
 | DRC, LVS | clean | clean | clean | clean | clean | clean |
-| equivalence with the RTL | proved | placed netlist | ECO netlist | placed and final netlists | placed and final netlists | placed and final netlists |
+| equivalence with the RTL | proved | placed netlist | final netlist | placed and final netlists | placed and final netlists | placed and final netlists |
 | ports in every cycle against release 1.1 | equal, for 1.4 | - | - | - | - | equal on all 12 runs |
-| scan chains | 16, chains 0 to 14 within one flop | 15 of 983 or 984 flops on `clk`, one of 86 on `pclk` | as `ccu` | as `ccu` | as `ccu` | as `ccu` |
+| scan chains | 16, chains 0 to 14 within one flop | 15 of 983 or 984 flops on `clk`, one of 86 on `pclk` | 15 of 984 or 985 on `clk`, one of 86 on `pclk` | as `ccu` | as `ccu` | as `ccu` |
 | unknowns after reset | none on control outputs | none | none | none | none | none |
-| coverage, lines and branches | 90% | 99.1%, 97.5% | 99.1%, 97.5% | 99.3%, 98.2% | 99.3%, 98.2% | 99.1%, 97.9% |
+| coverage, lines and branches | 90% | 99.1%, 97.5% | 99.3%, 98.2% | 99.3%, 98.2% | 99.3%, 98.2% | 99.1%, 97.9% |
 | mutants caught, all and control, default draw | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | timing views, functional (f) | within 5 ps of sign-off | passed | passed | passed | passed | passed |
 | timing views, shift mode (g) | within 5 ps of sign-off | passed | passed | passed | passed | passed |
-| `scan_en` window around a `clk` edge, before and after (g) | figure for the level above | 419.3, -26.2 ps | 418.2, -26.3 ps | 386.3, -24.1 ps | 408.6, -25.4 ps | 415.1, -21.9 ps |
+| `scan_en` window around a `clk` edge, before and after (g) | figure for the level above | 419.3, -26.2 ps | 419.9, -26.1 ps | 386.3, -24.1 ps | 408.6, -25.4 ps | 415.1, -21.9 ps |
 | `scan_en` window around a `pclk` edge, before and after (g) | figure for the level above | 202.4, -13.9 ps | 202.4, -13.9 ps | 163.9, -11.7 ps | 172.4, -5.5 ps | 194.5, -10.5 ps |
 
 - (a) Whole sign-off run of commit `1395a3a` at 16 draw slots
   (runs/signoff.rst, Closure run). Every release run since rebuilt its
   routed DEF exactly (SHA-256 `9fc7d255c2a9ab1b`).
-- (b) Sign-off run of `ccu_eco1` at commit `c1f1046` (runs/signoff.rst,
-  Release 1.1 level) and the ECO stage's record (runs/eco1.rst). Its record
-  gives the figures as equal to the released ones except setup, and lists
-  no IR drop of its own.
+- (b) Release 1.5's layout (routed DEF SHA-256 `aadc644904075e45`): the
+  whole sign-off run of `ccu_eco1` at commit `2bc81f1` with `--record`, its
+  own checks, views check and `make scan-enable` stage
+  (runs/eco1_bank.rst, and runs/signoff.rst, Release 1.5 levels). Release
+  1.1's figures are in runs/eco1.rst and runs/signoff.rst, Release 1.1
+  level.
 - (c) Release 1.5's layout: the whole sign-off run of `ccu_1150` at commit
   `fc54c37` with `--record`, its own checks, its views check and its
   `make scan-enable` stage (runs/bank.rst, which also gives release 1.2's
@@ -300,10 +311,10 @@ a figure that the level's records do not give.
   runs/signoff.rst, Release 1.5 levels). Release 1.4's figures are in
   runs/lp.rst and runs/signoff.rst, Release 1.4 level.
 - (f) For the levels of release 1.5, the views checks against their
-  release 1.5 sign-offs (runs/bank.rst). For the others, the views checks
+  release 1.5 sign-offs (runs/bank.rst, runs/eco1_bank.rst). For the others, the views checks
   after the release 1.4 run (runs/signoff.rst, Release 1.4 run).
 - (g) For the levels of release 1.5, that release's views and scan-enable
-  stages and views checks (runs/bank.rst). For the others, the views and
+  stages and views checks (runs/bank.rst, runs/eco1_bank.rst). For the others, the views and
   scan-enable stages of commits `e231c2c` and `63a09dd` on the released
   layouts, and the shift views checks against each level's
   last whole sign-off run (runs/test_mode.rst), repeated to the same figures
@@ -336,9 +347,9 @@ its own rows of runs/signoff.csv (Release history, section Release runs).
 | 1.4 | `a280568ccab4d77a0dfb717520eb80231aef6e73` | clean checkout of `01ee9f431f0845a374744607e1fb3afa535093bc`: SIGNOFF PASS on 5 levels, 240 minutes | `ccu_lp`, the low-power version |
 | 1.4.1 | the commit that adds this row to `7313fad2921ece6e0977d94a8233b7dae10c2957` | clean checkout of `7313fad2921ece6e0977d94a8233b7dae10c2957`: SIGNOFF PASS on 5 levels, 262 minutes, 30.8 GB peak | shift-mode timing models and `scan_en` figures for all five levels, the README as a summary |
 
-Release 1.5 has no row: its three levels were signed off one at a time in
-the working build (runs/signoff.rst, Release 1.5 levels), and no release
-run has rebuilt them from a clean checkout.
+Release 1.5 has no row: its four changed levels were signed off one at a
+time in the working build (runs/signoff.rst, Release 1.5 levels), and no
+release run has rebuilt them from a clean checkout.
 
 ## Running
 
@@ -357,7 +368,8 @@ patched trees built one after the other, and in 21.5 minutes on `23110d8`,
 which builds them side by side, at a lower priority beside the whole
 sign-off of `ccu_lp`, and in 39.5 minutes on `99c91a8` beside the power,
 simulation and DRC checks of the whole sign-off of `ccu_compact`. On
-`473b189`, with the machine otherwise idle, it passed in 20.4 minutes.
+`473b189`, with the machine otherwise idle, it passed in 20.4 minutes, and
+in 30.6 minutes on `2bc81f1` beside the whole sign-off of `ccu_eco1`.
 
 | level | parts of `make ci` |
 |---|---|
@@ -377,7 +389,7 @@ do not fit side by side in its 47 GB.
 | level | built and checked by `make signoff` |
 |---|---|
 | `ccu` | synthesis, layout, clock tree, routing, ECO, fill, GDS, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF for the functional and the shift mode, netlist, SPEF, and a stand-alone SDC for each mode and corner), the `scan_en` timing, the clock report, the layout measurements and the reset and scan simulations on the routed netlist |
-| `ccu_eco1` | after `ccu`, the patched tree and its synthesis, the ECO stage on the released database, equivalence of the ECO netlist, the 1.1 views (`make eco1-handoff`), the checks on the ECO layout (`make eco1-checks`) and the `scan_en` timing |
+| `ccu_eco1` | after `ccu`, the bank choice's tree and its synthesis, release 1.1's ECO stage on the released database and release 1.5's on its result, equivalence of the level's netlist, its views (`make eco1-handoff`), the checks on its layout (`make eco1-checks`) and the `scan_en` timing |
 | `ccu_1150`, `ccu_compact` | the bank choice's tree (`make bank-tree`), synthesis and flow under `flow/ccu_1150.mk` or `flow/ccu_compact.mk`, equivalence of the final netlist, views (`make grade-handoff`, `make compact-handoff`), own checks (`make grade-checks`, `make compact-checks`: clock report, measurements, reset and scan simulations, layout check) and the `scan_en` timing |
 | `ccu_lp` | the power patch's tree (`make lp-tree`), synthesis and flow under `flow/ccu_lp.mk`, equivalence of the final netlist, views (`make lp-handoff`), own checks (`make lp-checks`), the `scan_en` timing and the cycle-by-cycle comparison of the final netlist with the RTL without the power patch (`make lp-lockstep-netlist`) |
 
@@ -394,7 +406,7 @@ times `scan_en` in the shift mode with its constant lifted.
 `make grade-lef-check` and `make lp-lef-check` compare the level's abstract
 with 1.1's, `make compact-lef-check` by pin edges and order and supply
 straps, and `make released-check` compares the views and routed DEFs of
-releases 1.0 to 1.4, the shift views of release 1.4.1 and the three layouts
+releases 1.0 to 1.4, the shift views of release 1.4.1 and the four layouts
 of release 1.5 with the sums in runs/released_views.sha256. The power breakdown of any run with
 the power check is
 `python3 scripts/power_breakdown.py build/signoff/NAME --units`.
@@ -402,8 +414,8 @@ the power check is
 Other targets: `synth`, `sizes`, `layout`, `equiv`, `cases`, `unit`,
 `model` (Murphi models, outside CI), `eco-tree`, `eco-unit`,
 `eco-selftest`, `bank-tree`, `bank-unit`, `eco1-equiv-selftest`,
-`eco1-layout-check`,
-`eco1-picture`, `grade-kinds`, `grade-picture`, `grade-lef-selftest`,
+`eco1-layout-check`, `eco1-bank-layout`,
+`eco1-picture`, `eco1-bank-picture`, `grade-kinds`, `grade-hold-margin`, `grade-picture`, `grade-lef-selftest`,
 `grade-840-cts`, `compact-kinds`, `compact-trial` (global route of the
 placed design and its congestion map), `compact-trial-picture`,
 `compact-picture`, `compact-hold-margin`, `compact-lef-selftest`,
