@@ -1463,8 +1463,9 @@ start fill the unit behind a stalled dispatch port, with a ``COMMIT`` written
 after the frame start's handshake, without and with an earlier commit. The
 intake unit test checks the lock test, the swap pulse and the chosen bank at
 the handshake, and the in-flight and ``CNT_NOCOMMIT`` pulses one edge later.
-``make bank-selftest`` shows the case, the unit test and a model check of
-``PYRAMID`` passing on the patched tree and failing on release 1.1's.
+``make bank-selftest`` shows the case, its second stalled sequence alone,
+the unit test and a model check of ``PYRAMID`` passing on the patched tree
+and failing on release 1.1's.
 
 Metal change of ``ccu_eco1``. Synthesis merged the released bank choice
 into the logic around the bank registers, so the change is made at the nets

@@ -6,7 +6,7 @@ BANK_CHECK_DIR = $(BUILD_DIR)/bank-check
 
 bank_rtl = $$( { ls $(BANK_TREE)/rtl/ccu_pkg.sv; ls $(BANK_TREE)/rtl/*.sv | grep -v '/ccu_pkg.sv$$' | sort; } | tr '\n' ' ')
 
-.PHONY: bank-tree bank-unit bank-selftest
+.PHONY: bank-tree bank-unit bank-selftest bank-second-selftest
 
 # As for release 1.1's copy, the tree is rebuilt only when the content of its inputs differs from what it
 # was built from. It is made from the frozen tree with both patches, so that it can be built beside release
@@ -48,7 +48,7 @@ bank_bench_fail = dispatch entry 942 is 01000002000003c7, expected 0000000200000
 bank_unit_fail = frame_swap=0 for push=1 frame=1 committed=1
 bank_model_fail = PYRAMID of the shadow bank after reset reads 00110000, expected 0
 
-bank-selftest: bank-unit eco-tree
+bank-selftest: bank-unit eco-tree bank-second-selftest
 	$(call eco_list,$(BANK_CHECK_DIR)/bench_patched.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(BANK_TREE)/,$(RTL)) \
 	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_bench_args))
 	$(call eco_list,$(BANK_CHECK_DIR)/bench_release.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(ECO_TREE)/,$(RTL)) \
@@ -59,3 +59,19 @@ bank-selftest: bank-unit eco-tree
 	$(call eco_run,intake-16 on release 1.1's RTL,$(BANK_CHECK_DIR)/intake_release.log,$(call unit_sim,$(BANK_CHECK_DIR)/intake_release.f,tb_ccu_intake,DRAW_SLOTS=16,1),$(bank_unit_pass),fail,$(bank_unit_fail))
 	$(call eco_run,model check on the patched model,$(BANK_CHECK_DIR)/model_patched.log,python3 tests/model/check_pyramid.py $(BANK_TREE)/model,^model check passed,pass)
 	$(call eco_run,model check on release 1.1's model,$(BANK_CHECK_DIR)/model_release.log,python3 tests/model/check_pyramid.py $(ECO_TREE)/model,^model check passed,fail,$(bank_model_fail))
+
+# The case's second stalled sequence alone, which tests/bank/second_sequence.py writes from the patched
+# generator, passes on the patched RTL and fails on release 1.1's at the STATUS read 300 cycles after the
+# committed frame start's handshake.
+BANK_SECOND_DIR = $(BANK_CHECK_DIR)/second
+bank_second_args = +test=bank_swap +cases=$(BANK_SECOND_DIR) +period_ns=0.943
+bank_second_fail = APB read of 004 returned 00000003, expected 00000008 under mask 00000003
+
+bank-second-selftest: bank-tree eco-tree
+	python3 tests/bank/second_sequence.py $(BANK_TREE)/model $(BANK_SECOND_DIR)
+	$(call eco_list,$(BANK_CHECK_DIR)/second_patched.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(BANK_TREE)/,$(RTL)) \
+	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_second_args))
+	$(call eco_list,$(BANK_CHECK_DIR)/second_release.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(ECO_TREE)/,$(RTL)) \
+	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_second_args))
+	$(call eco_run,second sequence on the patched RTL,$(BANK_CHECK_DIR)/second_patched.log,$(call unit_sim,$(BANK_CHECK_DIR)/second_patched.f,ccu_tb,,1),^BENCH PASS,pass)
+	$(call eco_run,second sequence on release 1.1's RTL,$(BANK_CHECK_DIR)/second_release.log,$(call unit_sim,$(BANK_CHECK_DIR)/second_release.f,ccu_tb,,1),^BENCH PASS,fail,$(bank_second_fail))

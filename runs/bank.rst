@@ -43,8 +43,12 @@ Tests before and after
 
 ``make bank-selftest`` runs the patched tree's tests on it and on release
 1.1's tree. The run of the ``bank_swap`` case without its first stalled
-sequence was made once by hand on a throwaway copy of the case generator,
-to show the second sequence failing alone.
+sequence was first made once by hand on a throwaway copy of the case
+generator, to show the second sequence failing alone. Now
+``make bank-second-selftest``, a part of ``make bank-selftest``,
+writes that case with ``tests/bank/second_sequence.py`` from the patched
+generator: the second sequence after a first swap and 24 tile misses, the
+misses because the testbench's reset check needs a depth cull before it.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +59,12 @@ to show the second sequence failing alone.
    * - ``bank_swap`` case, bench on the RTL
      - fails: ``dispatch entry 942 is 01000002000003c7, expected 00000002000003c7: constant bank 1 in bit 56, expected 0``, the held frame start
      - passes, 189,835 ``clk`` cycles, 4,275 descriptors taken
-   * - the case without its first stalled sequence
+   * - the case without its first stalled sequence, by hand
      - fails: ``APB read of 004 returned 00000002, expected 00000009 under mask 00000003``, 300 cycles after the committed frame start's handshake
      - not run apart
+   * - the second sequence alone (``make bank-second-selftest``)
+     - fails: ``APB read of 004 returned 00000003, expected 00000008 under mask 00000003`` at ``clk`` cycle 8,001, 300 cycles after the committed frame start's handshake
+     - passes, 182,687 ``clk`` cycles, 9,047 descriptors taken
    * - intake unit test at 16 slots
      - fails: ``frame_swap=0 for push=1 frame=1 committed=1``
      - passes at 16, 32 and 48 slots, 689 swaps, 152 frame starts without a commit

@@ -213,9 +213,6 @@ Open items:
 - `ccu` keeps release 1.0's bank choice (above).
 - The four levels were changed for the bank choice alone, so `scan_en` is
   still held constant in both sign-off modes (release 1.4.1, below).
-- The case of the second stalled sequence was seen to fail alone on
-  release 1.1's RTL once, by hand, and not by a make target
-  (runs/bank.rst, Tests before and after).
 
 ### Release 1.4.1, all five levels
 
@@ -376,7 +373,7 @@ in 30.6 minutes on `2bc81f1` beside the whole sign-off of `ccu_eco1`.
 | `ccu`, `ccu_eco1` | sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the rounding check and the unit tests, the flow through placement with its gate checks, the layout check, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the reset and scan simulations |
 | `ccu_1150`, `ccu_compact` | sign-off's lock and design checks, each level's synthesis and placement, the layout check, equivalence of its placed netlist with the patched RTL and the early sign-off run on its placed DEF |
 | `ccu_lp` | sign-off's lock, design, bench, coverage and mutants (its RTL differs from release 1.1's), the patched tree's unit tests with the gated-SRAM test (`make lp-unit`), the cycle-by-cycle comparison with the same RTL without the power patch, on the RTL with the data gates' edge count (`make lp-lockstep`), synthesis and placement, the layout check, equivalence of the placed netlist and the early sign-off run |
-| release 1.5 | `make bank-selftest`: the intake unit test at 16, 32 and 48 slots on the bank choice's tree, and the `bank_swap` bench case, the intake unit test and the model check of `PYRAMID` passing on that tree and failing on release 1.1's |
+| release 1.5 | `make bank-selftest`: the intake unit test at 16, 32 and 48 slots on the bank choice's tree, and the `bank_swap` bench case, its second stalled sequence alone, the intake unit test and the model check of `PYRAMID` passing on that tree and failing on release 1.1's |
 
 `make signoff` builds and checks the five levels side by side, three makes
 of four threads each with the low-power version after the compact
@@ -413,7 +410,7 @@ the power check is
 
 Other targets: `synth`, `sizes`, `layout`, `equiv`, `cases`, `unit`,
 `model` (Murphi models, outside CI), `eco-tree`, `eco-unit`,
-`eco-selftest`, `bank-tree`, `bank-unit`, `eco1-equiv-selftest`,
+`eco-selftest`, `bank-tree`, `bank-unit`, `bank-second-selftest`, `eco1-equiv-selftest`,
 `eco1-layout-check`, `eco1-bank-layout`,
 `eco1-picture`, `eco1-bank-picture`, `grade-kinds`, `grade-hold-margin`, `grade-picture`, `grade-lef-selftest`,
 `grade-840-cts`, `compact-kinds`, `compact-trial` (global route of the
