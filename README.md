@@ -366,7 +366,8 @@ which builds them side by side, at a lower priority beside the whole
 sign-off of `ccu_lp`, and in 39.5 minutes on `99c91a8` beside the power,
 simulation and DRC checks of the whole sign-off of `ccu_compact`. On
 `473b189`, with the machine otherwise idle, it passed in 20.4 minutes, and
-in 30.6 minutes on `2bc81f1` beside the whole sign-off of `ccu_eco1`.
+in 30.6 minutes on `2bc81f1` beside the whole sign-off of `ccu_eco1`, and
+in 21.0 minutes on `a7b34ab` with the machine otherwise idle.
 
 | level | parts of `make ci` |
 |---|---|
