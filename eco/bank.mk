@@ -6,7 +6,7 @@ BANK_CHECK_DIR = $(BUILD_DIR)/bank-check
 
 bank_rtl = $$( { ls $(BANK_TREE)/rtl/ccu_pkg.sv; ls $(BANK_TREE)/rtl/*.sv | grep -v '/ccu_pkg.sv$$' | sort; } | tr '\n' ' ')
 
-.PHONY: bank-tree bank-unit bank-selftest bank-second-selftest
+.PHONY: bank-tree bank-unit bank-selftest bank-second-selftest bank-rule-selftest
 
 # As for release 1.1's copy, the tree is rebuilt only when the content of its inputs differs from what it
 # was built from. It is made from the frozen tree with both patches, so that it can be built beside release
@@ -48,7 +48,7 @@ bank_bench_fail = dispatch entry 942 is 01000002000003c7, expected 0000000200000
 bank_unit_fail = frame_swap=0 for push=1 frame=1 committed=1
 bank_model_fail = PYRAMID of the shadow bank after reset reads 00110000, expected 0
 
-bank-selftest: bank-unit eco-tree bank-second-selftest
+bank-selftest: bank-unit eco-tree bank-second-selftest bank-rule-selftest
 	$(call eco_list,$(BANK_CHECK_DIR)/bench_patched.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(BANK_TREE)/,$(RTL)) \
 	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_bench_args))
 	$(call eco_list,$(BANK_CHECK_DIR)/bench_release.f,$(sort $(wildcard tb/models/*.v)) $(addprefix $(ECO_TREE)/,$(RTL)) \
@@ -75,3 +75,34 @@ bank-second-selftest: bank-tree eco-tree
 	  $(BANK_TREE)/tb/ccu_tb.sv $(bank_second_args))
 	$(call eco_run,second sequence on the patched RTL,$(BANK_CHECK_DIR)/second_patched.log,$(call unit_sim,$(BANK_CHECK_DIR)/second_patched.f,ccu_tb,,1),^BENCH PASS,pass)
 	$(call eco_run,second sequence on release 1.1's RTL,$(BANK_CHECK_DIR)/second_release.log,$(call unit_sim,$(BANK_CHECK_DIR)/second_release.f,ccu_tb,,1),^BENCH PASS,fail,$(bank_second_fail))
+
+# The software rule that the integration notes give for release 1.0, written by tests/bank/software_rule.py
+# from the patched generator. Kept, it gives the handshake rule's outcome on the patched RTL, release 1.1's and
+# release 1.0's. The two sequences that kept only the former rule pass on the patched RTL and fail on both
+# older ones. Release 1.0's expected entries have bit 56 cleared.
+BANK_RULE_DIR = $(BANK_CHECK_DIR)/rule
+bank_rule_nocommit_fail_11 = dispatch entry 563 is 0000000400000233, expected 0100000400000233
+bank_rule_nocommit_fail_10 = APB read of 01c returned 00000000, expected 00000001
+bank_rule_lost_fail = APB read of 004 returned 00000008, expected 00000002
+bank_rule_name_patched = the patched RTL
+bank_rule_name_release_1.1 = release 1.1's RTL
+bank_rule_name_release_1.0 = release 1.0's RTL
+
+# $(call bank_rule_run,CASE,RTL FILES,EXPECTED FOLDER,LABEL,EXPECTED OUTCOME[,LINE THAT A FAILURE MUST SHOW])
+define bank_rule_run
+	$(call eco_list,$(BANK_RULE_DIR)/$(1)_$(4).f,$(sort $(wildcard tb/models/*.v)) $(2) $(BANK_TREE)/tb/ccu_tb.sv \
+	  +test=workload +case=$(1) +cases=$(BANK_RULE_DIR)/$(3) +period_ns=0.943)
+	$(call eco_run,$(1) on $(bank_rule_name_$(4)),$(BANK_RULE_DIR)/$(1)_$(4).log,$(call unit_sim,$(BANK_RULE_DIR)/$(1)_$(4).f,ccu_tb,,1),^BENCH PASS,$(5),$(6))
+endef
+
+bank-rule-selftest: bank-tree eco-tree
+	python3 tests/bank/software_rule.py $(BANK_TREE)/model $(BANK_RULE_DIR)
+	$(call bank_rule_run,software_rule,$(addprefix $(BANK_TREE)/,$(RTL)),handshake,patched,pass)
+	$(call bank_rule_run,software_rule,$(addprefix $(ECO_TREE)/,$(RTL)),handshake,release_1.1,pass)
+	$(call bank_rule_run,software_rule,$(RTL),release10,release_1.0,pass)
+	$(call bank_rule_run,nocommit_commit,$(addprefix $(BANK_TREE)/,$(RTL)),handshake,patched,pass)
+	$(call bank_rule_run,nocommit_commit,$(addprefix $(ECO_TREE)/,$(RTL)),handshake,release_1.1,fail,$(bank_rule_nocommit_fail_11))
+	$(call bank_rule_run,nocommit_commit,$(RTL),release10,release_1.0,fail,$(bank_rule_nocommit_fail_10))
+	$(call bank_rule_run,lost_commit,$(addprefix $(BANK_TREE)/,$(RTL)),handshake,patched,pass)
+	$(call bank_rule_run,lost_commit,$(addprefix $(ECO_TREE)/,$(RTL)),handshake,release_1.1,fail,$(bank_rule_lost_fail))
+	$(call bank_rule_run,lost_commit,$(RTL),release10,release_1.0,fail,$(bank_rule_lost_fail))
