@@ -599,7 +599,9 @@ who had only the requirements and those two documents. One hunted the
 bank rule in ordinary operation and at its limits, the other the metal
 change of ``ccu_eco1`` and its budgets. Each fault below was in the text of
 the documents; the layouts already did what the fix states, and the fixes
-are to the plan and the interface.
+are to the plan and the interface. Row K8 is a later fault in the
+software rule that the integration notes gave for release 1.0, shown by
+two stalled sequences on release 1.1's RTL before its second change.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +691,19 @@ are to the plan and the interface.
        the register map of the equivalence.
      - Layout check and scan shift simulation with the used spare flops
        listed; ``make eco1-equiv-selftest``.
+   * - K8
+     - The integration notes told software on release 1.0 to write
+       ``COMMIT`` before task fetch sends the frame start that is to take
+       it, and after its shadow writes completed without error. Behind a
+       stalled dispatch port, a frame start sent without a commit then
+       takes a ``COMMIT`` written 1,000 cycles after its handshake, and a
+       second ``COMMIT`` written while a committed frame start waits is
+       lost (``STATUS`` reads 8, expected 2).
+     - serious as written
+     - Software writes ``COMMIT`` only after a ``STATUS`` read shows the
+       shadow bank unlocked since the previous commit and ``CNT_NOCOMMIT``
+       has counted every frame start sent without one (Quetta-CCU
+       integration, Known limitations).
+     - ``make bank-rule-selftest``: the rule's sequence passes on release
+       1.0's, release 1.1's and the patched RTL, and both failing cases
+       pass on the patched RTL and fail on the two older ones.

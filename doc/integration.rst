@@ -435,7 +435,8 @@ can meet the core still in reset and complete with ``apb_pslverr``
 banks. A frame start without a commit keeps the active bank. A frame start
 takes the commit only when the ``COMMIT`` write completed before the frame
 start's handshake at the descriptor port, from release 1.5 (Quetta-CCU
-interface, Releases).
+interface, Releases). Release 1.0 needs the stricter rule given under
+Known limitations.
 
 Dispatch bank
 -------------
@@ -1134,10 +1135,25 @@ Known limitations
   second metal change. Behind a stalled datapath it can take a commit
   written after its handshake, and a commit written while a committed frame
   start waits there has no effect. Software avoids both by writing
-  ``COMMIT`` only before task fetch sends the frame start that is to take
-  it, and only after every write of the new shadow bank has completed
-  without ``apb_pslverr``. ``ccu`` is the frozen design from which the metal
-  changes of ``ccu_eco1`` start, so its layout carries no mend.
+  ``COMMIT`` only when all of these hold:
+
+  - a ``STATUS`` read begun after the previous ``COMMIT`` write completed
+    shows the shadow bank unlocked (bit 1 clear);
+  - ``CNT_NOCOMMIT`` has counted every frame start that task fetch sent
+    without a commit;
+  - task fetch has not yet sent the frame start that is to take the
+    commit.
+
+  In release 1.0 a frame start leaving the buffer either clears the lock or
+  is counted in ``CNT_NOCOMMIT``, so software sees both at the registers.
+  The shadow bank can still be written while a frame start waits, once
+  ``STATUS`` bit 3 shows it free. Kept, the rule gives the outcome of the
+  handshake rule on release 1.0's and release 1.1's RTL, and the two
+  stalled sequences that broke the earlier rule (a ``COMMIT`` written
+  while a frame start without one waits, and a second ``COMMIT`` while a
+  committed one waits) fail on both (``make bank-rule-selftest``, also in
+  CI). ``ccu`` is the frozen design from which the metal changes of
+  ``ccu_eco1`` start, so its layout carries no mend.
 - Bit 56 of the dispatch entry changes only where entries of one bank
   follow entries of the other. When a frame appends no entry, the entries
   of the frames before and after it use the same bank and cannot be told

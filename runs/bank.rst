@@ -204,6 +204,55 @@ comparison with release 1.1 passed.
    SIGNOFF PASS ccu_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    figures: ... synth_cells=75329 die_area_um2=38273 ... power_mw=59.331 period_ns=0.943 setup_slack_ns=0.029137 hold_slack_ns=0.008049 ...
 
+Software rule for release 1.0
+-----------------------------
+
+The integration notes first told software on release 1.0 to write
+``COMMIT`` before task fetch sends the frame start that is to take it, and
+after every shadow write had completed without ``apb_pslverr``. Two
+stalled sequences keep that rule and still meet both faults, since a frame
+start without a commit can wait in the intake buffer when the ``COMMIT``
+for the next frame is written, and a ``COMMIT`` written while the shadow
+bank is still locked has no effect. The notes now require a ``STATUS`` read
+that shows the lock cleared, and ``CNT_NOCOMMIT`` to have counted every
+frame start sent without a commit, before ``COMMIT`` is written.
+
+``make bank-rule-selftest``, a part of ``make bank-selftest``, writes three
+cases with ``tests/bank/software_rule.py`` from the patched generator, each
+from bank 1 active and 561 survivors and a frame start taken behind a
+stalled dispatch port. The rule's case writes the next frame's bank while
+that frame start waits, and then reads ``CNT_NOCOMMIT`` and ``STATUS``
+after the drain before each ``COMMIT``. The two others write ``COMMIT``
+1,000 cycles after the frame start's handshake, while it waits. Release
+1.0's copy of each case expects bit 56 to be 0 in every entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.0's RTL
+     - release 1.1's RTL
+     - patched RTL
+   * - ``software_rule``, the new rule kept
+     - passes, 9,302 ``clk`` cycles
+     - passes, 9,302 ``clk`` cycles
+     - passes, 9,302 ``clk`` cycles
+   * - ``nocommit_commit``, ``COMMIT`` while a frame start without one waits
+     - fails: ``APB read of 01c returned 00000000, expected 00000001``
+     - fails: ``dispatch entry 563 is 0000000400000233, expected 0100000400000233: constant bank 0 in bit 56, expected 1``
+     - passes
+   * - ``lost_commit``, a second ``COMMIT`` while a committed frame start waits
+     - fails: ``APB read of 004 returned 00000008, expected 00000002``
+     - fails: the same read
+     - passes
+
+The testbench offers the descriptors at full rate (its ``workload``
+setting). With the 20% gaps of its ``frames`` setting the stalled datapath
+took 556 of the 562 descriptors, so the frame start never reached the
+buffer and the run ended at the testbench's no-progress limit. The cases place each
+read where the rule's condition already holds, so they show the outcome of
+the rule, and do not model software that polls.
+
 Not run or not checked
 ----------------------
 

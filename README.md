@@ -61,7 +61,9 @@ Open items:
   intake buffer, not at its handshake. `ccu` is the frozen design from
   which the metal changes of `ccu_eco1` start, so its layout keeps that
   rule, and the integration notes give it with the software rule that
-  avoids it (Known limitations).
+  avoids it (Known limitations). The corrected rule is
+  simulated on release 1.0's RTL (runs/bank.rst, Software rule for release
+  1.0).
 - The timing models are moved to the block's own slack at the hand-off
   SDC's drivers and loads. Between BUFx2 and BUFx12f drivers and 3 and
   30 fF loads the functional models gave 0.2 to 3.6 ps less slack than the
@@ -200,7 +202,10 @@ integration notes on the ports, registers, resets and the bank rule; the
 three layouts and the metal change of `ccu_eco1`, their views and own
 checks, and the released record of their views and DEFs (runs/bank.rst,
 runs/eco1_bank.rst); review rows K1 to K7, from a review made after the
-change was built, whose fixes are to the plan and the interface.
+change was built, whose fixes are to the plan and the interface; row K8,
+the software rule for release 1.0, with its three cases on release 1.0's,
+release 1.1's and the patched RTL (`make bank-rule-selftest`, also in
+CI).
 
 Open items:
 
@@ -411,7 +416,7 @@ the power check is
 
 Other targets: `synth`, `sizes`, `layout`, `equiv`, `cases`, `unit`,
 `model` (Murphi models, outside CI), `eco-tree`, `eco-unit`,
-`eco-selftest`, `bank-tree`, `bank-unit`, `bank-second-selftest`, `eco1-equiv-selftest`,
+`eco-selftest`, `bank-tree`, `bank-unit`, `bank-second-selftest`, `bank-rule-selftest`, `eco1-equiv-selftest`,
 `eco1-layout-check`, `eco1-bank-layout`,
 `eco1-picture`, `eco1-bank-picture`, `grade-kinds`, `grade-hold-margin`, `grade-picture`, `grade-lef-selftest`,
 `grade-840-cts`, `compact-kinds`, `compact-trial` (global route of the
