@@ -36,6 +36,7 @@ sizes: $(SIZES_DIR)/sizes.txt
 -include flow/compact.mk
 -include flow/lp.mk
 include tests/tests.mk
+include tests/apb_reset/apb_reset.mk
 include eco/eco.mk
 include eco/bank.mk
 include eco/lp.mk
@@ -70,7 +71,7 @@ model:
 # and the bank choice's tests on its own tree and on release 1.1's
 # The parts run three at a time, each with its own build folder, once the patched trees that several of them
 # read are built. The output of each part is kept together.
-CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact ci-lp bank-selftest
+CI_PARTS = ci-function ci-function-eco1 ci-model ci-layout ci-equiv ci-early ci-dft ci-grade ci-compact ci-lp bank-selftest apb-reset apb-reset-selftest
 
 ci:
 	$(MAKE) --no-print-directory -j 2 eco-tree bank-tree
