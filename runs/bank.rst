@@ -276,7 +276,8 @@ Not run or not checked
   as on release 1.4's. The layout with the SRAM gates alone was not run
   again.
 - The bounds of the APB outcomes around a core reset in the interface were
-  derived from the RTL and were not measured in a simulation.
+  derived from the RTL. They were measured later, on the RTL, by ``make
+  apb-reset`` (run record APB access around a core reset).
 - ``ccu`` was not changed, so its layout keeps release 1.0's bank choice.
   ``ccu_eco1`` takes the change in metal (run record Bank choice in metal on
   release 1.1's layout).

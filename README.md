@@ -205,7 +205,9 @@ runs/eco1_bank.rst); review rows K1 to K7, from a review made after the
 change was built, whose fixes are to the plan and the interface; row K8,
 the software rule for release 1.0, with its three cases on release 1.0's,
 release 1.1's and the patched RTL (`make bank-rule-selftest`, also in
-CI).
+CI); the interface's bounds for an APB access around a core reset,
+measured on the RTL over five clock pairs (`make apb-reset` and its
+self-test, also in CI; runs/apb_reset.rst).
 
 Open items:
 
@@ -416,7 +418,7 @@ the power check is
 
 Other targets: `synth`, `sizes`, `layout`, `equiv`, `cases`, `unit`,
 `model` (Murphi models, outside CI), `eco-tree`, `eco-unit`,
-`eco-selftest`, `bank-tree`, `bank-unit`, `bank-second-selftest`, `bank-rule-selftest`, `eco1-equiv-selftest`,
+`eco-selftest`, `bank-tree`, `bank-unit`, `bank-second-selftest`, `bank-rule-selftest`, `apb-reset`, `apb-reset-selftest`, `eco1-equiv-selftest`,
 `eco1-layout-check`, `eco1-bank-layout`,
 `eco1-picture`, `eco1-bank-picture`, `grade-kinds`, `grade-hold-margin`, `grade-picture`, `grade-lef-selftest`,
 `grade-840-cts`, `compact-kinds`, `compact-trial` (global route of the
