@@ -374,7 +374,9 @@ sign-off of `ccu_lp`, and in 39.5 minutes on `99c91a8` beside the power,
 simulation and DRC checks of the whole sign-off of `ccu_compact`. On
 `473b189`, with the machine otherwise idle, it passed in 20.4 minutes, and
 in 30.6 minutes on `2bc81f1` beside the whole sign-off of `ccu_eco1`, and
-in 21.0 minutes on `a7b34ab` with the machine otherwise idle.
+in 21.0 minutes on `a7b34ab` with the machine otherwise idle. It passed
+in 28.9 minutes on `494b808` and in 23.9 minutes on `df4c64f`, each beside
+the level builds of the release 1.5 run.
 
 | level | parts of `make ci` |
 |---|---|
