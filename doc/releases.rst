@@ -980,6 +980,10 @@ made the same way with all five levels, and the commit of release 1.4 adds
 its row, run records and documentation (run record Whole sign-off runs,
 Release 1.4 run). The 1.4.1 run was made the same way, and the commit of
 release 1.4.1 adds its row, run records and documentation (Release 1.4.1
+run). Release 1.5 has no row. Its run, on a clean checkout of ``494b808``,
+rebuilt all five levels to the 71 recorded sums of views and DEFs and gave
+SIGNOFF PASS on ``ccu`` and ``ccu_eco1``, and was stopped during the
+sign-off of ``ccu_1150`` (run record Whole sign-off runs, Release 1.5
 run). What stays open is listed in the README, section Status.
 
 Each release delivers the following.

@@ -256,9 +256,9 @@ the rule, and do not model software that polls.
 Not run or not checked
 ----------------------
 
-- No release run of release 1.5: the layouts and views were built once, in
-  the working build, and their recorded sums were not yet rebuilt from a
-  clean checkout.
+- The release run of release 1.5 rebuilt the three layouts and their views
+  from a clean checkout to the recorded sums, but was stopped before their
+  sign-offs ended (runs/signoff.rst, Release 1.5 run).
 - The hold margins of the three settings files (7, 10 and 9 ps) were kept
   when the layouts were made. Derived afterwards on the new layouts from
   each flow's routed hold report and its release 1.5 sign-off (``make

@@ -258,8 +258,9 @@ read.
 Not run or not checked
 ----------------------
 
-- No release run was made, so the level was not rebuilt from a clean
-  checkout.
+- The release run of release 1.5 rebuilt the level from a clean checkout
+  to the recorded DEF and views and gave SIGNOFF PASS on it (runs/signoff.rst,
+  Release 1.5 run).
 - The layout check allows, as for release 1.1, a used gate whose inputs
   are all on nets; it would also pass an AO21 used as an OR2 with a
   different net on one of its two AND inputs, which the equivalence would

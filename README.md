@@ -35,7 +35,10 @@ released-check` on the build of `2bc81f1`). `ccu_1150`, `ccu_compact` and
 `ccu_lp` are laid out anew for release 1.5 (runs/bank.rst), `ccu_eco1` is
 changed in metal on release 1.1's layout (runs/eco1_bank.rst), and each of
 the four gives SIGNOFF PASS in its whole sign-off run on the new layout.
-Release 1.5 has had no release run.
+The release run of release 1.5 on a clean checkout of `494b808` rebuilt
+all five levels to the recorded sums and gave SIGNOFF PASS on `ccu` and
+`ccu_eco1`, and was stopped before the sign-offs of the other three ended
+(runs/signoff.rst, Release 1.5 run).
 The closed work is listed in full in Release history, section Closed work
 by release. Each open item below names the record that holds it.
 
@@ -211,8 +214,11 @@ self-test, also in CI; runs/apb_reset.rst).
 
 Open items:
 
-- No release run of release 1.5 was made, so the new layouts and views
-  were not yet rebuilt from a clean checkout.
+- The release run of release 1.5 rebuilt the new layouts and views from a
+  clean checkout of `494b808` to their recorded sums and signed off `ccu`
+  and `ccu_eco1`. It was stopped during the sign-off of `ccu_1150`, so
+  `ccu_1150`, `ccu_compact` and `ccu_lp` have no release sign-off
+  (runs/signoff.rst, Release 1.5 run).
 - The hold margins of the three settings files (7, 10 and 9 ps) were kept.
   Derived afterwards on the new layouts, the script gives 9, 13 and 9 ps,
   and sign-off met hold on all three, so the layouts were not made again
@@ -352,8 +358,10 @@ its own rows of runs/signoff.csv (Release history, section Release runs).
 | 1.4.1 | the commit that adds this row to `7313fad2921ece6e0977d94a8233b7dae10c2957` | clean checkout of `7313fad2921ece6e0977d94a8233b7dae10c2957`: SIGNOFF PASS on 5 levels, 262 minutes, 30.8 GB peak | shift-mode timing models and `scan_en` figures for all five levels, the README as a summary |
 
 Release 1.5 has no row: its four changed levels were signed off one at a
-time in the working build (runs/signoff.rst, Release 1.5 levels), and no
-release run has rebuilt them from a clean checkout.
+time in the working build (runs/signoff.rst, Release 1.5 levels). Its
+release run rebuilt every level from a clean checkout of `494b808` to the
+recorded sums, but signed off only `ccu` and `ccu_eco1` before it was
+stopped (runs/signoff.rst, Release 1.5 run).
 
 ## Running
 
